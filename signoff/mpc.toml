@@ -100,3 +100,8 @@ name = "scan_*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "mpc_coord"
+text = ["default: begin"]
+reason = "origin_state is a three-value enum in two bits that resets to ORIGIN_FREE and is only ever assigned its members, so the fourth code never occurs and the default arm is defensive"

@@ -380,7 +380,8 @@ package mpc_bench_pkg;
         ring_done_tag = ring_expected.tag;
       end
 
-      node_ignores = ring_release_edges <= 2;
+      // scan_mode passes the reset pin straight through, so the node serves from the first edge
+      node_ignores = ring_release_edges <= (vif.scan_mode ? 0 : 2);
       if (node_ignores) begin
         ring_header_next = 1'b1;
         ring_served = 1'b0;
@@ -1165,7 +1166,27 @@ package mpc_bench_pkg;
       end
       homography_delay = 0;
       queue_column_frames();
+      queue_limit_frames();
       finish_run();
+    endtask
+
+    // Every plane of the first frame sits at w' = 0.5, the lowest valid w', where the quad
+    // reciprocal takes its largest value, 2^17. The second frame draws on a bright image.
+    task queue_limit_frames();
+      warp_t warp[PLANES];
+      int image;
+      image = image_id;
+      for (int f = 0; f < 2; f++) begin
+        standard_warps(warp, 20 + f);
+        for (int p = 0; p < PLANES; p++)
+          warp[p].w_center = f == 0 ? 0.5 : 1.0;
+        image_id = f == 0 ? image : BRIGHT_IMAGE + image;
+        set_warps(warp, 64.0, 1.0);
+        queue_frame(0, 30 + f, 64, 1'b0, 0, warp);
+        while (fill_queue.size() > 120)
+          @(posedge vif.clk_core);
+      end
+      image_id = image;
     endtask
 
     // Every footprint straddles one column-group boundary, and strips two apart own the same
@@ -1354,11 +1375,28 @@ package mpc_bench_pkg;
               pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN + (i == 5 ? 25.0 : 0.0));
             end
           join
-        end else
+        end else if (i == 4)
+          scan_mode_ring_reset();
+        else
           pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN);
         recover_and_check(1'b1, 1'b1, 1'b1, i);
       end
       finish_run();
+    endtask
+
+    // Test mode is entered only while the ring reset holds the block, and left once every
+    // reset synchroniser has released, so no domain sees a reset glitch.
+    task scan_mode_ring_reset();
+      fork
+        pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN);
+        begin
+          @(negedge vif.rst_ring_n);
+          #(5.0);
+          vif.scan_mode = 1'b1;
+        end
+      join
+      wait_ns(4.0 * RING_PERIOD);
+      vif.scan_mode = 1'b0;
     endtask
 
     task test_reset_mixed();

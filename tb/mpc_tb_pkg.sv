@@ -3,6 +3,7 @@ package mpc_tb_pkg;
   import mpc_model_pkg::*;
 
   localparam int SOURCE_SIZE = 1024;
+  localparam int BRIGHT_IMAGE = 1 << 20;
 
   class random_c;
     longint unsigned state;
@@ -70,6 +71,11 @@ package mpc_tb_pkg;
     channel[0] = 8'((int'(texel_hash[15:8]) * alpha) / 255);
     channel[1] = 8'((int'(texel_hash[23:16]) * alpha) / 255);
     channel[2] = 8'((int'(texel_hash[31:24]) * alpha) / 255);
+
+    // Bright images keep colour above alpha, which is additive light in premultiplied form.
+    // Four such planes push the colour accumulator into its 4095 clamp.
+    if (image >= BRIGHT_IMAGE)
+      channel = '{texel_hash[15:8] | 8'h80, texel_hash[23:16] | 8'h80, texel_hash[31:24] | 8'h80};
     return {8'(alpha), channel[2], channel[1], channel[0]};
   endfunction
 
