@@ -514,7 +514,7 @@ module mpc_coord #(
     delay_quad_valid <= {delay_quad_valid[DELAY-2:0], quad_in_range};
   end
 
-  logic [QUADS-1:0][17:0] reciprocal;
+  logic [QUADS-1:0][LANES-1:0][17:0] reciprocal;
 
   // The reciprocal pipeline's enable has several hundred loads, so each
   // pipeline takes its own copy of advance. keep on both registers stops
@@ -531,7 +531,9 @@ module mpc_coord #(
       end
     end
 
-    mpc_recip recip (
+    mpc_recip #(
+      .COPIES(LANES)
+    ) recip (
       .clk(clk),
       .advance(recip_advance),
       .w16(quad_w16[q]),
@@ -540,20 +542,19 @@ module mpc_coord #(
   end
 
   // per-lane u8 and v8
-  logic [27:0] step_u;
-  logic [27:0] step_v;
   logic [27:0] hom_step_u;
   logic [27:0] hom_step_v;
-  logic signed [41:0] pair_u;
-  logic signed [41:0] pair_v;
-  logic signed [41:0] group_step_u;
-  logic signed [41:0] group_step_v;
-  logic signed [41:0] next_step_u;
-  logic signed [41:0] next_step_v;
   logic [27:0] item_step_u;
   logic [27:0] item_step_v;
-  logic signed [41:0] next_pair_u;
-  logic signed [41:0] next_pair_v;
+  logic [41:0] pair_base_u;
+  logic [41:0] pair_base_v;
+  logic [31:0] pair_step_u;
+  logic [31:0] pair_step_v;
+  logic [LANES-1:0][31:0] lane_step_u;
+  logic [LANES-1:0][31:0] lane_step_v;
+  logic [LANES-1:0][29:0] lane_pair_u;
+  logic [LANES-1:0][29:0] lane_pair_v;
+  logic origin_last;
   logic [3:0][41:0] base_u;
   logic [3:0][41:0] base_v;
   logic [LANES-1:0][23:0] lane_u8;
@@ -561,50 +562,58 @@ module mpc_coord #(
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_quad;
 
-  // The steps and the group B offset are formed two stages ahead, so the
-  // pair and base registers take a single add. pair_u and pair_v include
-  // the group B offset.
-  assign hom_step_u = delay_tag[DELAY-3] ? strip_hom[1][delay_item[DELAY-3].plane][0] : strip_hom[0][delay_item[DELAY-3].plane][0];
-  assign hom_step_v = delay_tag[DELAY-3] ? strip_hom[1][delay_item[DELAY-3].plane][3] : strip_hom[0][delay_item[DELAY-3].plane][3];
+  // The steps are selected three stages ahead and the pair base two stages
+  // ahead, so each lane's coordinate takes a single add one stage ahead. A
+  // plane's base is written one stage after it is read, and the next read of
+  // that plane comes a whole pair of items later.
+  assign hom_step_u = delay_tag[DELAY-4] ? strip_hom[1][delay_item[DELAY-4].plane][0] : strip_hom[0][delay_item[DELAY-4].plane][0];
+  assign hom_step_v = delay_tag[DELAY-4] ? strip_hom[1][delay_item[DELAY-4].plane][3] : strip_hom[0][delay_item[DELAY-4].plane][3];
 
   always_ff @(posedge launch_gclk) begin
     item_step_u <= hom_step_u;
     item_step_v <= hom_step_v;
-    group_step_u <= delay_item[DELAY-3].group ? 42'($signed(hom_step_u)) * LANES : 42'd0;
-    group_step_v <= delay_item[DELAY-3].group ? 42'($signed(hom_step_v)) * LANES : 42'd0;
   end
 
   always_ff @(posedge launch_gclk) begin
-    step_u <= item_step_u;
-    step_v <= item_step_v;
-    pair_u <= (delay_item[DELAY-2].first_pair ? origin[delay_item[DELAY-2].plane][0] : base_u[delay_item[DELAY-2].plane]) + group_step_u;
-    pair_v <= (delay_item[DELAY-2].first_pair ? origin[delay_item[DELAY-2].plane][1] : base_v[delay_item[DELAY-2].plane]) + group_step_v;
-    next_step_u <= delay_item[DELAY-2].group ? 42'($signed(item_step_u)) * LANES : 42'($signed(item_step_u)) * (2 * LANES);
-    next_step_v <= delay_item[DELAY-2].group ? 42'($signed(item_step_v)) * LANES : 42'($signed(item_step_v)) * (2 * LANES);
+    pair_base_u <= delay_item[DELAY-3].first_pair ? origin[delay_item[DELAY-3].plane][0] : base_u[delay_item[DELAY-3].plane];
+    pair_base_v <= delay_item[DELAY-3].first_pair ? origin[delay_item[DELAY-3].plane][1] : base_v[delay_item[DELAY-3].plane];
+    pair_step_u <= 32'($signed(item_step_u)) * (2 * LANES);
+    pair_step_v <= 32'($signed(item_step_v)) * (2 * LANES);
+    for (int l = 0; l < LANES; l++) begin
+      lane_step_u[l] <= delay_item[DELAY-3].group ? 32'($signed(item_step_u)) * (LANES + l) : 32'($signed(item_step_u)) * l;
+      lane_step_v[l] <= delay_item[DELAY-3].group ? 32'($signed(item_step_v)) * (LANES + l) : 32'($signed(item_step_v)) * l;
+    end
   end
 
-  assign next_pair_u = pair_u + next_step_u;
-  assign next_pair_v = pair_v + next_step_v;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      origin_last <= 1'b0;
+    end else if (advance) begin
+      origin_last <= delay_valid[DELAY-3]
+                     && delay_item[DELAY-3].first_pair
+                     && delay_item[DELAY-3].plane_done
+                     && delay_item[DELAY-3].plane == 2'd3;
+    end
+  end
 
-  assign origin_consumed = advance
-                           && delay_valid[DELAY-2]
-                           && delay_item[DELAY-2].first_pair
-                           && delay_item[DELAY-2].plane_done
-                           && delay_item[DELAY-2].plane == 2'd3;
+  always_ff @(posedge launch_gclk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_pair_u[l] <= 30'((pair_base_u + 42'($signed(lane_step_u[l]))) >>> 12);
+      lane_pair_v[l] <= 30'((pair_base_v + 42'($signed(lane_step_v[l]))) >>> 12);
+    end
+  end
+
+  assign origin_consumed = advance && origin_last;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_uv
-    logic signed [29:0] u8;
-    logic signed [29:0] v8;
     logic u_fits;
     logic v_fits;
 
-    assign u8 = 30'((pair_u + 42'($signed(step_u)) * l) >>> 12);
-    assign v8 = 30'((pair_v + 42'($signed(step_v)) * l) >>> 12);
-    assign u_fits = u8[29:23] == {7{u8[23]}};
-    assign v_fits = v8[29:23] == {7{v8[23]}};
+    assign u_fits = lane_pair_u[l][29:23] == {7{lane_pair_u[l][23]}};
+    assign v_fits = lane_pair_v[l][29:23] == {7{lane_pair_v[l][23]}};
 
-    assign lane_u8[l] = u8[23:0];
-    assign lane_v8[l] = v8[23:0];
+    assign lane_u8[l] = lane_pair_u[l][23:0];
+    assign lane_v8[l] = lane_pair_v[l][23:0];
     assign lane_quad[l] = QUADS > 1 && {1'b0, delay_item[DELAY-1].lane_offset} + 3'(l) >= 3'd4;
     assign lane_valid[l] = u_fits && v_fits && delay_quad_valid[DELAY-1][lane_quad[l]];
   end
@@ -613,7 +622,7 @@ module mpc_coord #(
     logic write;
     logic gclk;
 
-    assign write = advance && delay_valid[DELAY-1] && delay_item[DELAY-1].plane_done && delay_item[DELAY-1].plane == 2'(p);
+    assign write = advance && delay_valid[DELAY-2] && delay_item[DELAY-2].plane_done && delay_item[DELAY-2].plane == 2'(p);
 
     mpc_clock_gate gate (
       .clk(clk),
@@ -626,8 +635,8 @@ module mpc_coord #(
     logic [41:0] value_v;
 
     always_ff @(posedge gclk) begin
-      value_u <= next_pair_u;
-      value_v <= next_pair_v;
+      value_u <= pair_base_u + 42'($signed(pair_step_u));
+      value_v <= pair_base_v + 42'($signed(pair_step_v));
     end
 
     assign base_u[p] = value_u;
@@ -637,6 +646,8 @@ module mpc_coord #(
   group_plane_t coordinate_item;
   logic [LANES-1:0][23:0] coordinate_u8;
   logic [LANES-1:0][23:0] coordinate_v8;
+  logic [LANES-1:0][25:0] coordinate_u8_triple;
+  logic [LANES-1:0][25:0] coordinate_v8_triple;
   logic [LANES-1:0] coordinate_lane_valid;
   logic [LANES-1:0] coordinate_quad;
 
@@ -651,48 +662,79 @@ module mpc_coord #(
     coordinate_item.last_group <= delay_item[DELAY-1].last_group;
     coordinate_u8 <= lane_u8;
     coordinate_v8 <= lane_v8;
+    for (int l = 0; l < LANES; l++) begin
+      coordinate_u8_triple[l] <= 26'($signed(lane_u8[l]) * 3);
+      coordinate_v8_triple[l] <= 26'($signed(lane_v8[l]) * 3);
+    end
     coordinate_lane_valid <= lane_valid;
     coordinate_quad <= lane_quad;
   end
 
-  // Each lane takes its own copy of its quad's reciprocal, so that a reciprocal
-  // bit drives one lane's multipliers. keep stops synthesis merging the copies.
+  // The projection multiply takes the reciprocal two bits at a time, with
+  // the multiple three times u8 or v8 formed a stage ahead. Each six-bit
+  // part of the reciprocal then gives three rows and a single carry-save
+  // level before its add.
+  function automatic logic [25:0] radix4_row(
+    input logic [23:0] value,
+    input logic [25:0] triple,
+    input logic [1:0] digit
+  );
+    case (digit)
+      2'd0: radix4_row = 26'd0;
+      2'd1: radix4_row = 26'($signed(value));
+      2'd2: radix4_row = {value[23], value, 1'b0};
+      default: radix4_row = triple;
+    endcase
+  endfunction
+
+  function automatic logic [29:0] part_product(
+    input logic [23:0] value,
+    input logic [25:0] triple,
+    input logic [5:0] part
+  );
+    part_product = 30'($signed(radix4_row(value, triple, part[1:0])))
+                   + (30'($signed(radix4_row(value, triple, part[3:2]))) <<< 2)
+                   + (30'($signed(radix4_row(value, triple, part[5:4]))) <<< 4);
+  endfunction
+
+  // u8 and v8 times each six-bit part of the reciprocal
   group_plane_t scale_item;
-  logic [LANES-1:0][23:0] scale_u8;
-  logic [LANES-1:0][23:0] scale_v8;
   logic [LANES-1:0] scale_lane_valid;
-  logic [LANES-1:0][17:0] scale_reciprocal;
+  logic [LANES-1:0][17:0] lane_reciprocal;
+  logic [LANES-1:0][2:0][29:0] scale_u_part;
+  logic [LANES-1:0][2:0][29:0] scale_v_part;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_reciprocal
+    assign lane_reciprocal[l] = reciprocal[QUADS > 1 ? coordinate_quad[l] : 1'b0][l];
+  end
 
   always_ff @(posedge scale_gclk) begin
     scale_item <= coordinate_item;
-    scale_u8 <= coordinate_u8;
-    scale_v8 <= coordinate_v8;
     scale_lane_valid <= coordinate_lane_valid;
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane_reciprocal
-    (* keep *)
-    always_ff @(posedge scale_gclk) begin
-      scale_reciprocal[l] <= reciprocal[coordinate_quad[l]];
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < 3; k++) begin
+        scale_u_part[l][k] <= part_product(coordinate_u8[l], coordinate_u8_triple[l], lane_reciprocal[l][6 * k +: 6]);
+        scale_v_part[l][k] <= part_product(coordinate_v8[l], coordinate_v8_triple[l], lane_reciprocal[l][6 * k +: 6]);
+      end
     end
   end
 
   // projection, first half
   group_plane_t product_item;
   logic [LANES-1:0] product_lane_valid;
-  logic signed [LANES-1:0][32:0] product_u_low;
-  logic signed [LANES-1:0][32:0] product_u_high;
-  logic signed [LANES-1:0][32:0] product_v_low;
-  logic signed [LANES-1:0][32:0] product_v_high;
+  logic [LANES-1:0][35:0] product_u_low;
+  logic [LANES-1:0][29:0] product_u_high;
+  logic [LANES-1:0][35:0] product_v_low;
+  logic [LANES-1:0][29:0] product_v_high;
 
   always_ff @(posedge product_gclk) begin
     product_item <= scale_item;
     product_lane_valid <= scale_lane_valid;
     for (int l = 0; l < LANES; l++) begin
-      product_u_low[l] <= $signed(scale_u8[l]) * $signed({1'b0, scale_reciprocal[l][8:0]});
-      product_u_high[l] <= $signed(scale_u8[l]) * $signed({1'b0, scale_reciprocal[l][17:9]});
-      product_v_low[l] <= $signed(scale_v8[l]) * $signed({1'b0, scale_reciprocal[l][8:0]});
-      product_v_high[l] <= $signed(scale_v8[l]) * $signed({1'b0, scale_reciprocal[l][17:9]});
+      product_u_low[l] <= 36'($signed(scale_u_part[l][0])) + (36'($signed(scale_u_part[l][1])) <<< 6);
+      product_u_high[l] <= scale_u_part[l][2];
+      product_v_low[l] <= 36'($signed(scale_v_part[l][0])) + (36'($signed(scale_v_part[l][1])) <<< 6);
+      product_v_high[l] <= scale_v_part[l][2];
     end
   end
 
@@ -703,77 +745,96 @@ module mpc_coord #(
   logic [LANES-1:0][25:0] position_v;
   logic signed [LANES-1:0][42:0] sum_u;
   logic signed [LANES-1:0][42:0] sum_v;
-  logic [10:0] position_u0_group;
-  logic [12:0] position_v0;
-  logic [4:0] position_rows;
+  logic [10:0] plane_u0_group;
+  logic [12:0] plane_v0;
+  logic [4:0] plane_rows;
+  logic signed [14:0] plane_left;
+  logic signed [14:0] plane_top;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      sum_u[l] = (43'($signed(product_u_high[l])) <<< 9) + 43'($signed(product_u_low[l]));
-      sum_v[l] = (43'($signed(product_v_high[l])) <<< 9) + 43'($signed(product_v_low[l]));
+      sum_u[l] = (43'($signed(product_u_high[l])) <<< 12) + 43'($signed(product_u_low[l]));
+      sum_v[l] = (43'($signed(product_v_high[l])) <<< 12) + 43'($signed(product_v_low[l]));
     end
   end
+
+  assign plane_u0_group = product_tag ? strip_u0_group[1][product_item.plane] : strip_u0_group[0][product_item.plane];
+  assign plane_v0 = product_tag ? strip_v0[1][product_item.plane] : strip_v0[0][product_item.plane];
+  assign plane_rows = product_tag ? strip_rows[1][product_item.plane] : strip_rows[0][product_item.plane];
+  assign plane_left = 15'($signed({plane_u0_group, 3'b000}));
+  assign plane_top = 15'($signed(plane_v0));
+
+  // The window edges are turned into bounds on the texel coordinate here, so
+  // the window stage compares instead of subtracting. The second column and
+  // row of the footprint use bounds one lower.
+  logic signed [14:0] position_left;
+  logic signed [14:0] position_left_next;
+  logic signed [14:0] position_right;
+  logic signed [14:0] position_right_next;
+  logic signed [14:0] position_top;
+  logic signed [14:0] position_top_next;
+  logic signed [14:0] position_bottom;
+  logic signed [14:0] position_bottom_next;
+  logic [4:0] position_base;
 
   always_ff @(posedge position_gclk) begin
     position_item <= product_item;
     position_lane_valid <= product_lane_valid;
-    position_u0_group <= product_tag ? strip_u0_group[1][product_item.plane] : strip_u0_group[0][product_item.plane];
-    position_v0 <= product_tag ? strip_v0[1][product_item.plane] : strip_v0[0][product_item.plane];
-    position_rows <= product_tag ? strip_rows[1][product_item.plane] : strip_rows[0][product_item.plane];
+    position_left <= plane_left;
+    position_left_next <= plane_left - 15'sd1;
+    position_right <= plane_left + 15'sd64;
+    position_right_next <= plane_left + 15'sd63;
+    position_top <= plane_top;
+    position_top_next <= plane_top - 15'sd1;
+    position_bottom <= plane_top + 15'($signed({1'b0, plane_rows}));
+    position_bottom_next <= plane_top + 15'($signed({1'b0, plane_rows})) - 15'sd1;
+    position_base <= product_tag ? strip_base[1][product_item.plane] : strip_base[0][product_item.plane];
     for (int l = 0; l < LANES; l++) begin
       position_u[l] <= sum_u[l][41:16];
       position_v[l] <= sum_v[l][41:16];
     end
   end
 
-  // window column and row
+  // window column and row slot
   group_plane_t window_item;
   logic [LANES-1:0][5:0] window_column0;
   logic [LANES-1:0][5:0] window_column1;
-  logic [LANES-1:0][3:0] window_row0;
-  logic [LANES-1:0][3:0] window_row1;
+  logic [LANES-1:0][4:0] window_slot0;
+  logic [LANES-1:0][4:0] window_slot1;
   logic [LANES-1:0][3:0] window_in;
   logic [LANES-1:0][7:0] window_fu;
   logic [LANES-1:0][7:0] window_fv;
 
-  logic signed [13:0] left;
-  logic signed [12:0] top;
-  logic [4:0] rows;
-
-  assign left = {position_u0_group, 3'b000};
-  assign top = position_v0;
-  assign rows = position_rows;
-
   logic [LANES-1:0][5:0] column0;
   logic [LANES-1:0][5:0] column1;
-  logic [LANES-1:0][3:0] row0;
-  logic [LANES-1:0][3:0] row1;
+  logic [LANES-1:0][4:0] footprint_slot0;
+  logic [LANES-1:0][4:0] footprint_slot1;
   logic [LANES-1:0][3:0] footprint_in;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_window
-    logic signed [18:0] column;
-    logic signed [18:0] column_next;
-    logic signed [18:0] row;
-    logic signed [18:0] row_next;
+    logic signed [17:0] texel_u;
+    logic signed [17:0] texel_v;
+    logic [3:0] row0;
+    logic [3:0] row1;
     logic column0_in;
     logic column1_in;
     logic row0_in;
     logic row1_in;
 
-    assign column = 19'($signed(position_u[l][25:8])) - 19'(left);
-    assign column_next = column + 19'sd1;
-    assign row = 19'($signed(position_v[l][25:8])) - 19'(top);
-    assign row_next = row + 19'sd1;
+    assign texel_u = position_u[l][25:8];
+    assign texel_v = position_v[l][25:8];
 
-    assign column0_in = column[18:6] == 13'd0;
-    assign column1_in = column_next[18:6] == 13'd0;
-    assign row0_in = row[18:5] == 14'd0 && row[4:0] < rows;
-    assign row1_in = row_next[18:5] == 14'd0 && row_next[4:0] < rows;
+    assign column0_in = texel_u >= 18'(position_left) && texel_u < 18'(position_right);
+    assign column1_in = texel_u >= 18'(position_left_next) && texel_u < 18'(position_right_next);
+    assign row0_in = texel_v >= 18'(position_top) && texel_v < 18'(position_bottom);
+    assign row1_in = texel_v >= 18'(position_top_next) && texel_v < 18'(position_bottom_next);
 
-    assign column0[l] = column[5:0];
-    assign column1[l] = column_next[5:0];
-    assign row0[l] = row[3:0];
-    assign row1[l] = row_next[3:0];
+    assign column0[l] = position_u[l][13:8] - position_left[5:0];
+    assign column1[l] = column0[l] + 6'd1;
+    assign row0 = position_v[l][11:8] - position_top[3:0];
+    assign row1 = row0 + 4'd1;
+    assign footprint_slot0[l] = position_base + {1'b0, row0};
+    assign footprint_slot1[l] = position_base + {1'b0, row1};
 
     // t00, t01, t10, t11
     assign footprint_in[l][0] = position_lane_valid[l] && column0_in && row0_in;
@@ -786,8 +847,8 @@ module mpc_coord #(
     window_item <= position_item;
     window_column0 <= column0;
     window_column1 <= column1;
-    window_row0 <= row0;
-    window_row1 <= row1;
+    window_slot0 <= footprint_slot0;
+    window_slot1 <= footprint_slot1;
     window_in <= footprint_in;
     for (int l = 0; l < LANES; l++) begin
       window_fu[l] <= position_u[l][7:0];
@@ -804,18 +865,6 @@ module mpc_coord #(
   logic [LANES-1:0][3:0] request_in;
   logic [LANES-1:0][7:0] request_fu;
   logic [LANES-1:0][7:0] request_fv;
-  logic [4:0] slot_base;
-  logic [LANES-1:0][4:0] window_slot0;
-  logic [LANES-1:0][4:0] window_slot1;
-
-  assign slot_base = strip_base[window_tag][window_item.plane];
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      window_slot0[l] = slot_base + {1'b0, window_row0[l]};
-      window_slot1[l] = slot_base + {1'b0, window_row1[l]};
-    end
-  end
 
   always_ff @(posedge request_gclk) begin
     request_item <= window_item;

@@ -1,8 +1,10 @@
-module mpc_recip (
+module mpc_recip #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic advance,
   input  logic [15:0] w16,
-  output logic [17:0] r
+  output logic [COPIES-1:0][17:0] r
 );
 
   // radix-4 restoring step
@@ -89,8 +91,17 @@ module mpc_recip (
         partial[k] <= step[k][15:0];
         quotient[k] <= {quotient[k - 1][13:0], step[k][17:16]};
       end
+    end
+  end
 
-      r <= {quotient[7], step[8][17:16]};
+  // Each copy of the result drives one lane's multipliers. keep stops
+  // synthesis merging the copies.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        r[c] <= {quotient[7], step[8][17:16]};
+      end
     end
   end
 
