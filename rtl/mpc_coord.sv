@@ -76,6 +76,16 @@ module mpc_coord #(
     ORIGIN_FULL
   } origin_state_e;
 
+  // power of two in a lane multiple of the step
+  function automatic int multiple_shift(input int multiple);
+    multiple_shift = 0;
+    for (int i = 1; i < 4; i++) begin
+      if (multiple % (1 << i) == 0) begin
+        multiple_shift = i;
+      end
+    end
+  endfunction
+
   // stage advance
   logic advance;
   logic advance_next;
@@ -105,21 +115,79 @@ module mpc_coord #(
   logic fetch_running;
   logic fetch_last;
 
-  logic [2:0] multiply_valid;
-  logic [2:0][1:0] multiply_plane;
-  logic [2:0][1:0] multiply_coord;
-  logic [2:0] multiply_second;
+  logic [3:0] multiply_valid;
+  logic [3:0][1:0] multiply_plane;
+  logic [3:0][1:0] multiply_coord;
+  logic [3:0] multiply_second;
   logic [2:0] multiply_last;
   logic [27:0] operand_coefficient;
   logic [11:0] operand_position;
   logic [27:0] operand_offset;
-  logic signed [33:0] partial_low;
-  logic signed [33:0] partial_high;
+  logic [41:0] coefficient_triple;
+  logic [5:0][41:0] position_row;
+  logic [1:0][41:0] partial;
   logic [27:0] partial_offset;
-  logic signed [39:0] product;
-  logic [27:0] product_offset;
-  logic signed [41:0] accumulator;
-  logic signed [41:0] origin_sum;
+  logic [1:0][41:0] accumulator;
+  logic [1:0][41:0] total;
+  logic [41:0] origin_sum;
+
+  // carry-save adders
+  function automatic logic [1:0][41:0] compress(
+    input logic [41:0] a,
+    input logic [41:0] b,
+    input logic [41:0] c
+  );
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [1:0][41:0] reduce6(
+    input logic [5:0][41:0] rows
+  );
+    logic [1:0][41:0] first;
+    logic [1:0][41:0] second;
+    logic [1:0][41:0] third;
+
+    first = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third = compress(first[0], first[1], second[0]);
+    reduce6 = compress(third[0], third[1], second[1]);
+  endfunction
+
+  function automatic logic [1:0][41:0] reduce4(
+    input logic [1:0][41:0] first,
+    input logic [1:0][41:0] second
+  );
+    logic [1:0][41:0] partial_pair;
+
+    partial_pair = compress(first[0], first[1], second[0]);
+    reduce4 = compress(partial_pair[0], partial_pair[1], second[1]);
+  endfunction
+
+  function automatic logic [1:0][41:0] reduce9(
+    input logic [8:0][41:0] rows
+  );
+    logic [5:0][41:0] level;
+
+    for (int k = 0; k < 3; k++) begin
+      level[2 * k +: 2] = compress(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]);
+    end
+    reduce9 = reduce6(level);
+  endfunction
+
+  // radix-4 multiplier row
+  function automatic logic [41:0] radix4_row(
+    input logic [41:0] value,
+    input logic [41:0] triple,
+    input logic [1:0] digit
+  );
+    case (digit)
+      2'd0: radix4_row = 42'd0;
+      2'd1: radix4_row = value;
+      2'd2: radix4_row = value << 1;
+      default: radix4_row = triple;
+    endcase
+  endfunction
 
   assign origin_next = launched + {1'b0, sequence_active};
   assign origin_start = origin_state == ORIGIN_FREE
@@ -127,6 +195,14 @@ module mpc_coord #(
                         && strip_valid[origin_next[0]]
                         && strip_hom_valid[origin_next[0]];
   assign fetch_last = fetch_plane == 2'd3 && fetch_coord == 2'd2 && fetch_second;
+
+  assign coefficient_triple = 42'($signed(operand_coefficient)) * 3;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      position_row[k] = radix4_row(42'($signed(operand_coefficient)), coefficient_triple, operand_position[2 * k +: 2]) << (2 * k);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,45 +262,44 @@ module mpc_coord #(
   // shared origin multiplier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      multiply_valid <= 3'b000;
+      multiply_valid <= 4'b0000;
     end else begin
-      multiply_valid <= {multiply_valid[1:0], fetch_running};
+      multiply_valid <= {multiply_valid[2:0], fetch_running};
     end
   end
 
   always_ff @(posedge clk) begin
-    multiply_plane <= {multiply_plane[1:0], fetch_plane};
-    multiply_coord <= {multiply_coord[1:0], fetch_coord};
-    multiply_second <= {multiply_second[1:0], fetch_second};
+    multiply_plane <= {multiply_plane[2:0], fetch_plane};
+    multiply_coord <= {multiply_coord[2:0], fetch_coord};
+    multiply_second <= {multiply_second[2:0], fetch_second};
     multiply_last <= {multiply_last[1:0], fetch_last};
 
     operand_coefficient <= strip_hom[origin_entry][fetch_plane][3 * fetch_coord + {3'd0, fetch_second}];
     operand_position <= fetch_second ? strip_y[origin_entry] : strip_x0[origin_entry];
     operand_offset <= strip_hom[origin_entry][fetch_plane][3 * fetch_coord + 2];
 
-    partial_low <= $signed(operand_coefficient) * $signed({1'b0, operand_position[5:0]});
-    partial_high <= $signed(operand_coefficient) * $signed({1'b0, operand_position[11:6]});
+    partial <= reduce6(position_row);
     partial_offset <= operand_offset;
 
-    product <= (40'(partial_high) <<< 6) + 40'(partial_low);
-    product_offset <= partial_offset;
-
-    if (!multiply_second[2]) begin
-      accumulator <= 42'(product) + (42'($signed(product_offset)) <<< 12);
+    if (!multiply_second[1]) begin
+      accumulator <= compress(partial[0], partial[1], 42'($signed(partial_offset)) << 12);
     end
+
+    total <= reduce4(accumulator, partial);
+    origin_sum <= total[0] + total[1];
   end
 
-  assign origin_sum = accumulator + 42'(product);
-
+  // The origin values are written a cycle after the state turns full. The
+  // last of them, w' of plane 3, is first read three cycles after that.
   for (genvar p = 0; p < 4; p++) begin : g_origin_plane
     for (genvar c = 0; c < 3; c++) begin : g_origin_coord
       logic write;
       logic gclk;
 
-      assign write = multiply_valid[2]
-                     && multiply_second[2]
-                     && multiply_plane[2] == 2'(p)
-                     && multiply_coord[2] == 2'(c);
+      assign write = multiply_valid[3]
+                     && multiply_second[3]
+                     && multiply_plane[3] == 2'(p)
+                     && multiply_coord[3] == 2'(c);
 
       mpc_clock_gate gate (
         .clk(clk),
@@ -445,9 +520,12 @@ module mpc_coord #(
     .gclk(request_gclk)
   );
 
-  // The pair base of a plane is selected a stage early. That is safe because
-  // the previous pair's last item of the plane is at least three items ahead.
+  // The pair base of a plane is selected a stage early and written back a
+  // stage late. Both are safe because the same plane comes back no sooner
+  // than four items later.
   item_t launch_item;
+  item_t [DELAY-1:0] delay_item;
+  logic [DELAY-1:0][QUADS-1:0] delay_quad_valid;
   logic [27:0] step_w;
   logic signed [41:0] pair_w;
   logic [3:0][41:0] base_w;
@@ -460,6 +538,7 @@ module mpc_coord #(
 
   // w' at quad starts
   logic signed [41:0] next_pair_w;
+  logic [41:0] following_w;
   logic signed [QUADS-1:0][41:0] quad_w;
   logic [QUADS-1:0][15:0] quad_w16;
   logic [QUADS-1:0] quad_in_range;
@@ -484,7 +563,7 @@ module mpc_coord #(
     logic write;
     logic gclk;
 
-    assign write = advance && launch_valid && launch_item.plane_done && launch_item.plane == 2'(p);
+    assign write = advance && delay_valid[0] && delay_item[0].plane_done && delay_item[0].plane == 2'(p);
 
     mpc_clock_gate gate (
       .clk(clk),
@@ -496,22 +575,20 @@ module mpc_coord #(
     logic [41:0] value;
 
     always_ff @(posedge gclk) begin
-      value <= next_pair_w;
+      value <= following_w;
     end
 
     assign base_w[p] = value;
   end
 
   // reciprocals and item delay line
-  item_t [DELAY-1:0] delay_item;
-  logic [DELAY-1:0][QUADS-1:0] delay_quad_valid;
-
   always_ff @(posedge launch_gclk) begin
     for (int q = 0; q < QUADS; q++) begin
       quad_w16[q] <= quad_w[q][36:21];
     end
     delay_item <= {delay_item[DELAY-2:0], launch_item};
     delay_quad_valid <= {delay_quad_valid[DELAY-2:0], quad_in_range};
+    following_w <= next_pair_w;
   end
 
   logic [QUADS-1:0][LANES-1:0][17:0] reciprocal;
@@ -550,8 +627,14 @@ module mpc_coord #(
   logic [41:0] pair_base_v;
   logic [31:0] pair_step_u;
   logic [31:0] pair_step_v;
+  logic [LANES-1:0][31:0] odd_step_u;
+  logic [LANES-1:0][31:0] odd_step_v;
+  logic [LANES-1:0][1:0][31:0] lane_multiple_u;
+  logic [LANES-1:0][1:0][31:0] lane_multiple_v;
   logic [LANES-1:0][31:0] lane_step_u;
   logic [LANES-1:0][31:0] lane_step_v;
+  logic [41:0] following_u;
+  logic [41:0] following_v;
   logic [LANES-1:0][29:0] lane_pair_u;
   logic [LANES-1:0][29:0] lane_pair_v;
   logic origin_last;
@@ -562,12 +645,13 @@ module mpc_coord #(
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_quad;
 
-  // The steps are selected three stages ahead and the pair base two stages
-  // ahead, so each lane's coordinate takes a single add one stage ahead. A
-  // plane's base is written one stage after it is read, and the next read of
-  // that plane comes a whole pair of items later.
-  assign hom_step_u = delay_tag[DELAY-4] ? strip_hom[1][delay_item[DELAY-4].plane][0] : strip_hom[0][delay_item[DELAY-4].plane][0];
-  assign hom_step_v = delay_tag[DELAY-4] ? strip_hom[1][delay_item[DELAY-4].plane][3] : strip_hom[0][delay_item[DELAY-4].plane][3];
+  // The steps are selected four stages ahead and their odd multiples formed
+  // three stages ahead, so the lane steps are a select and each lane's
+  // coordinate a single add. A plane's u and v bases are written back two
+  // stages after they are read; the same plane comes back no sooner than four
+  // items later.
+  assign hom_step_u = delay_tag[DELAY-5] ? strip_hom[1][delay_item[DELAY-5].plane][0] : strip_hom[0][delay_item[DELAY-5].plane][0];
+  assign hom_step_v = delay_tag[DELAY-5] ? strip_hom[1][delay_item[DELAY-5].plane][3] : strip_hom[0][delay_item[DELAY-5].plane][3];
 
   always_ff @(posedge launch_gclk) begin
     item_step_u <= hom_step_u;
@@ -575,13 +659,36 @@ module mpc_coord #(
   end
 
   always_ff @(posedge launch_gclk) begin
+    for (int k = 0; k < LANES; k++) begin
+      odd_step_u[k] <= 32'($signed(item_step_u)) * (2 * k + 1);
+      odd_step_v[k] <= 32'($signed(item_step_v)) * (2 * k + 1);
+    end
+  end
+
+  // even multiples are shifted odd ones
+  localparam int PAIR_SHIFT = multiple_shift(2 * LANES);
+  localparam int PAIR_ODD = ((2 * LANES) >> PAIR_SHIFT) / 2;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_step
+    localparam int A_SHIFT = multiple_shift(l);
+    localparam int A_ODD = (l >> A_SHIFT) / 2;
+    localparam int B_SHIFT = multiple_shift(LANES + l);
+    localparam int B_ODD = ((LANES + l) >> B_SHIFT) / 2;
+
+    assign lane_multiple_u[l][0] = l == 0 ? 32'd0 : odd_step_u[A_ODD] << A_SHIFT;
+    assign lane_multiple_v[l][0] = l == 0 ? 32'd0 : odd_step_v[A_ODD] << A_SHIFT;
+    assign lane_multiple_u[l][1] = odd_step_u[B_ODD] << B_SHIFT;
+    assign lane_multiple_v[l][1] = odd_step_v[B_ODD] << B_SHIFT;
+  end
+
+  always_ff @(posedge launch_gclk) begin
     pair_base_u <= delay_item[DELAY-3].first_pair ? origin[delay_item[DELAY-3].plane][0] : base_u[delay_item[DELAY-3].plane];
     pair_base_v <= delay_item[DELAY-3].first_pair ? origin[delay_item[DELAY-3].plane][1] : base_v[delay_item[DELAY-3].plane];
-    pair_step_u <= 32'($signed(item_step_u)) * (2 * LANES);
-    pair_step_v <= 32'($signed(item_step_v)) * (2 * LANES);
+    pair_step_u <= odd_step_u[PAIR_ODD] << PAIR_SHIFT;
+    pair_step_v <= odd_step_v[PAIR_ODD] << PAIR_SHIFT;
     for (int l = 0; l < LANES; l++) begin
-      lane_step_u[l] <= delay_item[DELAY-3].group ? 32'($signed(item_step_u)) * (LANES + l) : 32'($signed(item_step_u)) * l;
-      lane_step_v[l] <= delay_item[DELAY-3].group ? 32'($signed(item_step_v)) * (LANES + l) : 32'($signed(item_step_v)) * l;
+      lane_step_u[l] <= lane_multiple_u[l][delay_item[DELAY-3].group];
+      lane_step_v[l] <= lane_multiple_v[l][delay_item[DELAY-3].group];
     end
   end
 
@@ -601,6 +708,8 @@ module mpc_coord #(
       lane_pair_u[l] <= 30'((pair_base_u + 42'($signed(lane_step_u[l]))) >>> 12);
       lane_pair_v[l] <= 30'((pair_base_v + 42'($signed(lane_step_v[l]))) >>> 12);
     end
+    following_u <= pair_base_u + 42'($signed(pair_step_u));
+    following_v <= pair_base_v + 42'($signed(pair_step_v));
   end
 
   assign origin_consumed = advance && origin_last;
@@ -622,7 +731,7 @@ module mpc_coord #(
     logic write;
     logic gclk;
 
-    assign write = advance && delay_valid[DELAY-2] && delay_item[DELAY-2].plane_done && delay_item[DELAY-2].plane == 2'(p);
+    assign write = advance && delay_valid[DELAY-1] && delay_item[DELAY-1].plane_done && delay_item[DELAY-1].plane == 2'(p);
 
     mpc_clock_gate gate (
       .clk(clk),
@@ -635,8 +744,8 @@ module mpc_coord #(
     logic [41:0] value_v;
 
     always_ff @(posedge gclk) begin
-      value_u <= pair_base_u + 42'($signed(pair_step_u));
-      value_v <= pair_base_v + 42'($signed(pair_step_v));
+      value_u <= following_u;
+      value_v <= following_v;
     end
 
     assign base_u[p] = value_u;
@@ -671,38 +780,26 @@ module mpc_coord #(
   end
 
   // The projection multiply takes the reciprocal two bits at a time, with
-  // the multiple three times u8 or v8 formed a stage ahead. Each six-bit
-  // part of the reciprocal then gives three rows and a single carry-save
-  // level before its add.
-  function automatic logic [25:0] radix4_row(
+  // the multiple three times u8 or v8 formed a stage ahead. Its nine rows are
+  // reduced to carry-save form in the scale stage, the product stage takes the
+  // carry out of the sixteen bits that the shift drops, and the position stage
+  // adds the rest.
+  function automatic logic [8:0][41:0] projection_rows(
     input logic [23:0] value,
     input logic [25:0] triple,
-    input logic [1:0] digit
+    input logic [17:0] factor
   );
-    case (digit)
-      2'd0: radix4_row = 26'd0;
-      2'd1: radix4_row = 26'($signed(value));
-      2'd2: radix4_row = {value[23], value, 1'b0};
-      default: radix4_row = triple;
-    endcase
+    for (int k = 0; k < 9; k++) begin
+      projection_rows[k] = radix4_row(42'($signed(value)), 42'($signed(triple)), factor[2 * k +: 2]) << (2 * k);
+    end
   endfunction
 
-  function automatic logic [29:0] part_product(
-    input logic [23:0] value,
-    input logic [25:0] triple,
-    input logic [5:0] part
-  );
-    part_product = 30'($signed(radix4_row(value, triple, part[1:0])))
-                   + (30'($signed(radix4_row(value, triple, part[3:2]))) <<< 2)
-                   + (30'($signed(radix4_row(value, triple, part[5:4]))) <<< 4);
-  endfunction
-
-  // u8 and v8 times each six-bit part of the reciprocal
+  // u8 and v8 times the reciprocal, carry-save
   group_plane_t scale_item;
   logic [LANES-1:0] scale_lane_valid;
   logic [LANES-1:0][17:0] lane_reciprocal;
-  logic [LANES-1:0][2:0][29:0] scale_u_part;
-  logic [LANES-1:0][2:0][29:0] scale_v_part;
+  logic [LANES-1:0][1:0][41:0] scale_u;
+  logic [LANES-1:0][1:0][41:0] scale_v;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_reciprocal
     assign lane_reciprocal[l] = reciprocal[QUADS > 1 ? coordinate_quad[l] : 1'b0][l];
@@ -712,57 +809,59 @@ module mpc_coord #(
     scale_item <= coordinate_item;
     scale_lane_valid <= coordinate_lane_valid;
     for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < 3; k++) begin
-        scale_u_part[l][k] <= part_product(coordinate_u8[l], coordinate_u8_triple[l], lane_reciprocal[l][6 * k +: 6]);
-        scale_v_part[l][k] <= part_product(coordinate_v8[l], coordinate_v8_triple[l], lane_reciprocal[l][6 * k +: 6]);
-      end
+      scale_u[l] <= reduce9(projection_rows(coordinate_u8[l], coordinate_u8_triple[l], lane_reciprocal[l]));
+      scale_v[l] <= reduce9(projection_rows(coordinate_v8[l], coordinate_v8_triple[l], lane_reciprocal[l]));
     end
   end
 
-  // projection, first half
+  // carry out of the dropped bits
   group_plane_t product_item;
   logic [LANES-1:0] product_lane_valid;
-  logic [LANES-1:0][35:0] product_u_low;
-  logic [LANES-1:0][29:0] product_u_high;
-  logic [LANES-1:0][35:0] product_v_low;
-  logic [LANES-1:0][29:0] product_v_high;
+  logic [LANES-1:0][1:0][25:0] product_u;
+  logic [LANES-1:0][1:0][25:0] product_v;
+  logic [LANES-1:0] product_u_carry;
+  logic [LANES-1:0] product_v_carry;
+  logic [LANES-1:0][16:0] dropped_u;
+  logic [LANES-1:0][16:0] dropped_v;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      dropped_u[l] = {1'b0, scale_u[l][0][15:0]} + {1'b0, scale_u[l][1][15:0]};
+      dropped_v[l] = {1'b0, scale_v[l][0][15:0]} + {1'b0, scale_v[l][1][15:0]};
+    end
+  end
 
   always_ff @(posedge product_gclk) begin
     product_item <= scale_item;
     product_lane_valid <= scale_lane_valid;
     for (int l = 0; l < LANES; l++) begin
-      product_u_low[l] <= 36'($signed(scale_u_part[l][0])) + (36'($signed(scale_u_part[l][1])) <<< 6);
-      product_u_high[l] <= scale_u_part[l][2];
-      product_v_low[l] <= 36'($signed(scale_v_part[l][0])) + (36'($signed(scale_v_part[l][1])) <<< 6);
-      product_v_high[l] <= scale_v_part[l][2];
+      product_u[l][0] <= scale_u[l][0][41:16];
+      product_u[l][1] <= scale_u[l][1][41:16];
+      product_v[l][0] <= scale_v[l][0][41:16];
+      product_v[l][1] <= scale_v[l][1][41:16];
+      product_u_carry[l] <= dropped_u[l][16];
+      product_v_carry[l] <= dropped_v[l][16];
     end
   end
 
-  // projection, second half
+  // projection sum
   group_plane_t position_item;
   logic [LANES-1:0] position_lane_valid;
   logic [LANES-1:0][25:0] position_u;
   logic [LANES-1:0][25:0] position_v;
-  logic signed [LANES-1:0][42:0] sum_u;
-  logic signed [LANES-1:0][42:0] sum_v;
   logic [10:0] plane_u0_group;
   logic [12:0] plane_v0;
   logic [4:0] plane_rows;
+  logic signed [5:0] plane_last_row;
   logic signed [14:0] plane_left;
   logic signed [14:0] plane_top;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      sum_u[l] = (43'($signed(product_u_high[l])) <<< 12) + 43'($signed(product_u_low[l]));
-      sum_v[l] = (43'($signed(product_v_high[l])) <<< 12) + 43'($signed(product_v_low[l]));
-    end
-  end
 
   assign plane_u0_group = product_tag ? strip_u0_group[1][product_item.plane] : strip_u0_group[0][product_item.plane];
   assign plane_v0 = product_tag ? strip_v0[1][product_item.plane] : strip_v0[0][product_item.plane];
   assign plane_rows = product_tag ? strip_rows[1][product_item.plane] : strip_rows[0][product_item.plane];
   assign plane_left = 15'($signed({plane_u0_group, 3'b000}));
   assign plane_top = 15'($signed(plane_v0));
+  assign plane_last_row = $signed({1'b0, plane_rows}) - 6'sd1;
 
   // The window edges are turned into bounds on the texel coordinate here, so
   // the window stage compares instead of subtracting. The second column and
@@ -787,11 +886,11 @@ module mpc_coord #(
     position_top <= plane_top;
     position_top_next <= plane_top - 15'sd1;
     position_bottom <= plane_top + 15'($signed({1'b0, plane_rows}));
-    position_bottom_next <= plane_top + 15'($signed({1'b0, plane_rows})) - 15'sd1;
+    position_bottom_next <= plane_top + 15'(plane_last_row);
     position_base <= product_tag ? strip_base[1][product_item.plane] : strip_base[0][product_item.plane];
     for (int l = 0; l < LANES; l++) begin
-      position_u[l] <= sum_u[l][41:16];
-      position_v[l] <= sum_v[l][41:16];
+      position_u[l] <= product_u[l][0] + product_u[l][1] + 26'(product_u_carry[l]);
+      position_v[l] <= product_v[l][0] + product_v[l][1] + 26'(product_v_carry[l]);
     end
   end
 
