@@ -283,7 +283,6 @@ module mpc_fill_loader (
   logic [4:0] texel_slot;
   logic [7:0] texel_addr;
   logic [7:0] bank_hit;
-  logic [7:0] bank_load;
   logic [7:0] bank_take;
   logic [7:0][3:0] queue_level;
   logic [7:0][1:0] queue_holds;
@@ -291,24 +290,48 @@ module mpc_fill_loader (
   assign texel_slot = fill_base[beat_plane] + {1'b0, beat_row};
   assign texel_addr = {beat_plane, texel_slot[4:1], beat_group[2:1]};
 
-  for (genvar b = 0; b < 8; b++) begin : g_queue
+  for (genvar b = 0; b < 8; b++) begin : g_hit
     localparam logic [2:0] BANK = b;
 
-    // the free slot loads on the column group alone, which keeps the slot
-    // parity add off the wide load enable; four banks capture, two keep.
     assign bank_hit[b] = beat_group[0] == BANK[2] && texel_slot[0] == BANK[0];
-    assign bank_load[b] = fill_tvalid && is_texel && beat_group[0] == BANK[2];
     assign bank_take[b] = beat_take && is_texel && bank_hit[b];
+  end
+
+  // A taken texel beat waits one cycle in the stage registers before its words
+  // enter the write queues. The queues sit by the banks, far from the fill
+  // pins, and the stage leaves them only registered selects to decode. The
+  // stage captures in every cycle, so the wide fields carry no enable from the
+  // port; stage_push alone says whether a word is there.
+  logic [7:0] stage_push;
+  logic [7:0] stage_addr;
+  logic stage_tag;
+  logic [255:0] stage_data;
+
+  always_ff @(posedge clk) begin
+    stage_addr <= texel_addr;
+    stage_tag <= fill_tag;
+    stage_data <= fill_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_push <= 8'h00;
+    end else begin
+      stage_push <= {8{texel_write}} & bank_hit;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_queue
+    localparam logic [2:0] BANK = b;
 
     mpc_write_queue queue (
       .clk(clk),
       .rst_n(rst_n),
-      .load(bank_load[b]),
-      .push(texel_write && bank_hit[b]),
+      .push(stage_push[b]),
       .pop(write_done[b]),
-      .load_addr(texel_addr),
-      .load_data(fill_tdata[128 * BANK[1] +: 128]),
-      .load_tag(fill_tag),
+      .load_addr(stage_addr),
+      .load_data(stage_data[128 * BANK[1] +: 128]),
+      .load_tag(stage_tag),
       .level(queue_level[b]),
       .holds(queue_holds[b]),
       .head_valid(write_valid[b]),
@@ -376,6 +399,9 @@ module mpc_fill_loader (
     for (int b = 0; b < 8; b++) begin
       tag_pending = tag_pending | queue_holds[b];
     end
+    if (stage_push != 8'h00) begin
+      tag_pending[stage_tag] = 1'b1;
+    end
   end
 
   assign head_tag = strip_valid[1] ? !fill_tag : fill_tag;
@@ -405,9 +431,13 @@ module mpc_fill_loader (
   logic known_fits;
   logic unknown_fits;
 
+  // a staged word already owns its place in the queue
+  logic [7:0][2:0] bank_words;
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_full_next[b] = (queue_level[b][3] && (!write_done[b] || bank_take[b])) || (queue_level[b][2] && bank_take[b] && !write_done[b]);
+      bank_words[b] = 3'(queue_level[b][0]) + 3'(queue_level[b][1]) + 3'(queue_level[b][2]) + 3'(queue_level[b][3]) + 3'(stage_push[b]) - 3'(write_done[b]);
+      bank_full_next[b] = bank_words[b] + 3'(bank_take[b]) >= 3'd4;
     end
   end
 

@@ -1,7 +1,6 @@
 module mpc_write_queue (
   input  logic clk,
   input  logic rst_n,
-  input  logic load,
   input  logic push,
   input  logic pop,
   input  logic [7:0] load_addr,
@@ -31,17 +30,36 @@ module mpc_write_queue (
   assign kept = pop ? {1'b0, slot_valid[3:1]} : slot_valid;
   assign shift_in = pop ? {1'b0, slot_valid[3:1]} : 4'b0000;
 
-  // the first free slot takes every offered word, before the rule checks on
-  // its beat settle; push alone decides whether the word is kept.
-  assign capture = {4{load}} & ~kept & {kept[2:0], 1'b1};
+  // an empty queue offers the pushed word to its bank at once, and keeps it
+  // only if the bank does not take it
+  logic bypass;
+  logic store;
+
+  assign bypass = !slot_valid[0];
+  assign store = push && !(bypass && pop);
+  assign capture = {4{push}} & ~kept & {kept[2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 4'b0000;
-    end else if (push) begin
+    end else if (store) begin
       slot_valid <= {kept[2:0], 1'b1};
     end else begin
       slot_valid <= kept;
+    end
+  end
+
+  // The head select sits in front of the bank pins, so each 32-bit part of
+  // the word and the address take their own registered copy of it. keep stops
+  // synthesis merging the copies.
+  logic [4:0] head_bypass;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_bypass <= 5'b11111;
+    end else begin
+      head_bypass <= {5{!store && !kept[0]}};
     end
   end
 
@@ -69,8 +87,11 @@ module mpc_write_queue (
   assign holds[1] = |(slot_valid & slot_tag);
 
   assign level = slot_valid;
-  assign head_valid = slot_valid[0];
-  assign head_addr = slot[0][135:128];
-  assign head_data = slot[0][127:0];
+  assign head_valid = slot_valid[0] || push;
+  assign head_addr = head_bypass[4] ? load_addr : slot[0][135:128];
+
+  for (genvar k = 0; k < 4; k++) begin : g_head
+    assign head_data[32 * k +: 32] = head_bypass[k] ? load_data[32 * k +: 32] : slot[0][32 * k +: 32];
+  end
 
 endmodule

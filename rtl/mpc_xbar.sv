@@ -225,23 +225,30 @@ module mpc_xbar #(
     end
   end
 
-  // Each lane selects its operand set with its own copy of op_group, a few
-  // hundred loads in all. keep stops synthesis merging the copies.
+  // Each texel of a lane selects its operand set with its own copy of
+  // op_group, and the fractions with a fifth, so that no copy drives more than
+  // 32 selects. keep stops synthesis merging the copies.
   for (genvar l = 0; l < LANES; l++) begin : g_operand_select
-    logic group;
+    logic [3:0] texel_group;
+    logic fraction_group;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        group <= 1'b0;
+        texel_group <= 4'b0000;
+        fraction_group <= 1'b0;
       end else begin
-        group <= select_slot.group;
+        texel_group <= {4{select_slot.group}};
+        fraction_group <= select_slot.group;
       end
     end
 
-    assign op_texel[l] = operand[group][l];
-    assign op_fu[l] = operand_fu[group][l];
-    assign op_fv[l] = operand_fv[group][l];
+    for (genvar t = 0; t < 4; t++) begin : g_texel
+      assign op_texel[l][t] = operand[texel_group[t]][l][t];
+    end
+
+    assign op_fu[l] = operand_fu[fraction_group][l];
+    assign op_fv[l] = operand_fv[fraction_group][l];
   end
 
   assign op_plane = operand_plane[op_group];
