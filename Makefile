@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+PYTHON_EXE ?= python3
 LANES ?= 4
 
 OUT := build/mpc
@@ -21,7 +22,7 @@ TESTS :=
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all tech synth floorplan pdn gpl place image early check-floorplan test-check-floorplan test clean-flow FORCE
+.PHONY: all tech synth floorplan pdn sources gpl place cts grt route eco final gds image early check-floorplan test-check-floorplan test clean-flow FORCE
 all: place
 
 # content stamps
@@ -68,6 +69,13 @@ pdn: $(OUT)/3_pdn.odb
 $(OUT)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(OUT)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
+# feed points for the drop check
+# the committed copy in signoff/ must equal the one from the current grid
+sources: $(OUT)/power_sources.toml
+	cmp $< signoff/mpc.sources.toml || { echo "signoff/mpc.sources.toml differs from the grid: copy $< there"; exit 1; }
+$(OUT)/power_sources.toml: $(OUT)/3_pdn.odb scripts/power_sources.tcl flow/settings.tcl
+	MPC_SOURCES_ODB=$< MPC_SOURCES=$@ $(OPENROAD) scripts/power_sources.tcl
+
 # global placement with scan
 HASH_INPUTS_gpl = $(OUT)/3_pdn.odb flow/global_place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
 $(STAMPS)/gpl.hash: $(HASH_INPUTS_gpl)
@@ -82,6 +90,60 @@ $(STAMPS)/place.hash: $(HASH_INPUTS_place)
 place: check-floorplan
 $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# clock trees
+HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl $(FLOW_SETUP)
+$(STAMPS)/cts.hash: $(HASH_INPUTS_cts)
+cts: $(OUT)/5_1_cts.odb
+$(OUT)/5_1_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# global route
+HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl $(FLOW_SETUP)
+$(STAMPS)/grt.hash: $(HASH_INPUTS_grt)
+grt: $(OUT)/5_2_global_route.odb
+$(OUT)/5_2_global_route.odb: $(STAMPS)/grt.hash
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(OUT)/5_2_global_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# detailed route and fill
+HASH_INPUTS_route = $(OUT)/5_2_global_route.odb flow/route.tcl $(FLOW_SETUP)
+$(STAMPS)/route.hash: $(HASH_INPUTS_route)
+route: $(OUT)/5_3_route.odb
+$(OUT)/5_3_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/5_3_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# eco on the routed database
+HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETUP)
+$(STAMPS)/eco.hash: $(HASH_INPUTS_eco)
+eco: $(OUT)/5_4_eco.odb
+$(OUT)/5_4_eco.odb: $(STAMPS)/eco.hash
+	MPC_EXTRACT_ODB=$(OUT)/5_3_route.odb MPC_EXTRACT_SPEF=$(OUT)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/5_4_extract.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# extraction and final views
+HASH_INPUTS_final = $(OUT)/5_4_eco.odb flow/finish.tcl $(FLOW_SETUP)
+$(STAMPS)/final.hash: $(HASH_INPUTS_final)
+final: $(OUT)/6_final.odb
+$(OUT)/6_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# gds
+# klayout reads the lefs named in the technology file relative to the def's folder
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(OUT)/6_final.gds
+$(OUT)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(OUT)
+# the banks are abstracts with no layout of their own
+$(OUT)/6_final.gds: $(OUT)/6_final.odb $(OUT)/klayout.lyt
+	rm -f $@
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mpc -rd in_def=$(OUT)/6_final.def -rd in_files="$(KIT_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(OUT)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $@
 
 # layout picture
 # a script error leaves the headless gui waiting for input, so the session is time-boxed

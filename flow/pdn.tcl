@@ -40,28 +40,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# feed points
-# one point on each M9 strap of each net, at the middle of the die, in um
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set file [open $out_dir/3_pdn.sources w]
-foreach net {VDD VSS} {
-  set points {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_pin_layer} {
-        continue
-      }
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $x $y]
-    }
-  }
-  if {![llength $points]} {
-    error "no $supply_pin_layer straps on $net"
-  }
-  puts $file "sources.$net = \[[join $points {, }]\]"
-}
-close $file
-
 write_db $out_dir/3_pdn.odb

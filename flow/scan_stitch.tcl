@@ -24,6 +24,32 @@ proc output_net {block inst} {
   return $net
 }
 
+# the tie cell and output buffer that held a scan_out low in the netlist, once nothing reads them
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_logic $input
+    }
+  }
+}
+
 # up the west half of a region and down the east half, so that each chain starts and ends near the south pins
 proc chain_order {flops} {
   set by_x [lsort -real -index 1 $flops]
@@ -76,16 +102,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[[$driver getMaster] getName] in {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {![llength [$tied getITerms]]} {
-      odb::dbNet_destroy $tied
-    }
+  if {$tied ne "NULL"} {
+    remove_dead_logic $tied
   }
   $scan_out connect $previous
   puts "scan chain $chain: [llength $flops] flops"

@@ -27,6 +27,9 @@ set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
+# supply bumps of each rail, for the drop check
+set bump_pitch 50.0
+
 # placement
 # the scan swap takes the cells to 66% of the free area, which is the floor for the target density
 set place_density 0.68
@@ -37,3 +40,27 @@ set plain_flop DFFHQN
 # placement repair
 # setup repair is capped, since paths that miss by most of a cycle are not closed by sizing and buffering
 set setup_repair_iterations 400
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 5
+
+# bank clock branch
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_padding_buffer BUFx4_ASAP7_75t_L
+set bank_clock_row_step 0.27
+set bank_advance_min 48
+set bank_advance_margin 4
+set bank_padding_step_estimate 10
+
+# global route
+set routing_adjustment 0.25
+
+# detailed route
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# eco
+set eco_setup_iterations 200
+set bank_clock_repeater_distance 60

@@ -6,6 +6,10 @@ set tech_dir $::env(TECH_DIR)
 set sdc_file $::env(MPC_SDC)
 set_thread_count $::env(NUM_THREADS)
 
+set file [open $tech_dir/clock_cells.txt]
+set clock_buffers [lsearch -all -inline [split [string trim [read $file]] "\n"] BUF*]
+close $file
+
 source $platform_dir/liberty_suppressions.tcl
 
 # timing views
@@ -50,6 +54,12 @@ proc read_constraints {} {
   if {$::unmatched_constraints} {
     error "$sdc_file: $::unmatched_constraints warnings while reading, such as patterns that match nothing"
   }
+}
+
+# the flow leaves scan_en free, so that shift paths get hold repair along with the functional ones
+proc read_flow_constraints {} {
+  read_constraints
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc set_design_rules {} {

@@ -6,14 +6,23 @@ signoff_default_goal := $(.DEFAULT_GOAL)
 
 TESTS += gpl signoff-function signoff-early
 
-.PHONY: signoff-function signoff-early
+.PHONY: signoff-function signoff-early signoff
 
-# lock, design, bench and mutants need only the sources
+# lock, design, bench, coverage and mutants need only the sources
 signoff-function:
-	signoff run signoff/mpc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the globally placed database
 signoff-early: $(OUT)/4_1_global_place.odb
 	signoff run signoff/mpc.toml --early $< -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+# the whole design to gds, the sign-off command, then the project's own checks
+# every part runs even when an earlier one fails, and the target fails if any did
+SIGNOFF_CHECKS ?=
+signoff: $(OUT)/6_final.gds
+	status=0; \
+	signoff run signoff/mpc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mpc || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 .DEFAULT_GOAL := $(signoff_default_goal)

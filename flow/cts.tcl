@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/4_place.odb
+set_design_rules
+read_flow_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the platform estimates clock wires at 51 ohm/um, nearly three times the layer that the tree is routed on
+set_wire_rc -clock -layer $clock_wire_layer
+
+# bank clock pins leave the register tree
+# they get their own early branch once the tree is built
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set pin [$inst findITerm clk]
+    lappend bank_pins $pin
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none
+detailed_placement
+
+source $flow_dir/bank_clock.tcl
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_bank_advance
+
+repair_design
+repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+
+# hold buffers on shared paths cost setup, so setup gets a second bounded pass
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_bank_advance
+report_clock_slack $out_dir/5_1_cts.rpt
+report_design_area
+global_connect
+write_db $out_dir/5_1_cts.odb

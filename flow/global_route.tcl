@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/5_1_cts.odb
+set_design_rules
+set ::clock_tree_built 1
+read_flow_constraints
+
+# congestion
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_2_congestion.rpt -verbose
+
+# repair on routed estimates
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_timing.rpt
+
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_slack $out_dir/5_2_global_route.rpt
+report_design_area
+global_connect
+write_db $out_dir/5_2_global_route.odb
