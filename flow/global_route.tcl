@@ -7,7 +7,6 @@ read_flow_constraints
 
 # congestion
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_2_congestion.rpt -verbose
 
 # repair on routed estimates
