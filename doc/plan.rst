@@ -548,7 +548,8 @@ cells gave about 195 by 158 um. The first synthesis at LANES 4 gives
 * Signal routing on M1 to M7, pins on M4 (west, east) and M5 (south).
   M1/M2 rails, an M8/M9 mesh with the supply pins on M9, and a macro grid
   reaching the banks' M4 supply pins. Static drop at most 3% per rail with
-  3 mW per bank.
+  3 mW per bank, fed at the chip's bumps: one a rail every 50 um along each
+  M9 strap, the two rails offset by half a pitch.
 
 Clocking
 --------
@@ -580,11 +581,23 @@ uncertainty.
 Each clock has one tree of chosen LVT buffers and inverters and the kit's
 clock gates. The bank clock pins are a separate early branch of
 ``clk_core`` ahead of the register tree, to give the banks' 50 ps input hold
-and the read path more room. The advance is sized at FF, where a buffer
-delay is about 0.6 of its SS value: at least 48 ps at FF, about 80 ps at SS.
-Setup of the fill write bus into the farthest bank is checked at SS with
-that advance, and the hold buffers that remain are budgeted in the band
-under the banks.
+and the read path more room. The advance is sized at FF: at least 48 ps
+there.
+
+The branch leaves the ``clk_core`` port through a root buffer, runs in
+repeaters every 60 um to a trunk buffer under the middle of the bank row,
+and ends in one leaf buffer under each pair's channel. The bank clock pins
+sit at the top of the banks, so each leaf drives about 85 um of wire and
+two 25 fF pins, and the branch alone arrives later than the registers.
+The register tree is therefore padded at its root with buffers until the
+advance at FF reaches 48 ps. A buffer delay at FF is about 0.6 of its SS
+value while the branch's wire delay changes less, so the same padding gives
+an advance of about 150 ps at SS (155 ps in run ``flow_d``). Setup into the
+banks is checked at SS with that advance.
+
+Hold buffers on bank inputs are budgeted at 14 a bank, placed in a band of
+20 um under the bank row. A bank has 138 data, address and control inputs,
+and the advance should leave nearly all of them without a hold buffer.
 
 Vt: LVT by default, SLVT on critical paths up to 35% of instances, RVT for
 leakage recovery.

@@ -1,4 +1,4 @@
-include = "signoff/mpc.limits.toml"
+include = ["signoff/mpc.limits.toml", "signoff/mpc.sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,110 @@
+Clock trees, routing and final views
+====================================
+
+The first runs of the stages after placement: ``flow/cts.tcl`` with
+``flow/bank_clock.tcl``, ``flow/global_route.tcl``, ``flow/route.tcl``,
+``flow/eco.tcl`` and ``flow/finish.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - databases
+   * - ``flow_c``
+     - 5526e2c
+     - the placed database of the placement record, used to bring up the
+       clock tree and global route scripts
+   * - ``flow_d``
+     - 37897d9, the coordinate unit's first re-timing
+     - ``make place`` from the sources, then the later stages
+
+Placement of ``flow_d``
+-----------------------
+
+The re-timed coordinate unit took placed clk_core slack from -191.6 to
+-61.0 ps and the failing endpoints from 1,438 to 80. The worst groups left
+(``scripts/worst_paths.tcl``)::
+
+   u_coord/g_recip[0].recip/r   u_coord/scale_u_part                    -61.0   19
+   u_coord/g_recip[0].recip/r   u_coord/scale_v_part                    -58.3   23
+   fill_tvalid                  u_loader/g_queue[5].queue/head_data     -39.5    2
+   fill_tuser                   u_loader/g_queue[5].queue/slot          -14.6    1
+   u_coord/launch_item          u_coord/delay_quad_valid                -11.7    1
+
+The first two are the 30-bit add behind the reciprocal's fan-out, the next
+ones decode the fill port's beat straight into the bank write queues. Both
+were changed in the RTL after this run (f640b8d, then the staged fill
+beats); ``flow_e`` places that RTL.
+
+Bank clock branch
+-----------------
+
+The banks' clock pins are taken off the register tree before the tree is
+built and hung on a branch of their own. On ``flow_c`` the first version, a
+root buffer at the port driving a trunk buffer under the bank row over
+about 280 um of unbuffered wire, arrived 68 ps after the registers' mean at
+FF::
+
+   bank clock: 0 padding buffers, advance at ff -68.2 ps
+
+Repeaters every 60 um brought that to -36.6 ps. The rest is the leaf nets:
+the clock pins sit at the top of the banks, so each leaf drives about 85 um
+of wire and two 25 fF pins, which took 117 ps at FF on its own::
+
+   bank_clock_leaf_0            Y  ff 172.0
+   g_bank[0].u_bank/ram/clk        ff 288.9
+
+The stage now pads the register tree at its root instead, measuring the
+step of one pad and then adding the rest together. On ``flow_d`` five BUFx4
+gave::
+
+   bank clock at ss: registers 529.1 ps mean, latest bank 373.7 ps, advance 155.3 ps
+   bank clock at ff: registers 336.3 ps mean, latest bank 283.7 ps, advance 52.6 ps
+
+The advance at SS is about three times that at FF, because the pads are
+cell delay and the branch is mostly wire. The specification's "about 80 ps
+at SS" assumed a branch of buffers, and now gives the measured figure.
+
+Clock tree and hold repair
+--------------------------
+
+Register latency at SS on ``flow_c`` after the tree, with clock wires
+estimated on M5, spread from 338 to 435 ps, 375 to 400 for 15,366 of the
+20,773 registers. The gated crossbar registers were the latest.
+
+The flow leaves ``scan_en`` free, so hold repair also covers the shift
+paths. Of the 9,312 hold buffers on ``flow_c``, 4,585 drive an SI pin
+straight and 3,696 drive another hold buffer, mostly in the same chains;
+1,048 drive a D pin. None drives a bank input. Hold repair with setup
+violations allowed took ``flow_c``'s setup TNS from -57 to -420 ns, so the
+stage now runs a second bounded setup repair after hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - failing
+     - hold WNS (ps)
+     - hold buffers
+     - area (um2)
+   * - ``flow_c`` after the tree
+     - -237.1
+     - -420.5
+     - 5,175
+     - -8.8
+     - 9,928
+     - 38,252
+   * - ``flow_d`` after the tree
+     - -39.8
+     - -8.0
+     - 527
+     - -24.9
+     - 11,002
+     - 38,367
+
+SS for setup, SS and FF for hold, propagated clocks, placement parasitics;
+area includes the banks' 11,236 um2. The second setup pass in ``flow_d``
+left 199 hold misses (-1.1 ns in total), which global route repairs again.
