@@ -90,7 +90,7 @@ for {set pair 0} {$pair < [llength $sorted_pins] / 2} {incr pair} {
   [lindex $first 1] connect $leaf_net
   [lindex $second 1] connect $leaf_net
 }
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 
 # the branch's wires alone can leave the banks later than the registers, so the register tree is padded at its root first
 # and the branch after it, both at the port, until the advance at FF is just above the specified minimum
@@ -122,7 +122,7 @@ while {$advance < $bank_advance_min} {
   for {set pad 0} {$pad < $count} {incr pad} {
     add_register_pad
   }
-  detailed_placement
+  detailed_placement -max_displacement $legalise_displacement
   estimate_parasitics -placement
   set previous_advance $advance
   set advance [lindex [bank_advance $bank_pins ff] 0]
@@ -150,7 +150,7 @@ while {1} {
   set first $pad
   set previous_advance $advance
   incr padding
-  detailed_placement
+  detailed_placement -max_displacement $legalise_displacement
   estimate_parasitics -placement
   set advance [lindex [bank_advance $bank_pins ff] 0]
   puts [format "bank clock: %d branch padding buffers, advance at ff %.1f ps" $padding $advance]

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 
 source $flow_dir/bank_clock.tcl
 
@@ -34,12 +34,12 @@ report_bank_advance
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 
 estimate_parasitics -placement

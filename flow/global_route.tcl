@@ -13,14 +13,14 @@ global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_2_cong
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_timing.rpt
 
 check_placement -verbose

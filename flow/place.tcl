@@ -7,14 +7,14 @@ read_constraints
 # electrical repair
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 
 # setup repair at ss
 # hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 
 estimate_parasitics -placement

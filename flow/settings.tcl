@@ -31,6 +31,8 @@ set m8_m9_cut_pitch 0.114
 set bump_pitch 50.0
 
 # placement
+# a buffer that repair puts in a channel between banks has no row within the legaliser's default 100 rows, since the banks are 311 rows tall
+set legalise_displacement {500 400}
 # the scan swap takes the cells to 66% of the free area, which is the floor for the target density
 set place_density 0.68
 set core_chains 14
