@@ -88,17 +88,18 @@ First round
      - A 50 ps bank clock advance from buffer delay shrinks to 30 ps at FF
        and leaves every bank input short of hold.
      - medium
-     - The advance is sized at FF; remaining hold buffers are budgeted
-       under the banks.
-     - clock tree run (not yet built): hold at FF on bank inputs and the
-       count of hold buffers
+     - The advance is sized at FF: the register tree is padded at its root
+       until the banks' own branch leads by at least 48 ps there. Remaining
+       hold buffers are budgeted under the banks, 14 a bank.
+     - ``flow/bank_clock.tcl`` in run ``flow_d`` (52.6 ps at FF, 155.3 ps
+       at SS); ``make targets`` counts the hold buffers on bank inputs
    * - R10
      - Asynchronously reset flops can't be scan flops on ASAP7.
      - medium
      - Only synchronisers and port handshake registers reset
        asynchronously.
-     - ``check-floorplan`` (every flop outside them on a chain); scan shift
-       simulation (not yet built)
+     - ``check-floorplan`` (every flop outside them on a chain); ``make
+       scan-shift`` on the final netlist
    * - R11
      - One reciprocal per five-pixel group at LANES 5 adds a third to the
        coordinate error.
