@@ -27,8 +27,8 @@ repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement -max_displacement $legalise_displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_4_congestion.rpt
-detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/5_4_eco_drc.rpt \
+  -droute_end_iter $route_iterations -verbose 1
 
 set file [open $out_dir/5_4_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $out_dir/5_2_global_route.odb
 set_design_rules
 
-detailed_route -output_drc $out_dir/5_3_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/5_3_route_drc.rpt \
+  -droute_end_iter $route_iterations -verbose 1
 
 # the kit's technology LEF has no antenna rules and no diode cell, so this check finds nothing to repair
 check_antennas -report_file $out_dir/5_3_antenna.rpt
