@@ -531,7 +531,9 @@ The die is near-square, aspect at most 1.3, sized from the synthesis for
 56% utilisation of cells and macros. The plan's estimate of 6,000 um2 of
 cells gave about 195 by 158 um. The first synthesis at LANES 4 gives
 23,710 um2 of cells beside the 11,236 um2 of the banks, so the die is about
-254 by 254 um. The outline is fixed at RTL freeze.
+254 by 254 um. The outline is fixed at RTL freeze from the frozen RTL's
+synthesis (run ``flow_e``): 23,255 um2 of cells and the banks give a core
+of 248.18 by 248.40 um and a die of 252.50 by 252.72 um, aspect 1.00.
 
 * North edge: the eight banks in one row, unrotated (R0 and MY), in mirrored
   pairs so that the pins of two banks face one shared vertical channel of

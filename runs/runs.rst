@@ -1,10 +1,13 @@
 Runs
 ====
 
-Implementation runs through placement. Slack is at SS with ideal clocks
-and placement parasitics; hold is not repaired before the clock tree.
-Overflow is global placement's final overflow. Area is standard-cell area
-without the banks.
+Implementation runs. Setup slack is at SS, hold at SS and FF. Up to
+placement the clocks are ideal and hold is not repaired; from the clock
+tree on they are propagated. Parasitics are the stage's own: placement
+estimates up to the clock tree, global routes at global route, OpenRCX
+after detailed routing. Overflow is the final overflow of global placement,
+or of global routing from that stage on. Area is standard-cell area without
+the banks.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +76,38 @@ without the banks.
      - 0.0996
      - not routed
      - 25,195
+   * - ``flow_d``, 37897d9
+     - placement, setup repaired
+     - -61.0
+     - -1,211
+     - -10.5
+     - 0.0988
+     - not routed
+     - 25,195
+   * - ``flow_d``
+     - clock tree, setup and hold repaired
+     - -39.8
+     - -7,979
+     - -24.9
+     -
+     - not routed
+     - 27,131
+   * - ``flow_d``
+     - global route, setup and hold repaired
+     - -92.9
+     - -9,722
+     - +4.5
+     - 0
+     - not routed
+     - 27,228
+   * - ``flow_e``, c530f16
+     - placement, setup repaired
+     - -41.4
+     - -42
+     - -16.6
+     - 0.0993
+     - not routed
+     - 25,512
 
 Records
 -------
@@ -82,3 +117,4 @@ Records
    synth_lanes
    place_lanes4
    place_flow
+   backend
