@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] wire_delay.tcl]
+
+set table_path $::env(MPC_RC_TABLE)
+set net_count $::env(MPC_RC_NETS)
+set median_limit $::env(MPC_RC_MEDIAN_PCT)
+set p95_limit $::env(MPC_RC_P95_PCT)
+
+load_routed
+read_extracted
+set worst [worst_nets [timed_nets] $net_count]
+
+set failures 0
+if {[llength $worst] < $net_count || [lindex $worst end 3] <= 0} {
+  puts "FAIL  nets: [llength $worst] nets with extracted wire delay, $net_count needed"
+  incr failures
+} else {
+  puts [format "pass  nets: the %d nets with the most extracted wire delay, %.1f to %.2f ps at ss" \
+    $net_count [lindex $worst 0 3] [lindex $worst end 3]]
+}
+
+source $table_path
+
+set report [open $::env(MPC_RC_WORK)/nets.csv w]
+puts $report "net,extracted_ps,global_route_ps,placement_ps"
+set estimated {}
+foreach {source flag} {global_route -global_routing placement -placement} {
+  estimate_parasitics $flag
+  set ratios [delay_ratios $worst]
+  dict set estimated $source $ratios
+  set errors [lmap ratio $ratios {expr {100.0 * abs($ratio - 1)}}]
+  set bias [expr {100.0 * ([percentile $ratios 0.5] - 1)}]
+  foreach name {median p95} fraction {0.5 0.95} limit [list $median_limit $p95_limit] {
+    set figure [percentile $errors $fraction]
+    set verdict [expr {$figure <= $limit ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    puts [format "%-4s  %s_%s: %.1f%% delay error (at most %.0f%%), median bias %+.1f%%" $verdict $source $name $figure $limit $bias]
+  }
+}
+foreach item $worst global [dict get $estimated global_route] placement [dict get $estimated placement] {
+  set delay [lindex $item 3]
+  puts $report [format "%s,%.3f,%.3f,%.3f" [get_full_name [lindex $item 0]] $delay [expr {$global * $delay}] [expr {$placement * $delay}]]
+}
+close $report
+
+if {$failures} {
+  puts "rc_fit: $failures failed"
+  exit 1
+}
+puts "rc_fit: all passed"
