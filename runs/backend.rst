@@ -37,6 +37,27 @@ ones decode the fill port's beat straight into the bank write queues. Both
 were changed in the RTL after this run (f640b8d, then the staged fill
 beats); ``flow_e`` places that RTL.
 
+Placement of ``flow_e``
+-----------------------
+
+``flow_e`` places c530f16: the coordinate unit in carry-save form and the
+fill beats staged ahead of the bank write queues. Synthesis gave 195,228
+cells (187,257 in ``flow_d``). Repair found 48 failing endpoints and left
+two::
+
+   clk_core   setup  -41.437519        -41.9          2
+   clk_pix    setup  580.401306          0.0          0
+   clk_ring   setup  4378.523926          0.0          0
+
+   fill_tuser    u_loader/fill_tready    -41.4    1
+   u_coord/advance    u_coord/request_arrived    -0.4    1
+
+The worst path runs from the fill port, with its 400 ps input delay, into
+the register behind ``fill_tready``. Its first placement stopped in
+detailed placement (DPL-0036) on one buffer that repair had put in the
+channel between two banks, 311 rows from the nearest row. The legaliser
+now reaches 400 rows.
+
 Bank clock branch
 -----------------
 
