@@ -129,3 +129,24 @@ stage now runs a second bounded setup repair after hold.
 SS for setup, SS and FF for hold, propagated clocks, placement parasitics;
 area includes the banks' 11,236 um2. The second setup pass in ``flow_d``
 left 199 hold misses (-1.1 ns in total), which global route repairs again.
+
+Global route
+------------
+
+``flow_d`` routed globally with no overflow; M2 and M3 carry the most, at
+44% and 45% of their derated resources::
+
+   M2             1350090        598959           44.36%             0 /  0 /  0
+   M3             1820865        826980           45.42%             0 /  0 /  0
+   Total          8102204       2186045           26.98%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1606056 um
+
+The separate ``pin_access`` pass ahead of global routing took 45 minutes
+on four threads in the ``flow_c`` trial, against 70 seconds for the global
+route itself, so the stage no longer runs it.
+
+On global-route parasitics, setup repair took clk_core from -77.8 to
+-75.8 ps (TNS -9.7 to -6.4 ns), and 1,080 hold buffers cleared every hold
+miss but took setup back to -92.9 ps, 617 endpoints. The worst endpoints
+are the projection's ``scale_u_part`` and ``scale_v_part`` behind the
+reciprocal, which the RTL after 37897d9 keeps in carry-save form.

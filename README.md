@@ -10,7 +10,7 @@ one per eye.
 
 ![placed mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the placed database of run `flow_b` (`runs/place_flow.rst`).
+The picture is the placed database of run `flow_e`, the frozen RTL (`runs/backend.rst`); pack is brown.
 
 ## RTL freeze
 
