@@ -18,7 +18,9 @@ global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# hold buffers that cost setup took flow_e from -8.8 to -92.4 ps, so hold repair keeps setup here and setup gets a second pass
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 global_route -start_incremental
 detailed_placement -max_displacement $legalise_displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_timing.rpt

@@ -150,3 +150,52 @@ On global-route parasitics, setup repair took clk_core from -77.8 to
 miss but took setup back to -92.9 ps, 617 endpoints. The worst endpoints
 are the projection's ``scale_u_part`` and ``scale_v_part`` behind the
 reciprocal, which the RTL after 37897d9 keeps in carry-save form.
+
+Detailed route
+--------------
+
+``flow_d``'s detailed route (twelve threads, at most 64 iterations) had not
+converged when this record was written. Pin access took 11 minutes, and
+each of the first iterations 22 to 28 minutes at up to 28.7 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed (min)
+   * - 0
+     - 64,138
+     - 26.4
+   * - 1
+     - 10,523
+     - 28.1
+   * - 2
+     - 8,411
+     - 21.6
+
+After iteration 2 most markers are end-of-line keep-outs and spacing on M2
+and M3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    157      0     75      0      8      0
+   EOL                  0    658      0    154      0    103      0      9      0      1
+   Metal Spacing       80    165      0   1214      0    107      0      7      0      1
+   Recheck              5    353      0    251      0     28      0      1      0      0
+   Short                0    388     14    294      2    126      1      9      0      2
+   eolKeepOut           0   3108      0    552      0    496      0     36      0      6
+
+Global routing saw M2 and M3 at 44% and 45% with the flat adjustment of
+0.25, so it does not see the crowding at the pins of cells placed at 63%
+of the core. The next run should reserve more of M2 and M3 in global
+routing, so that wires move up to M4 to M6 (22% used or less), and judge
+that at global route before another detailed route. Extraction, the ECO
+stage, the final views and GDS wait for a converged route.
+
+Global route of ``flow_e``
+--------------------------
+
+On global-route parasitics setup repair took ``flow_e`` from -29.4 to
+-8.8 ps, and then 851 hold buffers, inserted with setup violations allowed,
+took it to -92.4 ps (TNS -2.2 ns, 116 endpoints). Hold repair at global
+route now keeps setup, and setup gets a second pass after it.

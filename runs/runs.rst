@@ -108,6 +108,30 @@ the banks.
      - 0.0993
      - not routed
      - 25,512
+   * - ``flow_e``
+     - clock tree, setup and hold repaired
+     - +0.0
+     - 0
+     - -33.4
+     -
+     - not routed
+     - 27,383
+   * - ``flow_e``
+     - global route, hold repaired with setup violations allowed
+     - -92.4
+     - -2,233
+     - +3.8
+     - 0
+     - not routed
+     - 27,448
+   * - ``flow_d``
+     - detailed route, not converged
+     -
+     -
+     -
+     -
+     - 8,411 after iteration 2
+     -
 
 Records
 -------
