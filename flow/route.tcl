@@ -14,6 +14,9 @@ close $file
 # violations left here are judged by sign-off's routing check and taken up by the eco stage
 puts "detailed routing: $violations violations left"
 
+# the routed database is saved ahead of fill, so that a failed fill costs no routing
+write_db $out_dir/5_3_route_unfilled.odb
+
 # fill every row
 filler_placement $fill_cells
 check_placement -verbose

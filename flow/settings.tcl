@@ -61,7 +61,13 @@ set routing_adjustment 0.25
 
 # detailed route
 set route_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# every threshold flavour, since a row's filler must match the implant of the cells beside it (DPL-0050)
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
 
 # eco
 set eco_setup_iterations 200
