@@ -154,9 +154,9 @@ reciprocal, which the RTL after 37897d9 keeps in carry-save form.
 Detailed route
 --------------
 
-``flow_d``'s detailed route (twelve threads, at most 64 iterations) had not
-converged when this record was written. Pin access took 11 minutes, and
-each of the first iterations 22 to 28 minutes at up to 28.7 GB:
+``flow_d``'s detailed route (twelve threads, at most 64 iterations)
+converged to no violations in seven iterations, 1 hour 37 minutes with
+pin access, at up to 28.7 GB:
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +173,17 @@ each of the first iterations 22 to 28 minutes at up to 28.7 GB:
    * - 2
      - 8,411
      - 21.6
+   * - 3
+     - 216
+     - 7.9
+   * - 4
+     - 4
+     - 0.7
+   * - 5, 6 (guides, stubborn tiles)
+     - 0
+     - 0.6
 
-After iteration 2 most markers are end-of-line keep-outs and spacing on M2
+After iteration 2 most markers were end-of-line keep-outs and spacing on M2
 and M3::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
@@ -185,12 +194,24 @@ and M3::
    Short                0    388     14    294      2    126      1      9      0      2
    eolKeepOut           0   3108      0    552      0    496      0     36      0      6
 
-Global routing saw M2 and M3 at 44% and 45% with the flat adjustment of
-0.25, so it does not see the crowding at the pins of cells placed at 63%
-of the core. The next run should reserve more of M2 and M3 in global
-routing, so that wires move up to M4 to M6 (22% used or less), and judge
-that at global route before another detailed route. Extraction, the ECO
-stage, the final views and GDS wait for a converged route.
+The stage then stopped in fill, before it had saved the routed database::
+
+   [INFO ANT-0001] Found 0 pin violations.
+   detailed routing: 0 violations left
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The fill list held only the LVT fillers and decaps, and a gap beside an
+SLVT cell needs a filler of the same implant. The list now holds all three
+flavours (a fill of ``flow_e``'s placed database then placed 230,672
+fillers with a legal result), and the stage saves
+``5_3_route_unfilled.odb`` before it fills. The route was started again
+with fifteen threads; extraction, the ECO stage, the final views and GDS
+follow it.
+
+Global routing saw M2 and M3 at 44% and 45% with a flat adjustment of 0.25,
+while the detailed router's first iterations found most of their markers
+there. Reserving more of M2 and M3 in global routing, so that wires move up
+to M4 to M6 (22% used or less), should shorten the first iterations.
 
 Global route of ``flow_e``
 --------------------------

@@ -125,12 +125,12 @@ the banks.
      - not routed
      - 27,448
    * - ``flow_d``
-     - detailed route, not converged
+     - detailed route, stopped in fill before saving
      -
      -
      -
      -
-     - 8,411 after iteration 2
+     - 0 after iteration 6
      -
 
 Records
