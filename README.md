@@ -60,11 +60,15 @@ and global routing with no overflow.
 
 Open:
 
-- Detailed routing, extraction, the ECO stage, the final views, GDS and a
-  full `signoff run` in both modes. The stages exist (`flow/route.tcl`,
-  `flow/eco.tcl`, `flow/finish.tcl`, `make gds`, `make signoff`), but no
-  run has finished detailed routing. `runs/backend.rst` records how far
-  `flow_d` got.
+- Extraction, the ECO stage, the final views, GDS and a full `signoff run`
+  in both modes. The stages exist (`flow/eco.tcl`, `flow/finish.tcl`,
+  `make gds`, `make signoff`), but no run has got past detailed routing.
+  `flow_d`'s detailed route reached 0 violations in seven iterations and
+  then stopped in fill (DPL-0050) before saving; the fill list is fixed and
+  the route was started again (`runs/backend.rst`).
+- Setup after global route: hold buffers took `flow_e` from -8.8 to
+  -92.4 ps. The stage now repairs hold without allowing setup misses and
+  repairs setup again after it; that change has not been run yet.
 - The project's own checks that need a final database or netlist (scan
   shift, four-state reset, targets, RC fit, stage margins) have run only on
   development databases, and the RC fit and stage-margin tables are not
