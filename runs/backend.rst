@@ -19,6 +19,13 @@ The first runs of the stages after placement: ``flow/cts.tcl`` with
      - 37897d9, the coordinate unit's first re-timing
      - ``make place`` from the sources, then the later stages
 
+Both runs built their placed databases with ``make place``. The stages
+after it were run with ``openroad`` directly on those databases, because
+the stage stamps hash ``flow/setup.tcl`` and ``flow/settings.tcl`` and an
+edit there would have restarted make from the floorplan. Each stage read
+the scripts as committed at the time it started; the commits after a stage
+name what it changed.
+
 Placement of ``flow_d``
 -----------------------
 
