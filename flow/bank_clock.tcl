@@ -1,7 +1,3 @@
-# early clock branch for the banks
-# taken from the clk_core port ahead of the register tree, one leaf buffer under each pair's channel, padded at the root
-# until the banks see the clock the specified advance ahead of the registers' mean arrival at FF
-
 proc place_new_cell {block master name x y} {
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -35,6 +31,7 @@ proc report_bank_advance {} {
   }
 }
 
+# bank branch from the clk_core port
 set clock_net [[$block findBTerm clk_core] getNet]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
