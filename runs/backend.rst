@@ -211,9 +211,10 @@ The fill list held only the LVT fillers and decaps, and a gap beside an
 SLVT cell needs a filler of the same implant. The list now holds all three
 flavours (a fill of ``flow_e``'s placed database then placed 230,672
 fillers with a legal result), and the stage saves
-``5_3_route_unfilled.odb`` before it fills. The route was started again
-with fifteen threads; extraction, the ECO stage, the final views and GDS
-follow it.
+``5_3_route_unfilled.odb`` before it fills. A second route with the fix,
+on fifteen threads, was no faster (iteration 0 still took over 22 minutes)
+and could not finish inside the session. Extraction, the ECO stage, the
+final views and GDS follow a saved route.
 
 Global routing saw M2 and M3 at 44% and 45% with a flat adjustment of 0.25,
 while the detailed router's first iterations found most of their markers

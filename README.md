@@ -64,8 +64,8 @@ Open:
   in both modes. The stages exist (`flow/eco.tcl`, `flow/finish.tcl`,
   `make gds`, `make signoff`), but no run has got past detailed routing.
   `flow_d`'s detailed route reached 0 violations in seven iterations and
-  then stopped in fill (DPL-0050) before saving; the fill list is fixed and
-  the route was started again (`runs/backend.rst`).
+  then stopped in fill (DPL-0050) before saving. The fill list is fixed and
+  the routed database is now saved ahead of fill (`runs/backend.rst`).
 - Setup after global route: hold buffers took `flow_e` from -8.8 to
   -92.4 ps. The stage now repairs hold without allowing setup misses and
   repairs setup again after it; that change has not been run yet.
