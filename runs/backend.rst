@@ -228,3 +228,18 @@ On global-route parasitics setup repair took ``flow_e`` from -29.4 to
 -8.8 ps, and then 851 hold buffers, inserted with setup violations allowed,
 took it to -92.4 ps (TNS -2.2 ns, 116 endpoints). Hold repair at global
 route now keeps setup, and setup gets a second pass after it.
+
+Gate-level checks on ``flow_e``
+-------------------------------
+
+On the netlist written from ``flow_e``'s placed database, where the stitch
+script had removed the tie and buffer left on each ``scan_out``, both own
+gate-level checks passed in Icarus::
+
+   15    351       odd      351  pass
+   SCAN SHIFT PASS: 16 chains over 1679 cycles
+   XPROP PASS: 6 control outputs known from reset recovery to 3995 ns
+
+On ``flow_c``'s placed netlist, stitched before that change, every chain
+had ended in X, because the old tie still drove ``scan_out`` beside the
+chain.
