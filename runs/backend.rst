@@ -227,7 +227,14 @@ Global route of ``flow_e``
 On global-route parasitics setup repair took ``flow_e`` from -29.4 to
 -8.8 ps, and then 851 hold buffers, inserted with setup violations allowed,
 took it to -92.4 ps (TNS -2.2 ns, 116 endpoints). Hold repair at global
-route now keeps setup, and setup gets a second pass after it.
+route now keeps setup, and setup gets a second pass after it. Run again
+that way, 563 hold buffers cleared every hold miss and setup ended at
+-2.8 ps::
+
+   clk_core setup: wns -2.799538 ps, tns -9.1 ps, 4 failing endpoints
+   clk_pix setup: wns 528.265015 ps, tns 0.0 ps, 0 failing endpoints
+   clk_ring setup: wns 4348.337402 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns 3.828993 ps, tns 0.0 ps, 0 failing endpoints
 
 Gate-level checks on ``flow_e``
 -------------------------------

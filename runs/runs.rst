@@ -132,6 +132,14 @@ the banks.
      -
      - 0 after iteration 6
      -
+   * - ``flow_e``
+     - global route, hold repair keeping setup, second setup pass
+     - -2.8
+     - -9
+     - +3.8
+     - 0
+     - not routed
+     - 27,448
 
 Records
 -------

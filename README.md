@@ -22,8 +22,9 @@ synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan).
 
 Function figures come from the RTL of c530f16 (`signoff run --only
 lock,design,bench,coverage,mutants`). Implementation figures come from run
-`flow_e` of the same RTL through the clock tree, and from run `flow_d`
-(RTL 37897d9, the previous step of the coordinate unit) beyond it; both are
+`flow_e` of the same RTL through global route, and from run `flow_d`
+(RTL 37897d9, the previous step of the coordinate unit) for detailed
+routing; both are
 recorded in `runs/backend.rst`. The design is not signed off: no run has
 reached GDS and no full `signoff run` has been made.
 
@@ -32,10 +33,10 @@ reached GDS and no full `signoff run` has been made.
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met (RTL) |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | met (RTL) |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -41.4 ps after placement, +0.005 ps after the clock tree (`flow_e`); -92.9 ps at global route (`flow_d`) | within 5% at placement; open after routing |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +552 ps after the clock tree (`flow_e`) | met before routing |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.36 ns after the clock tree (`flow_e`) | met before routing |
-| hold, 10 ps, SS and FF | no violation | -33.4 ps after the clock tree (`flow_e`); +4.5 ps at global route (`flow_d`) | open until routed and extracted |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -41.4 ps after placement, +0.005 ps after the clock tree, -2.8 ps at global route (`flow_e`) | within 5% at placement; open after routing |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +528 ps at global route (`flow_e`) | met before routing |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.35 ns at global route (`flow_e`) | met before routing |
+| hold, 10 ps, SS and FF | no violation | -33.4 ps after the clock tree, +3.8 ps at global route (`flow_e`) | open until routed and extracted |
 | bank clock advance | at least 48 ps at FF | 48.1 ps at FF, 147.4 ps at SS (`flow_e`) | met before routing |
 | hold buffers on bank inputs | at most 14 a bank | 0 after the clock tree (`flow_c`) | met before routing |
 | size | about 50,000 instances | 195,228 cells at LANES 4 (`flow_e`) | missed, see `runs/synth_lanes.rst` and `signoff/pending` |
@@ -66,9 +67,6 @@ Open:
   `flow_d`'s detailed route reached 0 violations in seven iterations and
   then stopped in fill (DPL-0050) before saving. The fill list is fixed and
   the routed database is now saved ahead of fill (`runs/backend.rst`).
-- Setup after global route: hold buffers took `flow_e` from -8.8 to
-  -92.4 ps. The stage now repairs hold without allowing setup misses and
-  repairs setup again after it; that change has not been run yet.
 - The project's own checks that need a final database or netlist (scan
   shift, four-state reset, targets, RC fit, stage margins) have run only on
   development databases, and the RC fit and stage-margin tables are not
