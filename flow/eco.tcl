@@ -19,13 +19,74 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   exit
 }
 
+# each signal net's pins, with their cells' masters and places, so that the nets that repair touches are known
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
 # repair in place, then route only what changed
+set block [ord::get_db_block]
 remove_fillers
+set signatures_before [net_signatures $block]
+set places_before [cell_places $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# hold repair keeps setup, as at global route
+repair_timing -hold -hold_margin $hold_margin
+
+# only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement $legalise_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# a net whose pins, cells or places changed loses its wires and is routed again
+set rerouted 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/5_4_congestion.rpt
 detailed_route -output_drc $out_dir/5_4_eco_drc.rpt \
   -droute_end_iter $route_iterations -verbose 1
