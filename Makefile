@@ -22,7 +22,7 @@ TESTS :=
 
 include $(wildcard mk/*.mk)
 
-.PHONY: all tech synth floorplan pdn sources gpl place cts grt route eco final gds image early check-floorplan test-check-floorplan test clean-flow FORCE
+.PHONY: all tech synth floorplan pdn sources gpl place cts grt route eco final gds image image-final early check-floorplan test-check-floorplan test clean-flow FORCE
 all: place
 
 # content stamps
@@ -151,6 +151,13 @@ image: $(OUT)/4_place.png
 $(OUT)/4_place.png: $(OUT)/4_place.odb scripts/layout_image.tcl
 	rm -f $@
 	MPC_IMAGE_ODB=$< MPC_IMAGE=$@ MPC_IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init -threads $(NUM_CORES) scripts/layout_image.tcl
+	convert $@ -colors 16 PNG8:$@
+
+# the final picture shows the routing too
+image-final: $(OUT)/6_final.png
+$(OUT)/6_final.png: $(OUT)/6_final.odb scripts/layout_image.tcl
+	rm -f $@
+	MPC_IMAGE_ODB=$< MPC_IMAGE=$@ MPC_IMAGE_WIDTH=800 MPC_IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -threads $(NUM_CORES) scripts/layout_image.tcl
 	convert $@ -colors 16 PNG8:$@
 
 # checks
