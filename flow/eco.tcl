@@ -49,6 +49,7 @@ proc cell_places {block} {
 
 # repair in place, then route only what changed
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 set signatures_before [net_signatures $block]
 set places_before [cell_places $block]
@@ -86,7 +87,51 @@ dict for {name pins} [net_signatures $block] {
   }
   incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets to route again"
+
+# a cell beside a new or changed one can lose the access point that its routed pins used
+# (DRT-1231 on SE pins of untouched flops stopped flow_e's first eco), so the nets of its neighbours are routed again too
+# the margin is set here rather than in settings.tcl, whose every edit reruns the flow from the floorplan
+set eco_neighbour_margin 0.5
+set margin [expr {round($eco_neighbour_margin * $dbu)}]
+set rows [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCoreAutoPlaceable] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+}
+set neighbours [dict create]
+foreach item $changed {
+  lassign $item y x0 x1
+  foreach entry [dict get $rows $y] {
+    lassign $entry xa xb inst
+    if {$xb >= $x0 - $margin && $xa <= $x1 + $margin} {
+      dict set neighbours [$inst getName] $inst
+    }
+  }
+}
+set neighbour_nets 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr neighbour_nets
+    }
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets to route again,\
+  $neighbour_nets more on [dict size $neighbours] cells beside the [llength $changed] new or changed ones"
 global_route -end_incremental -congestion_report_file $out_dir/5_4_congestion.rpt
 detailed_route -output_drc $out_dir/5_4_eco_drc.rpt \
   -droute_end_iter $route_iterations -verbose 1
