@@ -25,6 +25,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["fill_tuser[11]"]
+reason = "bit 11 of fill_tuser is reserved and zero on every beat kind (doc/interface.rst, fill_tuser); the port's width is fixed by the block's interface"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo*write_code*", "u_fifo*release_code*"]
