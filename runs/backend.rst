@@ -250,3 +250,184 @@ gate-level checks passed in Icarus::
 On ``flow_c``'s placed netlist, stitched before that change, every chain
 had ended in X, because the old tie still drove ``scan_out`` beside the
 chain.
+
+Detailed route of ``flow_e``
+----------------------------
+
+``flow_e``'s global-routed database (RTL c530f16) was routed in detail on
+twelve threads with ``flow/route.tcl`` as committed: no violations after nine
+iterations, 1 hour 12 minutes (pin access and iteration 0 about 25
+minutes), at up to 28.4 GB. No antenna violation was found, and fill placed
+219,385 fillers with a legal result::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   detailed routing: 0 violations left
+   [INFO DPL-0001] Placed 219385 filler instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed (min)
+   * - 0
+     - 47,230
+     - 22.4
+   * - 1
+     - 9,629
+     - 22.7
+   * - 2
+     - 7,850
+     - 18.0
+   * - 3
+     - 224
+     - 6.4
+   * - 4 to 8
+     - 7, 4, 3, 3, 0
+     - 1.5
+
+Total wire length 1,290,475 um, 2,216,857 vias.
+
+First ECO of ``flow_e``
+-----------------------
+
+OpenRCX parasitics of the routed database (2 minutes 40 seconds) gave, at
+SS for setup and SS and FF for hold::
+
+   clk_core   setup   -6.282752        -85.8         53
+   clk_pix    setup  548.943787          0.0          0
+   clk_ring   setup  4353.783203          0.0          0
+   clk_core   hold   -18.762880       -605.8        154
+   clk_pix    hold     3.528483          0.0          0
+   clk_ring   hold     5.847711          0.0          0
+
+The hold misses are scan paths into SI pins at FF, between flops whose
+extracted clock arrivals differ by up to 84 ps (``window_item[2]`` at 295.9
+ps, ``delay_item[61]`` at 379.8 ps); global route had estimated them with
+5 ps to spare. The setup misses are the coordinate unit's
+``request_arrived`` and the loader's strip registers behind ``fill_tuser``,
+at most 6.3 ps.
+
+The ECO stage then ran repair on the extracted parasitics: 158 buffers on
+92 nets with slew misses, 11 resized cells for setup, and 785 hold buffers
+for 713 endpoints within the 5 ps hold margin; 944 cells more and 1,833
+nets to route again. Detailed routing of the whole block then took 17
+minutes for pin access, and its iteration 0 went from no violations to
+3,602 (at 35 GB on eight threads) and stopped, 50 minutes into the stage::
+
+   [ERROR DRT-1231] Pin u_coord/g_origin_plane\[3\].g_origin_coord\[1\].value\[22\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_loader/g_queue\[2\].queue/slot\[61\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 92 DRT-1231
+
+Both pins belong to flops that the repair had not touched, whose nets
+therefore kept their wires. Cells placed beside them in legalisation had
+taken the access points that those wires used. The stage now also strips
+the wires of every net on a cell within 0.5 um of a new or changed cell in
+its row; it has not run with that change yet. Each ECO route costs a whole
+pass of the detailed router over the block (about 20 minutes an iteration
+here), so the larger remedy lies before routing: hold estimated within a
+few picoseconds of the extracted clock tree at global route (the layer RC
+fit, or a larger hold margin there) would leave the ECO little to do.
+
+Because the ECO stage failed, ``flow_e``'s final views, GDS and first full
+sign-off run were made from the routed database as it stood before the ECO
+(``5_3_route.odb`` copied as ``5_4_eco.odb`` by hand), with
+``flow/finish.tcl`` and the same KLayout command as ``make gds``.
+
+Sign-off run of ``flow_e``
+--------------------------
+
+``signoff run signoff/mpc.toml -j 8`` on ``flow_e``'s final database, GDS
+and netlist (configuration of commit 9db0722, before the ``fill_tuser[11]``
+entry), in both modes at SS, TT and FF. The checks that had reported after
+55 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 145 s
+   OPEN  size         1 of 2 items passed, 146 s
+   PASS  bench        17 of 17 items passed, 153 s
+   FAIL  structure    5 of 6 items passed, 177 s
+   PASS  coverage     4 of 4 items passed, 181 s
+   PASS  grid         7 of 7 items passed, 385 s
+   PASS  equiv        6 of 6 items passed, 460 s
+   PASS  mutants      2 of 2 items passed, 483 s
+   PASS  placement    4 of 4 items passed, 589 s
+   PASS  crossings    11 of 11 items passed, 669 s
+   PASS  macros       7 of 7 items passed, 1293 s
+   PASS  lvs          7 of 7 items passed, 1428 s
+   FAIL  rtl          5 of 6 items passed, 1789 s
+   PASS  gatesim      24 of 24 items passed, 1865 s
+   PASS  power        5 of 5 items passed, 2385 s
+   FAIL  electrical   6 of 13 items passed, 3021 s
+   PASS  parasitics   3 of 3 items passed, 3043 s
+   FAIL  slack        38 of 45 items passed, 3062 s
+   PASS  ir           2 of 2 items passed, 3076 s
+   PASS  corners      11 of 11 items passed, 3078 s
+   PASS  drc          3 of 3 items passed, 3266 s
+
+The drc check ran its deck on 136 of the die's 676 windows. The misses and
+their causes:
+
+- structure: ``fill_tuser[11]`` is unread. The interface reserves it as zero
+  on every beat kind, so it is now listed under ``[[allow]]``.
+- rtl: seven ``u_coord.window_in`` bits, the footprint's second column,
+  differ from the RTL. They compare the texel column with
+  ``position_left_next`` and ``position_right_next``, whose three low bits
+  load a constant 1 (``plane_left`` is a multiple of 8); synthesis tied those
+  bits off, so from a free start state the netlist and the RTL disagree. A
+  trial with the six bits under ``[[retimed]]`` (``--only rtl``, a separate
+  output folder) ended in an error, since nothing behind them changes in the
+  random cycles::
+
+     error run: nothing behind [[retimed]] changed in the random cycles (u_coord.window_in[11], ...)
+
+  The fix is in the RTL: register only bits 14:3 of those bounds.
+- electrical, slew: 369 pins over 0.32 ns at SS. 71 are clock-gate SE pins
+  on the ``scan_mode`` port net (up to 2.0 ns): the port drives 80 pins with
+  no buffer, since the flow never buffers ports and ``repair_design`` does
+  not repair a net driven by a port. The rest are long register outputs
+  and their loads, up to 0.40 ns on extracted parasitics, which the ECO
+  stage's ``repair_design`` would have taken (it found 92 nets).
+- electrical, port_buffers: 54 ports meet logic directly, for the same
+  reason. The flow needs ``buffer_ports`` in placement, with ``scan_mode``
+  freed from case analysis for it, since ``buffer_ports`` skips such inputs.
+- slack::
+
+     setup/func/SS: -0.006283 ns, u_coord/advance$_DFF_P_/QN to u_coord/request_arrived[14]$_DFF_P_/D; 3 of 47460 endpoints miss
+     hold/func/SS:  -0.004881 ns, g_bank[4].u_bank/ram/rd_out[90] to u_xbar/g_bank[4].word[90]$_DFF_P_/D; 9 of 47417 endpoints miss
+     hold/func/FF:  -0.018763 ns, u_coord/window_item[2]$_DFF_P_/QN to u_coord/delay_item[61]$_DFF_P_/SI; 148 of 47417 endpoints miss
+     hold/shift/SS: -0.11067 ns, scan_in[0] to u_coord/partial[34]$_DFF_P_/SI; 90 of 70516 endpoints miss
+
+  The functional-mode hold misses on SI pins are the scan paths that the
+  ECO was to repair. The shift-mode misses start at ``scan_in`` ports: the
+  functional SDC that the flow reads bounds ``scan_in`` by a maximum delay
+  only, so no stage saw their hold budget from the shift mode's SDC.
+
+The routing, clocks, levels, goals, faults and record checks had not
+reported when these lines were written; the clock check's constraint
+audit had run for over an hour on one thread a mode.
+
+Own checks on the same database and netlist (``make ... REPORT_DB=`` the
+run's folder, ``NETLIST=`` its netlist)::
+
+   SCAN SHIFT PASS: 16 chains over 1679 cycles
+   XPROP PASS: 6 control outputs known from reset recovery to 3995 ns
+   targets: all passed (SLVT 52220 of 210877 cells; utilisation 62.7% final)
+   FAIL  global_route_p95: 38.2% delay error (at most 25%), median bias -0.3%
+   FAIL  placement_median: 18.7% delay error (at most 10%), median bias +0.0%
+   FAIL  placement_p95: 75.9% delay error (at most 25%), median bias +0.0%
+
+The RC fit meets the median at global route (10.0%). One set of per-layer
+values cannot follow net-to-net spread from coupling and via counts, and the
+placement estimate has no layer assignment, so the 95th percentiles stay
+far from 25%. The stage-margin table came from this run
+(``flow/stage_margins.csv``): placement 136 ps, clock tree 31 ps, global
+route 11 ps, routed on global-route parasitics 14 ps.
+
+A replay of commit 6329c1e by ``make`` in an empty build folder
+(synthesis, floorplan, grid and placement on three threads, the clock tree
+on three, global route on six) gave reports byte for byte equal to
+``flow_e``'s at placement, clock tree and global route. Its detailed route
+was stopped after seven minutes to leave memory for the ECO (35 GB on
+eight threads, against 28 GB for the first route on twelve).

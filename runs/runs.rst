@@ -140,6 +140,30 @@ the banks.
      - 0
      - not routed
      - 27,448
+   * - ``flow_e``
+     - detailed route and fill, timed on OpenRCX parasitics
+     - -6.3
+     - -86
+     - -18.8
+     - 0
+     - 0 after iteration 8
+     - 27,448
+   * - ``flow_e``
+     - ECO stage, stopped in detailed routing on DRT-1231
+     -
+     -
+     -
+     -
+     - 3,602 in iteration 0
+     -
+   * - ``flow_e``
+     - final views and GDS from the routed database (no ECO), full sign-off run
+     - -6.3
+     - -86
+     - -18.8 (func, FF); -110.7 (shift, SS)
+     - 0
+     - 0 (sign-off drc)
+     - 27,448
 
 Records
 -------

@@ -8,46 +8,60 @@ It is one hardened block, `mpc`, on ASAP7 with eight `fakeram_256x128`
 banks, for 1.0 GHz at SS (0.63 V, 100 C). The chip carries two instances,
 one per eye.
 
-![placed mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
+![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the placed database of run `flow_e`, the frozen RTL (`runs/backend.rst`); pack is brown.
+The picture is the final database of run `flow_e`, the frozen RTL, routed
+and filled (`make image-final`; the unit colours cover most of the wiring);
+pack is brown.
 
 ## RTL freeze
 
 The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
 report, a review or a failing test. The outline is fixed from that RTL's
-synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan).
+synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan). One change is
+called for by the sign-off run of `flow_e` and not yet made: the rtl check's
+miss on constant-loaded window bounds (`signoff/pending`).
 
 ## Targets and results
 
 Function figures come from the RTL of c530f16 (`signoff run --only
 lock,design,bench,coverage,mutants`). Implementation figures come from run
-`flow_e` of the same RTL through global route, and from run `flow_d`
-(RTL 37897d9, the previous step of the coordinate unit) for detailed
-routing; both are
-recorded in `runs/backend.rst`. The design is not signed off: no run has
-reached GDS and no full `signoff run` has been made.
+`flow_e` of the same RTL, the first to reach GDS, and from its full
+`signoff run signoff/mpc.toml` (both modes, every corner), with the flow and
+sign-off configuration of commit 9db0722 plus the `fill_tuser[11]` entry of
+bf1bf97. `flow_e` was made by `make` through placement and by hand with the
+committed stage scripts after it (`runs/backend.rst`); a replay of the same
+commit by `make` from an empty build folder reproduced its placement, clock
+tree and global route reports exactly. Its ECO stage stopped in detailed
+routing, so the final views come from the routed database without it. The
+design is not signed off: the verdict of that run is SIGNOFF FAIL, and every
+miss now stands in `signoff/pending` with its figure.
 
-| target | specification | measured | state |
+| target | specification | measured (`flow_e`, final) | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
-| coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met (RTL) |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | met (RTL) |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -41.4 ps after placement, +0.005 ps after the clock tree, -2.8 ps at global route (`flow_e`) | within 5% at placement; open after routing |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +528 ps at global route (`flow_e`) | met before routing |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.35 ns at global route (`flow_e`) | met before routing |
-| hold, 10 ps, SS and FF | no violation | -33.4 ps after the clock tree, +3.8 ps at global route (`flow_e`) | open until routed and extracted |
-| bank clock advance | at least 48 ps at FF | 48.1 ps at FF, 147.4 ps at SS (`flow_e`) | met before routing |
-| hold buffers on bank inputs | at most 14 a bank | 0 after the clock tree (`flow_c`) | met before routing |
-| size | about 50,000 instances | 195,228 cells at LANES 4 (`flow_e`) | missed, see `runs/synth_lanes.rst` and `signoff/pending` |
-| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00; 59.6% after placement, 63% after the clock tree | met |
+| coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | met |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -6.3 ps, 3 endpoints | missed by 0.6% |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +549 ps | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.35 ns | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | func -18.8 ps (FF, 148 endpoints); shift -110.7 ps (SS, 90 endpoints from `scan_in`) | missed |
+| slew | 0.32 ns | 369 pins over at SS, up to 2.0 ns on the `scan_mode` net | missed |
+| port buffers | every port | 54 ports without | missed |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank) | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power pass | met |
+| bank clock advance | at least 48 ps at FF | 48.1 ps at FF, 147.4 ps at SS (clock tree) | met |
+| hold buffers on bank inputs | at most 14 a bank | 0 | met |
+| size | about 50,000 instances | 195,228 cells at LANES 4; 169,790 without buffers and ties | missed, see `runs/synth_lanes.rst` |
+| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00; 56.3% at the floorplan, 62.7% final | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
-| layers | signals M1 to M7 (M2 to M7 used) | as specified; no global-route overflow (`flow_d`) | met at global route |
-| scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring (`flow_e`) | met at placement |
-| SLVT share | at most 35% of instances | 26.3% (51,395 of 195,509) after placement (`flow_e`) | met at placement |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
+| scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
+| SLVT share | at most 35% of instances | 24.8% (52,220 of 210,877) | met |
+| RTL against netlist | equal | equiv passes; rtl: 7 registers differ from a free start state | missed |
+| layer RC fit | 10% median, 25% 95th percentile | global route 10.0% and 38.2%; placement 18.7% and 75.9% | missed |
+| stage margins | each stage within its margin | table generated from `flow_e` (`flow/stage_margins.csv`) | see `signoff/pending` |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
-| IR drop, DRC, LVS, extracted timing, RC fit, stage margins | see `doc/plan.rst` | not run | open |
 
 ## Status
 
@@ -55,24 +69,35 @@ Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
 full line and branch coverage, 27 of 30 mutants and 20 of 20 control mutants
-caught), the FIFO-level test, the flow through placement with placed timing
-at SS within 5% of the period, the clock tree with the banks' early branch,
-and global routing with no overflow.
+caught), the FIFO-level test, and the first full pass of the flow: placement,
+clock trees with the banks' early branch, global and detailed routing with
+no violations, fill, extraction, final views, GDS and a full sign-off run in
+both modes at every corner, with DRC, LVS, IR drop, power, grid,
+equivalence, crossings and gate-level simulation passing. The own checks ran
+on `flow_e`'s final database and netlist: scan shift through all 16 chains,
+the four-state reset check and the targets pass; the RC fit misses.
 
-Open:
+Open (`signoff/pending` holds each with its figure):
 
-- Extraction, the ECO stage, the final views, GDS and a full `signoff run`
-  in both modes. The stages exist (`flow/eco.tcl`, `flow/finish.tcl`,
-  `make gds`, `make signoff`), but no run has got past detailed routing.
-  `flow_d`'s detailed route reached 0 violations in seven iterations and
-  then stopped in fill (DPL-0050) before saving. The fill list is fixed and
-  the routed database is now saved ahead of fill (`runs/backend.rst`).
-- The project's own checks that need a final database or netlist (scan
-  shift, four-state reset, targets, RC fit, stage margins) have run only on
-  development databases, and the RC fit and stage-margin tables are not
-  generated (`signoff/pending`).
+- Timing: setup at SS misses by 6.3 ps on 3 endpoints; hold misses on scan
+  paths between clock branches that extraction moved apart (func, FF,
+  -18.8 ps) and from the `scan_in` ports in shift mode (-110.7 ps), which
+  the flow's constraints give no hold budget.
+- The ECO stage: its first run on `flow_e` stopped in detailed routing on
+  DRT-1231. It now also reroutes the nets of cells beside each change; that
+  has not run yet.
+- Electrical: the `scan_mode` port net is unbuffered (slew up to 2.0 ns at
+  clock-gate SE pins), and 54 ports meet logic without a buffer; the flow
+  needs a port-buffer step that also covers inputs under case analysis.
+- The rtl check: seven window-stage registers read six bounds bits that load
+  a constant and that synthesis ties off; the RTL is to stop registering them.
+- The layer RC fit misses its 95th percentiles and the placement median, and
+  the fitted table is not yet used by the flow.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
+- `make signoff` has not yet run end to end from an empty build folder: the
+  replay of this commit by `make` reached global route, identical to
+  `flow_e`.
 
 ## Building
 
@@ -87,6 +112,7 @@ for the rest.
 | `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails |
+| `make image-final` | the picture of the final database, with its wiring |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make sources` | compares the supply feed points in `signoff/mpc.sources.toml` with the built grid |
 | `make fifo-test` | FIFO depth at DEPTH and DEPTH-1 with the depth overridden |
