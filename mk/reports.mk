@@ -19,7 +19,10 @@ reports_default_goal := $(.DEFAULT_GOAL)
 
 SIGNOFF_CHECKS += targets rc-fit stage-margins
 
-.PHONY: targets test-targets rc-fit rc-fit-table stage-margins stage-margins-table
+# the margin check's own test needs no database
+TESTS += test-stage-margins
+
+.PHONY: targets test-targets rc-fit rc-fit-table stage-margins stage-margins-table test-stage-margins
 
 # targets
 # the hold buffer budget is a tenth of a bank's 138 data, address and control inputs, in a 20 um band under the row
@@ -88,5 +91,9 @@ stage-margins: $(STAGES:%=$(STAGE_OUT)/%.csv)
 # the table is committed, so it is written only on request
 stage-margins-table: $(STAGES:%=$(STAGE_OUT)/%.csv)
 	python3 scripts/stage_margins/margins.py $(STAGE_OUT)/final.csv $(foreach stage,$(STAGES),$(stage)=$(STAGE_OUT)/$(stage).csv) --table $(STAGE_TABLE) --write
+
+# passes within the margins, fails beyond one and on a missing endpoint
+test-stage-margins:
+	tests/stage_margins/run.sh $(REPORTS)/test_stage_margins
 
 .DEFAULT_GOAL := $(reports_default_goal)
