@@ -868,8 +868,10 @@ module mpc_coord #(
   // row of the footprint use bounds one lower.
   logic signed [14:0] position_left;
   logic signed [14:0] position_left_next;
+  logic [11:0] position_left_next_high;
   logic signed [14:0] position_right;
   logic signed [14:0] position_right_next;
+  logic [11:0] position_right_next_high;
   logic signed [14:0] position_top;
   logic signed [14:0] position_top_next;
   logic signed [14:0] position_bottom;
@@ -880,9 +882,9 @@ module mpc_coord #(
     position_item <= product_item;
     position_lane_valid <= product_lane_valid;
     position_left <= plane_left;
-    position_left_next <= plane_left - 15'sd1;
+    position_left_next_high <= plane_left[14:3] - 12'd1;
     position_right <= plane_left + 15'sd64;
-    position_right_next <= plane_left + 15'sd63;
+    position_right_next_high <= plane_left[14:3] + 12'd7;
     position_top <= plane_top;
     position_top_next <= plane_top - 15'sd1;
     position_bottom <= plane_top + 15'($signed({1'b0, plane_rows}));
@@ -893,6 +895,13 @@ module mpc_coord #(
       position_v[l] <= product_v[l][0] + product_v[l][1] + 26'(product_v_carry[l]);
     end
   end
+
+  // plane_left is a multiple of 8, so the two next-column bounds above end in
+  // 3'b111 and only their bits 14:3 are registered: a register that loads a
+  // constant is tied off by synthesis, and the netlist then differs from the
+  // RTL from any start state in which it holds another value
+  assign position_left_next = {position_left_next_high, 3'b111};
+  assign position_right_next = {position_right_next_high, 3'b111};
 
   // window column and row slot
   group_plane_t window_item;
