@@ -57,9 +57,19 @@ proc read_constraints {} {
 }
 
 # the flow leaves scan_en free, so that shift paths get hold repair along with the functional ones
+# scan_in gets the shift mode's hold budget as well, from the clock's mean arrival as in that mode's constraints
+# the functional constraints bound scan_in by a maximum delay only, and that exception leaves its hold paths unchecked, so it is lifted here
 proc read_flow_constraints {} {
   read_constraints
   unset_case_analysis [get_ports scan_en]
+  set scan_clocks [dict create clk_core {} clk_pix {scan_in[14]} clk_ring {scan_in[15]}]
+  for {set chain 0} {$chain < 14} {incr chain} {
+    dict lappend scan_clocks clk_core "scan_in\[$chain\]"
+  }
+  dict for {clock ports} $scan_clocks {
+    unset_path_exceptions -from [get_ports $ports]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
+  }
 }
 
 proc set_design_rules {} {
