@@ -404,9 +404,25 @@ their causes:
   functional SDC that the flow reads bounds ``scan_in`` by a maximum delay
   only, so no stage saw their hold budget from the shift mode's SDC.
 
-The routing, clocks, levels, goals, faults and record checks had not
-reported when these lines were written; the clock check's constraint
-audit had run for over an hour on one thread a mode.
+The rest reported after 1 hour 55 minutes in all (the constraint audit of
+exceptions, constrained and clocks took about 35 minutes a mode on one
+thread, routing about 25 minutes more)::
+
+   PASS  exceptions   3 of 3 items passed, 5318 s
+   PASS  constrained  19 of 19 items passed, 5320 s
+   PASS  clocks       22 of 22 items passed, 5320 s
+   PASS  sdc          22 of 22 items passed, 5321 s
+   PASS  routing      6 of 6 items passed, 6872 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mpc: run once with --record, and commit it
+   figures: bench_pixels_per_kcycle=832 synth_cells=1.8612e+05 die_area_um2=63813 core_area_um2=61649 cell_area_um2=27241 wire_length_um=1.2905e+06 power_mw=136.33 period_ns=1 setup_slack_ns=-0.006283 hold_slack_ns=-0.11067 ...
+   SIGNOFF FAIL mpc (not signed off): 23 passed; failed: rtl, structure, slack, electrical, record; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No ``runs/signoff.csv`` is recorded yet: the figures of a run without the
+ECO stage are not the ones to hold later runs to.
 
 Own checks on the same database and netlist (``make ... REPORT_DB=`` the
 run's folder, ``NETLIST=`` its netlist)::
@@ -431,3 +447,21 @@ on three, global route on six) gave reports byte for byte equal to
 ``flow_e``'s at placement, clock tree and global route. Its detailed route
 was stopped after seven minutes to leave memory for the ECO (35 GB on
 eight threads, against 28 GB for the first route on twelve).
+
+Changes from the sign-off run of ``flow_e``
+-------------------------------------------
+
+- RTL (9076f04, after the freeze, for the rtl check): only bits 14:3 of
+  ``position_left_next`` and ``position_right_next`` are registered. Lock,
+  design, bench (832 pixels per 1,000 cycles), coverage and mutants pass on
+  it (``signoff run --only lock,design,bench,coverage,mutants``).
+- Flow constraints (c958055): ``scan_in`` takes the shift mode's hold
+  budget (input delay 0 from the clock's mean arrival) and loses the
+  functional maximum-delay exception, under which OpenSTA reported no hold
+  path from the port at all. On ``flow_e``'s global-route database the
+  flow then reports the sign-off's worst shift path::
+
+     u_coord/partial[34]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  616.1  502.1 -113.9 (VIOLATED)
+
+  against -110.7 ps at SS in the sign-off run; 13 of the 14 core chains'
+  first flops miss, the pixel and ring chains pass.

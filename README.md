@@ -18,9 +18,13 @@ pack is brown.
 
 The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
 report, a review or a failing test. The outline is fixed from that RTL's
-synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan). One change is
-called for by the sign-off run of `flow_e` and not yet made: the rtl check's
-miss on constant-loaded window bounds (`signoff/pending`).
+synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan). One change
+came after the freeze, with its reason from the sign-off run of `flow_e`:
+commit 9076f04 registers only bits 14:3 of the coordinate unit's next-column
+window bounds, whose low bits always load 3'b111 and which synthesis tied
+off, so that the rtl check found seven registers differing from the RTL.
+Lock, design, bench (832), coverage and mutants pass on it; it has not yet
+been through the flow.
 
 ## Targets and results
 
@@ -34,8 +38,11 @@ committed stage scripts after it (`runs/backend.rst`); a replay of the same
 commit by `make` from an empty build folder reproduced its placement, clock
 tree and global route reports exactly. Its ECO stage stopped in detailed
 routing, so the final views come from the routed database without it. The
-design is not signed off: the verdict of that run is SIGNOFF FAIL, and every
-miss now stands in `signoff/pending` with its figure.
+design is not signed off. The verdict of that run (1 hour 55 minutes on
+eight threads) was `SIGNOFF FAIL mpc (not signed off): 23 passed; failed:
+rtl, structure, slack, electrical, record; open: size`. The structure miss
+(`fill_tuser[11]`, reserved) is answered by an `[[allow]]` entry since; every
+other miss now stands in `signoff/pending` with its figure.
 
 | target | specification | measured (`flow_e`, final) | state |
 |---|---|---|---|
@@ -48,10 +55,10 @@ miss now stands in `signoff/pending` with its figure.
 | hold, 10 ps, SS, TT and FF, both modes | no violation | func -18.8 ps (FF, 148 endpoints); shift -110.7 ps (SS, 90 endpoints from `scan_in`) | missed |
 | slew | 0.32 ns | 369 pins over at SS, up to 2.0 ns on the `scan_mode` net | missed |
 | port buffers | every port | 54 ports without | missed |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank) | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power pass | met |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (136.3 mW) and routing pass | met |
 | bank clock advance | at least 48 ps at FF | 48.1 ps at FF, 147.4 ps at SS (clock tree) | met |
 | hold buffers on bank inputs | at most 14 a bank | 0 | met |
-| size | about 50,000 instances | 195,228 cells at LANES 4; 169,790 without buffers and ties | missed, see `runs/synth_lanes.rst` |
+| size | about 50,000 instances | 186,120 cells at LANES 4 in the synthesised netlist; 169,790 without buffers and ties | missed, see `runs/synth_lanes.rst` |
 | outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00; 56.3% at the floorplan, 62.7% final | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
@@ -59,7 +66,7 @@ miss now stands in `signoff/pending` with its figure.
 | SLVT share | at most 35% of instances | 24.8% (52,220 of 210,877) | met |
 | RTL against netlist | equal | equiv passes; rtl: 7 registers differ from a free start state | missed |
 | layer RC fit | 10% median, 25% 95th percentile | global route 10.0% and 38.2%; placement 18.7% and 75.9% | missed |
-| stage margins | each stage within its margin | table generated from `flow_e` (`flow/stage_margins.csv`) | see `signoff/pending` |
+| stage margins | each stage within its margin | placement 136 ps, clock tree 31, global route 11, routed on global routes 14 (`flow/stage_margins.csv`, from `flow_e`) | check passes on `flow_e`, whose own figures made the table |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
 
@@ -81,16 +88,18 @@ Open (`signoff/pending` holds each with its figure):
 
 - Timing: setup at SS misses by 6.3 ps on 3 endpoints; hold misses on scan
   paths between clock branches that extraction moved apart (func, FF,
-  -18.8 ps) and from the `scan_in` ports in shift mode (-110.7 ps), which
-  the flow's constraints give no hold budget.
+  -18.8 ps) and from the `scan_in` ports in shift mode (-110.7 ps). The
+  flow's constraints now give `scan_in` the shift mode's hold budget (the
+  functional maximum-delay bound had left its hold paths unchecked); that
+  has been checked on `flow_e`'s global-route database and not yet run.
 - The ECO stage: its first run on `flow_e` stopped in detailed routing on
   DRT-1231. It now also reroutes the nets of cells beside each change; that
   has not run yet.
 - Electrical: the `scan_mode` port net is unbuffered (slew up to 2.0 ns at
-  clock-gate SE pins), and 54 ports meet logic without a buffer; the flow
-  needs a port-buffer step that also covers inputs under case analysis.
-- The rtl check: seven window-stage registers read six bounds bits that load
-  a constant and that synthesis ties off; the RTL is to stop registering them.
+  clock-gate SE pins), and 54 ports meet logic without a buffer. Placement
+  now buffers every port, with the test controls freed from case analysis
+  for it; no run has reached sign-off with it.
+- The rtl check: the RTL change of 9076f04 is not yet through the flow.
 - The layer RC fit misses its 95th percentiles and the placement median, and
   the fitted table is not yet used by the flow.
 - The block is about four times the planned 50,000 instances, above the
