@@ -4,6 +4,12 @@ read_db $out_dir/4_1_global_place.odb
 set_design_rules
 read_constraints
 
+# every port meets a buffer
+# buffer_ports skips inputs under case analysis, so the test controls are freed for it
+unset_case_analysis [get_ports {scan_mode scan_en}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
