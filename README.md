@@ -32,12 +32,14 @@ Function figures come from the RTL of c530f16 (`signoff run --only
 lock,design,bench,coverage,mutants`). Implementation figures come from run
 `flow_e` of the same RTL, the first to reach GDS, and from its full
 `signoff run signoff/mpc.toml` (both modes, every corner), with the flow and
-sign-off configuration of commit 9db0722 plus the `fill_tuser[11]` entry of
-bf1bf97. `flow_e` was made by `make` through placement and by hand with the
-committed stage scripts after it (`runs/backend.rst`); a replay of the same
-commit by `make` from an empty build folder reproduced its placement, clock
-tree and global route reports exactly. Its ECO stage stopped in detailed
-routing, so the final views come from the routed database without it. The
+sign-off configuration of commit 6329c1e. `flow_e` was made by `make`
+through placement and by hand with the committed stage scripts after it
+(`runs/backend.rst`); a replay of 6329c1e by `make` from an empty build
+folder reproduced its placement, clock tree and global route reports
+exactly. Commits 9076f04, c958055 and 0a2f67b (an RTL change, scan_in hold
+budgets, port buffers) came after that run and have not been through a full
+run. `flow_e`'s ECO stage stopped in detailed routing, so its final views
+come from the routed database without it. The
 design is not signed off. The verdict of that run (1 hour 55 minutes on
 eight threads) was `SIGNOFF FAIL mpc (not signed off): 23 passed; failed:
 rtl, structure, slack, electrical, record; open: size`. The structure miss
@@ -105,8 +107,7 @@ Open (`signoff/pending` holds each with its figure):
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - `make signoff` has not yet run end to end from an empty build folder: the
-  replay of this commit by `make` reached global route, identical to
-  `flow_e`.
+  replay of 6329c1e by `make` reached global route, identical to `flow_e`.
 
 ## Building
 
