@@ -465,3 +465,27 @@ Changes from the sign-off run of ``flow_e``
 
   against -110.7 ps at SS in the sign-off run; 13 of the 14 core chains'
   first flops miss, the pixel and ring chains pass.
+
+Placement with port buffers (``flow_f``)
+----------------------------------------
+
+``make place`` on four threads, in the replay's build folder, with the RTL
+of 9076f04 and the placement stage of 0a2f67b (synthesis, floorplan, grid
+and global placement rerun by their hashes). ``buffer_ports`` put a buffer
+on every port but the clocks::
+
+   [INFO RSZ-0027] Inserted 326 BUFx2_ASAP7_75t_L input buffers.
+   [INFO RSZ-0028] Inserted 113 BUFx2_ASAP7_75t_L output buffers.
+
+and after placement repair every port's net reaches only buffers, but for
+the unread ``fill_tuser[11]`` (441 of 442 signal ports, by a script over
+the placed database). Placed timing at SS with ideal clocks::
+
+   clk_core   setup   -8.051782         -8.1          1
+   clk_pix    setup  528.650452          0.0          0
+   clk_ring   setup  4375.497559          0.0          0
+
+against -41.4 ps (2 endpoints) for ``flow_e``. Design area 36,817 um2
+(``flow_e`` 36,748), utilisation 59.7%, SLVT 54,876 of 196,123 cells
+(28.0%). The run stops at placement; the clock tree and the later stages
+follow in the next run.

@@ -164,6 +164,14 @@ the banks.
      - 0
      - 0 (sign-off drc)
      - 27,448
+   * - ``flow_f``, 9076f04 and 0a2f67b
+     - placement, port buffers, setup repaired
+     - -8.1
+     - -8
+     - -2.0
+     - 0.0994
+     - not routed
+     - 25,581
 
 Records
 -------
