@@ -18,10 +18,12 @@ signoff-early: $(OUT)/4_1_global_place.odb
 
 # the whole design to gds, the sign-off command, then the project's own checks
 # every part runs even when an earlier one fails, and the target fails if any did
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
 SIGNOFF_CHECKS ?=
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/6_final.gds
 	status=0; \
-	signoff run signoff/mpc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mpc || status=1; \
+	signoff run signoff/mpc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mpc || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
