@@ -20,9 +20,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 # hold buffers that cost setup took flow_e from -8.8 to -92.4 ps, so hold repair keeps setup here and setup gets a second pass
 # flow_e's hold went from +3.8 ps here to -18.8 ps at FF on OpenRCX parasitics (scan SI paths whose clock branches moved up to 84 ps apart),
-# which left 785 hold buffers to its ECO stage: this stage repairs to a margin that covers that change
+# which left 785 hold buffers to its ECO stage, so this stage repairs to a wider margin
+# a 25 ps margin put 25,656 endpoints under it on flow_f, against 764 at 5 ps, so the ECO stage keeps the rest
 # the margin is set here rather than in settings.tcl, whose every edit reruns the flow from the floorplan
-set global_route_hold_margin 25
+set global_route_hold_margin 10
 repair_timing -hold -hold_margin $global_route_hold_margin
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 global_route -start_incremental
