@@ -19,10 +19,10 @@ reports_default_goal := $(.DEFAULT_GOAL)
 
 SIGNOFF_CHECKS += targets rc-fit stage-margins
 
-# the margin check's own test needs no database
-TESTS += test-stage-margins
+# the margin and rc fit checks' own tests need no database
+TESTS += test-stage-margins test-rc-fit
 
-.PHONY: targets test-targets rc-fit rc-fit-table stage-margins stage-margins-table test-stage-margins
+.PHONY: targets test-targets rc-fit rc-fit-table test-rc-fit stage-margins stage-margins-table test-stage-margins
 
 # targets
 # the hold buffer budget is a tenth of a bank's 138 data, address and control inputs, in a 20 um band under the row
@@ -57,6 +57,10 @@ rc-fit: $(RC_ODB)
 rc-fit-table: $(RC_ODB)
 	@mkdir -p $(REPORTS)/rc_fit
 	$(RC_ENV) MPC_RC_TABLE=$(RC_TABLE) $(REPORT_OPENROAD) scripts/rc_fit/fit.tcl 2>&1 | tee $(REPORTS)/rc_fit/fit.log; test $${PIPESTATUS[0]} -eq 0
+
+# fails on a missing table, database or parasitics file
+test-rc-fit: $(TECH)/dont_use.txt
+	OUT=$(OUT) TECH=$(TECH) SDC=$(SDC) NUM_THREADS=$(REPORT_THREADS) tests/rc_fit/run.sh $(REPORTS)/test_rc_fit
 
 # stage margins
 STAGES := place cts global_route route

@@ -5,6 +5,13 @@ set net_count $::env(MPC_RC_NETS)
 set median_limit $::env(MPC_RC_MEDIAN_PCT)
 set p95_limit $::env(MPC_RC_P95_PCT)
 
+# inputs, ahead of the long database read
+foreach path [list $table_path $::env(MPC_RC_ODB) $::env(MPC_RC_SPEF)] {
+  if {$path ne "" && ![file readable $path]} {
+    error "rc_fit: cannot read $path"
+  }
+}
+
 load_routed
 read_extracted
 set worst [worst_nets [timed_nets] $net_count]

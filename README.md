@@ -119,7 +119,7 @@ for the rest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
+| `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails |
 | `make image-final` | the picture of the final database, with its wiring |
