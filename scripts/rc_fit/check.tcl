@@ -25,15 +25,21 @@ if {[llength $worst] < $net_count || [lindex $worst end 3] <= 0} {
     $net_count [lindex $worst 0 3] [lindex $worst end 3]]
 }
 
+# wire capacitance in fF, to tell a capacitance miss from a resistance or topology miss
+set scene [sta::cmd_scene]
+proc wire_caps {worst} {
+  lmap item $worst {expr {[[lindex $item 0] wire_capacitance $::scene max] * 1e15}}
+}
+set caps [dict create extracted [wire_caps $worst]]
+
 source $table_path
 
-set report [open $::env(MPC_RC_WORK)/nets.csv w]
-puts $report "net,extracted_ps,global_route_ps,placement_ps"
 set estimated {}
 foreach {source flag} {global_route -global_routing placement -placement} {
   estimate_parasitics $flag
   set ratios [delay_ratios $worst]
   dict set estimated $source $ratios
+  dict set caps $source [wire_caps $worst]
   set errors [lmap ratio $ratios {expr {100.0 * abs($ratio - 1)}}]
   set bias [expr {100.0 * ([percentile $ratios 0.5] - 1)}]
   foreach name {median p95} fraction {0.5 0.95} limit [list $median_limit $p95_limit] {
@@ -42,12 +48,29 @@ foreach {source flag} {global_route -global_routing placement -placement} {
     if {$verdict eq "FAIL"} {
       incr failures
     }
-    puts [format "%-4s  %s_%s: %.1f%% delay error (at most %.0f%%), median bias %+.1f%%" $verdict $source $name $figure $limit $bias]
+    puts [format "%-4s  %s_%s: %.2f%% delay error (at most %.0f%%), median bias %+.1f%%" $verdict $source $name $figure $limit $bias]
   }
+
+  # misses beyond the limit either way
+  set high 0
+  set low 0
+  foreach ratio $ratios {
+    if {$ratio > 1 + $p95_limit / 100.0} {
+      incr high
+    } elseif {$ratio < 1 - $p95_limit / 100.0} {
+      incr low
+    }
+  }
+  puts [format "      %s: %d nets estimated more than %.0f%% high, %d more than %.0f%% low" $source $high $p95_limit $low $p95_limit]
 }
-foreach item $worst global [dict get $estimated global_route] placement [dict get $estimated placement] {
-  set delay [lindex $item 3]
-  puts $report [format "%s,%.3f,%.3f,%.3f" [get_full_name [lindex $item 0]] $delay [expr {$global * $delay}] [expr {$placement * $delay}]]
+
+set report [open $::env(MPC_RC_WORK)/nets.csv w]
+puts $report "net,type,fanout,extracted_ps,global_route_ps,placement_ps,extracted_ff,global_route_ff,placement_ff"
+foreach item $worst global [dict get $estimated global_route] placement [dict get $estimated placement] \
+    extracted_cap [dict get $caps extracted] global_cap [dict get $caps global_route] placement_cap [dict get $caps placement] {
+  lassign $item net db_net driver delay
+  puts $report [format "%s,%s,%d,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f" [get_full_name $net] [$db_net getSigType] [llength [sta::net_load_pins $net]] \
+    $delay [expr {$global * $delay}] [expr {$placement * $delay}] $extracted_cap $global_cap $placement_cap]
 }
 close $report
 
