@@ -489,3 +489,137 @@ against -41.4 ps (2 endpoints) for ``flow_e``. Design area 36,817 um2
 (``flow_e`` 36,748), utilisation 59.7%, SLVT 54,876 of 196,123 cells
 (28.0%). The run stops at placement; the clock tree and the later stages
 follow in the next run.
+
+Layer RC fit on ``flow_e``
+--------------------------
+
+``make rc-fit`` on ``flow_e``'s final database and sign-off SPEF (the 1,000
+nets with the most extracted wire delay, 22.6 to 719.6 ps at SS)::
+
+   pass  global_route_median: 9.96% delay error (at most 10%), median bias -0.3%
+   FAIL  global_route_p95: 38.20% delay error (at most 25%), median bias -0.3%
+   FAIL  placement_median: 18.74% delay error (at most 10%), median bias +0.0%
+   FAIL  placement_p95: 75.85% delay error (at most 25%), median bias +0.0%
+
+The global routes are not the cause. Their length on M2 to M7 is within
+1% of the detailed route's at the median and 3% at the 95th percentile, and
+958 of the nets have most of their length on the same layer in both. Nor is
+it a group of nets: the 12 clock nets, the 20 scan-enable nets with a load
+that the estimate reaches with almost no wire (EST-0026 names the missing
+routes to such pins) and the 21 port nets make up 18 of the 141 nets beyond
+25%, and without them the 95th percentile is still 37.1%.
+
+The misses are net by net. Of the 141 nets, 90 are estimated high. Their
+estimated wire capacitance is 27% above the extracted one at the median,
+which points to fewer neighbouring wires than their layers' average. Many
+are bank address and clock nets, which run in the channels between the
+banks, scan port nets and long buffered loader nets. Coupling is most of a wire's capacitance in this kit
+(42.0 of the 47.5 fF of ``scan_in[10]``), so the extracted capacitance per
+micron on one layer spreads widely. Among the 4,000 nets with the most wire
+delay, for those with nine tenths of their length on one layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nets
+     - fF/um, 5th percentile
+     - median
+     - 95th percentile
+   * - M3
+     - 95
+     - 0.115
+     - 0.166
+     - 0.207
+   * - M4
+     - 35
+     - 0.140
+     - 0.198
+     - 0.238
+   * - M5
+     - 82
+     - 0.121
+     - 0.182
+     - 0.240
+   * - M6
+     - 30
+     - 0.173
+     - 0.219
+     - 0.260
+
+``bank_clock_leaf_net_0``, 86 um on M3 between two banks, extracts to
+7.7 fF against 16.4 fF estimated, and its delay is estimated 41% high.
+
+The other 51 are estimated low, most of them where the extraction lumps
+capacitance. OpenRCX keeps a straight wire as one resistor (``max_merge_res`` only
+merges) and puts the wire's coupling capacitance on one of its two nodes.
+On ``scan_in[10]`` one 1,973 ohm M6 resistor carries 41.9 fF at its far
+node, so the extracted delay (101.7 ps) is close to twice that of the same
+wire with its capacitance spread along it. Over the single-load nets the
+extracted wire delay is 1.20 times R (C/2 + C pin) of the net at the median
+(0.95 to 1.44 from the 5th to the 95th percentile), the estimate 0.97 times
+(0.77 to 1.15). Sharing each node's capacitance out to the ends of its
+resistors lowers the Elmore delay by more than 15% on 278 of the 1,000
+nets and on 37 of the 51.
+
+Neither depends on the layer, so no layer table follows them. OpenRCX's
+resistance itself is exact per layer (within 0.1% at the 95th percentile
+over the 1,000 nets, as layer resistance over the routed length plus a
+resistance per via close to the kit's). The fitted resistances (M2 69.8,
+M3 41.2, M4 25.8, M5 22.5, M6 13.3, M7 14.6 ohm/um) lie above OpenRCX's
+(29.7, 31.3, 18.0, 19.0, 11.9 and 12.5 ohm/um), because they also carry the
+pin wiring and vias that the global routes leave out and the lumped
+coupling. OpenRCX's own values leave the estimate 26% low. The fit takes
+the resistance of V2 to V6 off before fitting. Taking off V1 as well, which
+the estimate also adds, lowers M2 to 59.5 ohm/um and made both figures a
+little worse, so the table was kept. A search over the twelve values of
+the table (R and C of M2 to M7), on the 1,000 nets themselves and to the
+95th percentile, gave a table that measured 36.1% at a median of 10.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - global route median
+     - global route 95th
+     - placement median
+     - placement 95th
+   * - ``flow/rc_fit.tcl`` as fitted
+     - 9.96%
+     - 38.2%
+     - 18.7%
+     - 75.9%
+   * - fit with V1 taken off too
+     - 10.03%
+     - 38.6%
+     - 18.7%
+     - 75.9%
+   * - OpenRCX's layer resistance, fitted capacitance
+     - 26.3%
+     - 43.5%
+     - 18.7%
+     - 75.9%
+   * - best of the search on the 1,000 nets
+     - 10.7%
+     - 36.1%
+     - 18.7%
+     - 75.9%
+
+The placement estimate has one resistance and capacitance for every layer,
+while OpenRCX's resistance runs from 11.9 ohm/um on M6 to 31.3 ohm/um on
+M3 and long nets go up, so its spread is larger still. Its figures did not
+move with any of the tables, since ``set_wire_rc`` was the same in each.
+
+The check stays failing, since the 95th percentile at 25% cannot be met on
+this block with a layer table. Its figures now carry two decimals, because
+the fit with V1 printed a failing median as 10.0%. Its report gives each
+net's type, fanout and the extracted and estimated wire capacitance in
+``nets.csv``, and the log the count of nets estimated high and low beyond
+the limit::
+
+   global_route: 90 nets estimated more than 25% high, 51 more than 25% low
+   placement: 228 nets estimated more than 25% high, 131 more than 25% low
+
+Not checked: the estimate from the router's own routes at global route,
+which has the pins that the saved guides miss, and the clock nets with
+their own layer values.

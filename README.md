@@ -103,7 +103,10 @@ Open (`signoff/pending` holds each with its figure):
   for it; no run has reached sign-off with it.
 - The rtl check: the RTL change of 9076f04 is not yet through the flow.
 - The layer RC fit misses its 95th percentiles and the placement median, and
-  the fitted table is not yet used by the flow.
+  the fitted table is not yet used by the flow. No layer table meets the
+  95th percentile on this block, since wire capacitance follows each net's
+  neighbours and OpenRCX lumps a straight wire's coupling at one end. The
+  best table found reached 36.1% (`runs/backend.rst`).
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - `make signoff` has not yet run end to end from an empty build folder: the
