@@ -103,7 +103,10 @@ Open (`signoff/pending` holds each with its figure):
   for it; no run has reached sign-off with it.
 - The rtl check: the RTL change of 9076f04 is not yet through the flow.
 - The layer RC fit misses its 95th percentiles and the placement median, and
-  the fitted table is not yet used by the flow.
+  the fitted table is not yet used by the flow. No layer table meets the
+  95th percentile on this block, since wire capacitance follows each net's
+  neighbours and OpenRCX lumps a straight wire's coupling at one end. The
+  best table found reached 36.1% (`runs/backend.rst`).
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - `make signoff` has not yet run end to end from an empty build folder: the
@@ -119,7 +122,7 @@ for the rest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
+| `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails |
 | `make image-final` | the picture of the final database, with its wiring |
