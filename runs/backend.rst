@@ -623,3 +623,50 @@ the limit::
 Not checked: the estimate from the router's own routes at global route,
 which has the pins that the saved guides miss, and the clock nets with
 their own layer values.
+
+Clock tree and global route of ``flow_f``
+-----------------------------------------
+
+``make grt`` on eight threads continued from ``flow_f``'s placement. The
+clock tree stage repaired hold on 7,622 endpoints with 11,439 buffers
+(10,224 for ``flow_e``), nearly all on scan SI pins. Its hold repair still
+allows setup misses, and one of its buffers went on the port net of
+``fill_tuser[2]``, which then carried the worst setup path::
+
+   clk_core setup: wns -39.191319 ps, tns -39.2 ps, 1 failing endpoints
+   clk_core hold: wns -19.118513 ps, tns -132.0 ps, 19 failing endpoints
+
+The global-route stage first ran with a hold margin of 25 ps, from the
+change that ``flow_e`` saw between global route and extraction (+3.8 ps to
+-18.8 ps at FF). That margin put 25,656 endpoints under it, against 764 at
+5 ps for ``flow_e``, and the run was stopped in its hold repair. On
+``flow_e``'s own databases, the 155 endpoints that miss hold on extracted
+parasitics had 5.0 to 25.0 ps at global route, and lost a median of 12.0 ps
+(worst 32.8 ps). Repair to 10 ps there would have left about 118 of them
+to the ECO stage, and to 15 ps about 31. The margin was set to 10 ps, so
+that the ECO stage takes the rest.
+
+With 10 ps, 4,513 endpoints were under the margin, and the repair, which
+keeps setup, took 55 minutes and placed 36 buffers::
+
+   [INFO RSZ-0046] Found 4513 endpoints with hold violations.
+       final |       0 |      36 |            0 |    +0.8% |   2.760 |   0.000 | u_loader/fill_tready$_DFF_PN0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The stage ended with no overflow (26.8% of the M2 to M7 resources in use)
+and::
+
+   clk_core setup: wns -21.524672 ps, tns -27.4 ps, 7 failing endpoints
+   clk_core hold: wns 0.593053 ps, tns 0.0 ps, 0 failing endpoints
+
+All seven setup misses start at ``fill_tuser[2]``. The port's only load is
+the clock-tree stage's hold buffer ``hold13418`` (BUFx12f, 19.5 ps at SS),
+which feeds both a chain of hold buffers to ``u_loader/mark_plane[0]`` and,
+through a second buffer from synthesis (``u_loader/_17662_``, 24.0 ps), the
+loader's ready logic. The capture flop ``u_loader/fill_tready`` sits on a
+clock leaf 79 ps earlier than the mean register arrival that the port's
+input delay counts from. Setup repair left the path at -21.5 ps. The cause
+is the clock-tree stage's hold repair, which allows setup misses, and the
+change that it calls for (hold repair there keeping setup, as at global
+route) reruns the flow from the clock tree, so it was left to the next
+run. Detailed routing started from this database.

@@ -172,6 +172,30 @@ the banks.
      - 0.0994
      - not routed
      - 25,581
+   * - ``flow_f``
+     - clock tree, setup and hold repaired
+     - -39.2
+     - -39
+     - -19.1
+     -
+     - not routed
+     - 27,416
+   * - ``flow_f``, d1e660a
+     - global route, hold margin 25 ps, stopped in hold repair
+     - -24.4
+     - -1,274
+     -
+     - 0
+     - not routed
+     -
+   * - ``flow_f``, d1e660a
+     - global route, hold margin 10 ps, second setup pass
+     - -21.5
+     - -27
+     - +0.6
+     - 0
+     - not routed
+     - 27,743
 
 Records
 -------
