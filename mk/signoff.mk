@@ -16,15 +16,19 @@ signoff-function:
 signoff-early: $(OUT)/4_1_global_place.odb
 	signoff run signoff/mpc.toml --early $< -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
-# the whole design to gds, the sign-off command, then the project's own checks
-# every part runs even when an earlier one fails, and the target fails if any did
+# the whole design to gds, then the sign-off command and, beside it, the project's own checks
+# every part runs even when another fails, and the target fails if any did
+# the command's output goes to its log and is printed once it ends
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 signoff: $(OUT)/6_final.gds
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/mpc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mpc || status=1; \
+	signoff run signoff/mpc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mpc > $(SIGNOFF_OUT)/mpc.log 2>&1 & command=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	wait $$command || status=1; \
+	cat $(SIGNOFF_OUT)/mpc.log; \
 	exit $$status
 
 .DEFAULT_GOAL := $(signoff_default_goal)
