@@ -670,3 +670,27 @@ is the clock-tree stage's hold repair, which allows setup misses, and the
 change that it calls for (hold repair there keeping setup, as at global
 route) reruns the flow from the clock tree, so it was left to the next
 run. Detailed routing started from this database.
+
+Detailed route of ``flow_f``
+----------------------------
+
+``make route`` on twelve threads took 1 h 16 min at a peak of 28.5 GB and
+ended clean, with more work in its first iterations than ``flow_e``
+(47,230 and 9,629)::
+
+   violations by iteration: 66,064  10,121  7,862  219  8  3  3  0
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 217633 filler instances.
+
+Wire length 1,285,839 um, 2,235,876 vias. On OpenRCX parasitics, at the
+start of the ECO stage::
+
+   clk_core setup: wns -49.787395 ps, tns -563.2 ps, 204 failing endpoints
+   clk_core hold: wns -6.512957 ps, tns -132.2 ps, 54 failing endpoints
+
+Setup lost 28 ps against global route (-21.5 ps). The worst path again runs
+from a ``fill_tuser`` port (bit 8) to ``u_loader/fill_tready``, through the
+clock-tree stage's hold buffer ``hold11651`` (BUFx2, 35.3 ps into 10.2 fF),
+and a bank write path (``g_bank[6]``, -13.7 ps) and ``u_loader/strip_ready``
+(-18.0 ps) follow. Hold, at -6.5 ps on 54 endpoints, is a third of
+``flow_e``'s -18.8 ps on 148, after the wider margin at global route.

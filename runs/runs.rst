@@ -196,6 +196,14 @@ the banks.
      - 0
      - not routed
      - 27,743
+   * - ``flow_f``
+     - detailed route and fill, timed on OpenRCX parasitics
+     - -49.8
+     - -563
+     - -6.5
+     - 0
+     - 0 after iteration 7
+     - 27,743
 
 Records
 -------
