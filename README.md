@@ -29,22 +29,27 @@ been through the flow.
 ## Targets and results
 
 Function figures come from the RTL of c530f16 (`signoff run --only
-lock,design,bench,coverage,mutants`). Implementation figures come from run
-`flow_e` of the same RTL, the first to reach GDS, and from its full
-`signoff run signoff/mpc.toml` (both modes, every corner), with the flow and
-sign-off configuration of commit 6329c1e. `flow_e` was made by `make`
-through placement and by hand with the committed stage scripts after it
-(`runs/backend.rst`); a replay of 6329c1e by `make` from an empty build
-folder reproduced its placement, clock tree and global route reports
-exactly. Commits 9076f04, c958055 and 0a2f67b (an RTL change, scan_in hold
-budgets, port buffers) came after that run and have not been through a full
-run. `flow_e`'s ECO stage stopped in detailed routing, so its final views
-come from the routed database without it. The
-design is not signed off. The verdict of that run (1 hour 55 minutes on
-eight threads) was `SIGNOFF FAIL mpc (not signed off): 23 passed; failed:
-rtl, structure, slack, electrical, record; open: size`. The structure miss
-(`fill_tuser[11]`, reserved) is answered by an `[[allow]]` entry since; every
-other miss now stands in `signoff/pending` with its figure.
+lock,design,bench,coverage,mutants`). Implementation figures in the table
+come from run `flow_e` of the same RTL, the first to reach GDS, and from its
+full `signoff run signoff/mpc.toml` (both modes, every corner), with the
+flow and sign-off configuration of commit 6329c1e. `flow_e` was made by
+`make` through placement and by hand with the committed stage scripts after
+it (`runs/backend.rst`). Its ECO stage stopped in detailed routing, so its
+final views come from the routed database without it. The design is not
+signed off. The verdict of that run (1 hour 55 minutes on eight threads)
+was `SIGNOFF FAIL mpc (not signed off): 23 passed; failed: rtl, structure,
+slack, electrical, record; open: size`. The structure miss (`fill_tuser[11]`,
+reserved) is answered by an `[[allow]]` entry since; every other miss now
+stands in `signoff/pending` with its figure.
+
+Run `flow_f` is the RTL of 9076f04 built by `make` alone, in one build
+folder that began empty, with the flow of commit 2a8ffdc (scan_in hold
+budgets, port buffers, a 10 ps hold margin at global route, the ECO stage's
+second route after DRT-1231). It routed clean; on OpenRCX parasitics before
+its ECO stage, setup was -49.8 ps on 204 endpoints and hold -6.5 ps on 54
+(`runs/runs.rst`). Its ECO stage, final views, GDS and sign-off run were
+started by `make signoff` and had not finished when this was written, so no
+figure of the table comes from it yet.
 
 | target | specification | measured (`flow_e`, final) | state |
 |---|---|---|---|
@@ -88,20 +93,26 @@ the four-state reset check and the targets pass; the RC fit misses.
 
 Open (`signoff/pending` holds each with its figure):
 
-- Timing: setup at SS misses by 6.3 ps on 3 endpoints; hold misses on scan
-  paths between clock branches that extraction moved apart (func, FF,
-  -18.8 ps) and from the `scan_in` ports in shift mode (-110.7 ps). The
-  flow's constraints now give `scan_in` the shift mode's hold budget (the
-  functional maximum-delay bound had left its hold paths unchecked); that
-  has been checked on `flow_e`'s global-route database and not yet run.
+- Timing: setup at SS misses by 6.3 ps on 3 endpoints in `flow_e`; hold
+  misses on scan paths between clock branches that extraction moved apart
+  (func, FF, -18.8 ps) and from the `scan_in` ports in shift mode
+  (-110.7 ps). In `flow_f` the flow repairs the `scan_in` hold paths, and
+  hold on extracted parasitics before the ECO stage was -6.5 ps. Its setup
+  misses start at the `fill_tuser` ports, where the clock-tree stage's hold
+  repair, which allows setup misses, put buffers on the port nets that feed
+  the loader's ready logic (-21.5 ps at global route, -49.8 ps extracted).
+  That repair keeping setup, as at global route, is the next change to the
+  flow; it reruns everything from the clock tree.
 - The ECO stage: its first run on `flow_e` stopped in detailed routing on
-  DRT-1231. It now also reroutes the nets of cells beside each change; that
-  has not run yet.
-- Electrical: the `scan_mode` port net is unbuffered (slew up to 2.0 ns at
-  clock-gate SE pins), and 54 ports meet logic without a buffer. Placement
-  now buffers every port, with the test controls freed from case analysis
-  for it; no run has reached sign-off with it.
-- The rtl check: the RTL change of 9076f04 is not yet through the flow.
+  DRT-1231. It now reroutes the nets of cells beside each change and, if the
+  router still stops on DRT-1231, clears the nets of the cells it names and
+  routes once more. Its run on `flow_f` had not finished when this was
+  written.
+- Electrical: in `flow_e` the `scan_mode` port net is unbuffered (slew up to
+  2.0 ns at clock-gate SE pins), and 54 ports meet logic without a buffer.
+  Placement now buffers every port (`flow_f`), and no run has reached
+  sign-off with it.
+- The rtl check: the RTL change of 9076f04 has not reached sign-off yet.
 - The layer RC fit misses its 95th percentiles and the placement median, and
   the fitted table is not yet used by the flow. No layer table meets the
   95th percentile on this block, since wire capacitance follows each net's
@@ -109,8 +120,8 @@ Open (`signoff/pending` holds each with its figure):
   best table found reached 36.1% (`runs/backend.rst`).
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
-- `make signoff` has not yet run end to end from an empty build folder: the
-  replay of 6329c1e by `make` reached global route, identical to `flow_e`.
+- `make signoff` has not yet reached a verdict from an empty build folder:
+  `flow_f` is that run, and it had reached the ECO stage.
 
 ## Building
 
@@ -124,7 +135,7 @@ for the rest.
 |---|---|
 | `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
-| `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails |
+| `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and, beside it, the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make image-final` | the picture of the final database, with its wiring |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make sources` | compares the supply feed points in `signoff/mpc.sources.toml` with the built grid |
