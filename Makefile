@@ -113,12 +113,18 @@ $(OUT)/5_3_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/5_3_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # eco on the routed database
+# the stage exits with status 3 when a pin has lost its access point, and runs again with that cell's nets cleared
 HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETUP)
 $(STAMPS)/eco.hash: $(HASH_INPUTS_eco)
 eco: $(OUT)/5_4_eco.odb
 $(OUT)/5_4_eco.odb: $(STAMPS)/eco.hash
 	MPC_EXTRACT_ODB=$(OUT)/5_3_route.odb MPC_EXTRACT_SPEF=$(OUT)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/5_4_extract.log; test $${PIPESTATUS[0]} -eq 0
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(OUT)/5_4_eco_access.txt $(OUT)/5_4_eco.log
+	for attempt in 1 2 3 4; do \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(OUT)/5_4_eco.log; status=$${PIPESTATUS[0]}; \
+	  test $$status -eq 3 || exit $$status; \
+	done; \
+	echo "eco: detailed route stopped on DRT-1231 in every attempt"; exit 1
 
 # extraction and final views
 HASH_INPUTS_final = $(OUT)/5_4_eco.odb flow/finish.tcl $(FLOW_SETUP)

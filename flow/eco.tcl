@@ -116,6 +116,19 @@ foreach item $changed {
     }
   }
 }
+# cells whose pins had no access point in an earlier attempt of this stage lose their nets' wires too
+set access_path $out_dir/5_4_eco_access.txt
+if {[file exists $access_path]} {
+  set file [open $access_path]
+  foreach name [split [string trim [read $file]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 42 "eco: cell $name of DRT-1231 not found"
+    }
+    dict set neighbours $name $inst
+  }
+  close $file
+}
 set neighbour_nets 0
 dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
@@ -134,53 +147,27 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cel
   $neighbour_nets more on [dict size $neighbours] cells beside the [llength $changed] new or changed ones"
 global_route -end_incremental -congestion_report_file $out_dir/5_4_congestion.rpt
 
-# a routed pin of an untouched cell can still lose its access point (DRT-1231) once its neighbours change:
-# the router's log is kept, the nets on each cell that it names lose their wires, and the route runs again, once
-proc eco_detailed_route {log} {
-  global out_dir route_iterations
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-  utl::teeFileEnd
-  if {$failed} {
-    puts "eco: detailed route stopped: $message"
-  }
-  return $failed
-}
-if {[eco_detailed_route $out_dir/5_4_eco_route_1.log]} {
-  set file [open $out_dir/5_4_eco_route_1.log]
+# a routed pin of an untouched cell can still lose its access point (DRT-1231) once its neighbours change
+# a second detailed_route in the same session keeps the first one's violations (flow_f: 8,515, never cleared),
+# so the stage names the cells and exits with status 3, and make runs it again in a new session
+utl::teeFileBegin $out_dir/5_4_eco_route.log
+set failed [catch {detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  set file [open $out_dir/5_4_eco_route.log]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
   close $file
   if {[llength $pins] == 0} {
-    utl::error FLW 41 "eco: detailed route stopped on something other than DRT-1231"
+    utl::error FLW 41 "eco: detailed route stopped: $message"
   }
-  set cells [dict create]
+  set file [open $access_path a]
   foreach {line pin} $pins {
     # the log names the cell as the database does, brackets escaped
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 42 "eco: cell $name of DRT-1231 not found"
-    }
-    dict set cells $name $inst
+    puts $file [string range $pin 0 [expr {[string last / $pin] - 1}]]
   }
-  set cleared 0
-  dict for {name inst} $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-  }
-  puts "eco: DRT-1231 on [dict size $cells] cells, $cleared of their nets lose their wires, detailed route again"
-  if {[eco_detailed_route $out_dir/5_4_eco_route_2.log]} {
-    utl::error FLW 43 "eco: detailed route stopped a second time"
-  }
+  close $file
+  puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, their cells added to $access_path for the next attempt"
+  exit 3
 }
 
 set file [open $out_dir/5_4_eco_drc.rpt]
