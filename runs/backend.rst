@@ -694,3 +694,39 @@ clock-tree stage's hold buffer ``hold11651`` (BUFx2, 35.3 ps into 10.2 fF),
 and a bank write path (``g_bank[6]``, -13.7 ps) and ``u_loader/strip_ready``
 (-18.0 ps) follow. Hold, at -6.5 ps on 54 endpoints, is a third of
 ``flow_e``'s -18.8 ps on 148, after the wider margin at global route.
+
+ECO stage of ``flow_f``
+-----------------------
+
+The ECO stage of commit 2a8ffdc read the routed database with its OpenRCX
+parasitics and repaired slew, setup and hold in place::
+
+   [INFO RSZ-0038] Inserted 236 buffers in 129 nets.
+       final |       0 |      43 |        0 |      2 |    11 |    +0.0% |  -18.961 |    -1061.1 |      -19.0 |      1 | u_loader/fill_tready$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 248 hold buffers.
+   eco: 486 cells more, 946 nets to route again, 2795 more on 1645 cells beside the 522 new or changed ones
+
+Setup repair took the extracted -49.8 ps to -19.0 ps on one endpoint, the
+``fill_tready`` path from the ``fill_tuser`` ports, and hold went to
++5.0 ps. Clearing the neighbours' nets did not prevent DRT-1231: eight
+minutes into the first iteration, the router stopped on one pin of an
+untouched flop::
+
+   [ERROR DRT-1231] Pin u_loader/g_queue\[7\].queue/slot\[24\]$_DFFE_PP_/SE does not have access point
+
+The stage cleared that cell's five nets and called ``detailed_route``
+again in the same session. That route began with the aborted one's 8,515
+violations already counted and never cleared them::
+
+   first attempt:   Completing 60% with 8515 violations.
+   second attempt:  Completing 10% with 8515 violations.
+   violations by iteration: 24,644  9,390  9,144  8,521  8,515 ... 8,515 (iteration 64)
+   eco: 8515 routing violations left
+
+They lie all over the block (shorts 3,838, end-of-line keep-out 3,177,
+metal spacing 619, end-of-line spacing 450, cut spacing 309, cut shorts
+122), not around the changes, so they are the first route's partial state
+rather than the repair's. The route took 30 min 40 s at a peak of 36.7 GB
+on twelve threads. The stage now exits with status 3 after naming the
+cells, and make runs it again in a new session with their nets cleared,
+up to four times (commit 499a5d0). That has not run yet.

@@ -204,6 +204,14 @@ the banks.
      - 0
      - 0 after iteration 7
      - 27,743
+   * - ``flow_f``
+     - ECO stage, second detailed route in the same session
+     - -19.0 (estimate before routing)
+     - -19
+     - +5.0 (estimate before routing)
+     -
+     - 8,515 after iteration 64
+     -
 
 Records
 -------
