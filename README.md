@@ -44,12 +44,14 @@ stands in `signoff/pending` with its figure.
 
 Run `flow_f` is the RTL of 9076f04 built by `make` alone, in one build
 folder that began empty, with the flow of commit 2a8ffdc (scan_in hold
-budgets, port buffers, a 10 ps hold margin at global route, the ECO stage's
-second route after DRT-1231). It routed clean; on OpenRCX parasitics before
-its ECO stage, setup was -49.8 ps on 204 endpoints and hold -6.5 ps on 54
-(`runs/runs.rst`). Its ECO stage, final views, GDS and sign-off run were
-started by `make signoff` and had not finished when this was written, so no
-figure of the table comes from it yet.
+budgets, port buffers, a 10 ps hold margin at global route). It routed
+clean; on OpenRCX parasitics before its ECO stage, setup was -49.8 ps on
+204 endpoints and hold -6.5 ps on 54 (`runs/runs.rst`). Its ECO stage
+repaired timing (setup -19.0 ps estimated), but its detailed route stopped
+on DRT-1231, and the second route in the same session kept the first one's
+8,515 violations to the end (`runs/backend.rst`). The stage now reruns in a
+new session instead (commit 499a5d0). No figure of the table comes from
+`flow_f`.
 
 | target | specification | measured (`flow_e`, final) | state |
 |---|---|---|---|
@@ -103,11 +105,11 @@ Open (`signoff/pending` holds each with its figure):
   the loader's ready logic (-21.5 ps at global route, -49.8 ps extracted).
   That repair keeping setup, as at global route, is the next change to the
   flow; it reruns everything from the clock tree.
-- The ECO stage: its first run on `flow_e` stopped in detailed routing on
-  DRT-1231. It now reroutes the nets of cells beside each change and, if the
-  router still stops on DRT-1231, clears the nets of the cells it names and
-  routes once more. Its run on `flow_f` had not finished when this was
-  written.
+- The ECO stage: on `flow_e` and `flow_f` its detailed route stopped on
+  DRT-1231 (a pin of an untouched flop beside the changes without an access
+  point). On `flow_f` the in-session retry kept 8,515 violations. The stage
+  now names the cells, exits, and runs again in a new session with their
+  nets cleared; that has not yet completed a run.
 - Electrical: in `flow_e` the `scan_mode` port net is unbuffered (slew up to
   2.0 ns at clock-gate SE pins), and 54 ports meet logic without a buffer.
   Placement now buffers every port (`flow_f`), and no run has reached
@@ -121,7 +123,9 @@ Open (`signoff/pending` holds each with its figure):
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - `make signoff` has not yet reached a verdict from an empty build folder:
-  `flow_f` is that run, and it had reached the ECO stage.
+  `flow_f` is that run, and it stopped at the ECO stage. From an empty
+  folder the stages take about six hours on this machine before the
+  two-hour sign-off run (`runs/backend.rst`).
 
 ## Building
 
