@@ -730,3 +730,16 @@ rather than the repair's. The route took 30 min 40 s at a peak of 36.7 GB
 on twelve threads. The stage now exits with status 3 after naming the
 cells, and make runs it again in a new session with their nets cleared,
 up to four times (commit 499a5d0). That has not run yet.
+
+The ECO stage of commit 499a5d0 then ran on the same routed database, by
+hand with make's commands, its list of cells to clear holding the one cell
+that the first attempt named, in place of the attempt that make would have
+run first to find it. Repair gave the same cells and nets as before, plus
+that cell's, and the route, in its own session, converged::
+
+   eco: 486 cells more, 946 nets to route again, 2800 more on 1646 cells beside the 522 new or changed ones
+   violations by iteration: 16,126  871  630  6  0
+   eco: 0 routing violations left
+
+It took 26 minutes at a peak of 36.5 GB on twelve threads, and the whole
+stage about 50 minutes. No other pin lost its access point.

@@ -212,6 +212,14 @@ the banks.
      -
      - 8,515 after iteration 64
      -
+   * - ``flow_f``, 499a5d0
+     - ECO stage in a new session, the DRT-1231 cell's nets cleared
+     - -19.0 (estimate before routing)
+     - -19
+     - +5.0 (estimate before routing)
+     -
+     - 0 after iteration 4
+     -
 
 Records
 -------
