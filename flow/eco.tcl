@@ -129,11 +129,12 @@ if {[file exists $access_path]} {
   }
   close $file
 }
+# clock nets keep their wires, since flow_f's ECO rerouted 120 of them and extraction then found hold misses of up to -28.8 ps
 set neighbour_nets 0
 dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set wire [$net getWire]
