@@ -743,3 +743,21 @@ that cell's, and the route, in its own session, converged::
 
 It took 26 minutes at a peak of 36.5 GB on twelve threads, and the whole
 stage about 50 minutes. No other pin lost its access point.
+
+``make gds`` then wrote the final views and GDS from the ECO database in
+eight minutes. On its OpenRCX parasitics::
+
+   clk_core setup: wns -52.522762 ps, tns -110.9 ps, 25 failing endpoints
+   clk_core hold: wns -28.777121 ps, tns -57.8 ps, 3 failing endpoints
+
+The ECO's estimate before routing (setup -19.0 ps, hold +5.0 ps) did not
+hold. The setup misses are the ``fill_tuser[2]`` paths into the loader
+(``fill_tready`` at -52.5 ps, 24 ``strip_hom`` registers at -7.6 ps and
+less). The three hold misses are scan SI paths from crossbar words into
+loader queue slots (``u_xbar/g_bank[1].word[112]`` to
+``u_loader/g_queue[1].queue/slot[270]``, -28.8 ps at FF), where the
+capture clock arrives 62 ps after the launch clock. Between the routed and
+the final database, 120 of the 2,077 clock nets had new wiring: the stage
+had cleared the nets of every cell beside a change, clock nets included.
+The stage now leaves clock nets' wires in place (commit 9661f97), which
+has not run yet. Cell area 27,780 um2 without the banks, utilisation 63%.

@@ -220,6 +220,14 @@ the banks.
      -
      - 0 after iteration 4
      -
+   * - ``flow_f``
+     - final views and GDS after the ECO stage, timed on OpenRCX parasitics
+     - -52.5
+     - -111
+     - -28.8
+     - 0
+     - 0 (router)
+     - 27,780
 
 Records
 -------
