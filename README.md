@@ -23,8 +23,8 @@ came after the freeze, with its reason from the sign-off run of `flow_e`:
 commit 9076f04 registers only bits 14:3 of the coordinate unit's next-column
 window bounds, whose low bits always load 3'b111 and which synthesis tied
 off, so that the rtl check found seven registers differing from the RTL.
-Lock, design, bench (832), coverage and mutants pass on it; it has not yet
-been through the flow.
+Lock, design, bench (832), coverage and mutants pass on it, and the rtl
+check passes on run `flow_f`'s netlist of it.
 
 ## Targets and results
 
@@ -44,14 +44,16 @@ stands in `signoff/pending` with its figure.
 
 Run `flow_f` is the RTL of 9076f04 built by `make` alone, in one build
 folder that began empty, with the flow of commit 2a8ffdc (scan_in hold
-budgets, port buffers, a 10 ps hold margin at global route). It routed
-clean; on OpenRCX parasitics before its ECO stage, setup was -49.8 ps on
-204 endpoints and hold -6.5 ps on 54 (`runs/runs.rst`). Its ECO stage
-repaired timing (setup -19.0 ps estimated), but its detailed route stopped
-on DRT-1231, and the second route in the same session kept the first one's
-8,515 violations to the end (`runs/backend.rst`). The stage now reruns in a
-new session instead (commit 499a5d0). No figure of the table comes from
-`flow_f`.
+budgets, port buffers, a 10 ps hold margin at global route) and the ECO
+stage of 499a5d0, run by hand with make's commands (`runs/backend.rst`). It
+reached GDS with no routing violations. Its final views had a partial
+sign-off run, `signoff run --only rtl,structure,slack,electrical` (28
+minutes on twelve threads), and the own checks: structure passes; rtl and
+port buffers now pass (their pending rows are removed); setup misses by
+40.0 ps at SS on one endpoint; hold misses by 28.8 ps at FF in func and
+54.4 ps at SS in shift; 90 pins break the slew limit at SS. Scan shift, the
+four-state reset check and the targets pass; the RC fit misses. The table
+below keeps `flow_e`'s full run, since `flow_f` has had no full one.
 
 | target | specification | measured (`flow_e`, final) | state |
 |---|---|---|---|
@@ -91,41 +93,45 @@ no violations, fill, extraction, final views, GDS and a full sign-off run in
 both modes at every corner, with DRC, LVS, IR drop, power, grid,
 equivalence, crossings and gate-level simulation passing. The own checks ran
 on `flow_e`'s final database and netlist: scan shift through all 16 chains,
-the four-state reset check and the targets pass; the RC fit misses.
+the four-state reset check and the targets pass; the RC fit misses. Run
+`flow_f` took the RTL of 9076f04 from an empty build folder to GDS by
+`make`, through an ECO stage that routed clean; on its final views the
+structure, rtl and port-buffer items pass, as do scan shift, the four-state
+reset check and the targets (SLVT 25.8%, 55,727 of 216,266 cells,
+utilisation 63.3%).
 
 Open (`signoff/pending` holds each with its figure):
 
-- Timing: setup at SS misses by 6.3 ps on 3 endpoints in `flow_e`; hold
-  misses on scan paths between clock branches that extraction moved apart
-  (func, FF, -18.8 ps) and from the `scan_in` ports in shift mode
-  (-110.7 ps). In `flow_f` the flow repairs the `scan_in` hold paths, and
-  hold on extracted parasitics before the ECO stage was -6.5 ps. Its setup
-  misses start at the `fill_tuser` ports, where the clock-tree stage's hold
-  repair, which allows setup misses, put buffers on the port nets that feed
-  the loader's ready logic (-21.5 ps at global route, -49.8 ps extracted).
-  That repair keeping setup, as at global route, is the next change to the
-  flow; it reruns everything from the clock tree.
-- The ECO stage: on `flow_e` and `flow_f` its detailed route stopped on
-  DRT-1231 (a pin of an untouched flop beside the changes without an access
-  point). On `flow_f` the in-session retry kept 8,515 violations. The stage
-  now names the cells, exits, and runs again in a new session with their
-  nets cleared; that has not yet completed a run.
-- Electrical: in `flow_e` the `scan_mode` port net is unbuffered (slew up to
-  2.0 ns at clock-gate SE pins), and 54 ports meet logic without a buffer.
-  Placement now buffers every port (`flow_f`), and no run has reached
-  sign-off with it.
-- The rtl check: the RTL change of 9076f04 has not reached sign-off yet.
-- The layer RC fit misses its 95th percentiles and the placement median, and
-  the fitted table is not yet used by the flow. No layer table meets the
-  95th percentile on this block, since wire capacitance follows each net's
-  neighbours and OpenRCX lumps a straight wire's coupling at one end. The
-  best table found reached 36.1% (`runs/backend.rst`).
+- Setup (`flow_f`, -40.0 ps at SS, one endpoint): the path from
+  `fill_tuser[2]` to `u_loader/fill_tready` runs through a hold buffer that
+  the clock-tree stage's hold repair put on the port net. That repair allows
+  setup misses; making it keep setup, as at global route, reruns the flow
+  from the clock tree.
+- Hold (`flow_f`): func -28.8 ps at FF on scan SI paths into loader queue
+  slots whose capture clock moved when the ECO stage rerouted 120 clock
+  nets (the stage now leaves clock nets in place, commit 9661f97, not yet
+  run); shift -54.4 ps at SS from the `scan_en` port to SE pins, which the
+  flow's constraints leave untimed for hold, as they did `scan_in` before.
+- Slew (`flow_f`, 90 pins at SS): placement buffers `scan_mode`, but its
+  repair runs with `scan_mode` under case analysis, so one buffer still
+  drives the 80 clock-gate SE pins (2.5 ns).
+- The ECO stage: its detailed route stops on DRT-1231 on a pin of an
+  untouched flop beside the changes. A second route in the same session
+  kept the first one's 8,515 violations, so the stage now exits, naming the
+  cells, and make runs it again in a new session with their nets cleared;
+  `flow_f`'s ECO converged that way, with the first attempt's cell given by
+  hand.
+- The layer RC fit misses its 95th percentiles and the placement median
+  (`flow_f`: 47.7% at global route), and the fitted table is not used by the
+  flow. No layer table meets the 95th percentile on this block, since wire
+  capacitance follows each net's neighbours and OpenRCX lumps a straight
+  wire's coupling at one end (`runs/backend.rst`).
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
-- `make signoff` has not yet reached a verdict from an empty build folder:
-  `flow_f` is that run, and it stopped at the ECO stage. From an empty
-  folder the stages take about six hours on this machine before the
-  two-hour sign-off run (`runs/backend.rst`).
+- `make signoff` has not yet reached a full verdict from an empty build
+  folder. From an empty folder the stages take about five and a half hours
+  on this machine before the two-hour sign-off run, and `flow_f` was
+  stopped after its partial run for lack of time.
 
 ## Building
 
