@@ -761,3 +761,66 @@ the final database, 120 of the 2,077 clock nets had new wiring: the stage
 had cleared the nets of every cell beside a change, clock nets included.
 The stage now leaves clock nets' wires in place (commit 9661f97), which
 has not run yet. Cell area 27,780 um2 without the banks, utilisation 63%.
+
+Partial sign-off run of ``flow_f``
+----------------------------------
+
+A full sign-off run takes about two hours, so ``flow_f``'s final views had
+``signoff run signoff/mpc.toml --only rtl,structure,slack,electrical`` on
+twelve threads (28 minutes)::
+
+   PASS  structure    7 of 7 items passed, 97 s
+   FAIL  rtl          7 of 8 items passed, 949 s
+           fail pending/registers: nothing fails under the pending row mpc:rtl:registers: remove the row
+   FAIL  electrical   7 of 14 items passed, 1571 s
+           fail pending/port_buffers: nothing fails under the pending row mpc:electrical:port_buffers: remove the row
+           fail slew/func/SS: 90 pins over; worst u_xbar/g_bank[7].gate/gate/SE 2.5 ns (at most 0.32)
+   OPEN  slack        38 of 45 items passed, 1577 s
+           fail setup/func/SS: -0.039965 ns (at least 0), fill_tuser[2] to u_loader/fill_tready$_DFF_PN0_/D; 1 of 47460 endpoints miss
+           fail hold/func/FF: -0.028777 ns (at least 0), u_xbar/g_bank[1].word[112]$_DFF_P_/QN to u_loader/g_queue[1].queue/slot[270]$_DFFE_PP_/SI; 13 of 47417 endpoints miss
+           fail hold/shift/SS: -0.054433 ns (at least 0), scan_en to u_coord/accumulator[25]$_DFFE_PN_/SE; 47 of 70516 endpoints miss
+
+The RTL change of 9076f04 and the port buffers did what they were for, and
+their pending rows were removed. The shift hold misses from ``scan_in``
+(-110.7 ps in ``flow_e``) are gone; the flow now misses ``scan_en`` the
+same way, since its constraints give that port no hold budget either. The
+slew misses are the ``scan_mode`` net: ``buffer_ports`` put one buffer on
+the port, but repair ran with ``scan_mode`` under case analysis, so that
+buffer drives all 80 clock-gate SE pins. The remaining checks (DRC, LVS,
+routing, power, IR drop, crossings, gate-level simulation, the constraint
+audits, record) did not run on ``flow_f``.
+
+The own checks on the same views: scan shift passes (16 chains over 1,679
+cycles), the four-state reset check passes (6 control outputs known from
+reset recovery), and the RC fit, with the table fitted on ``flow_e``,
+misses::
+
+   pass  global_route_median: 9.87% delay error (at most 10%), median bias +0.3%
+   FAIL  global_route_p95: 47.67% delay error (at most 25%), median bias +0.3%
+   FAIL  placement_median: 32.08% delay error (at most 10%), median bias -17.4%
+   FAIL  placement_p95: 67.64% delay error (at most 25%), median bias -17.4%
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - ``flow_e`` (full run)
+     - ``flow_f`` (partial run)
+   * - setup, func, SS
+     - -6.3 ps, 3 endpoints
+     - -40.0 ps, 1 endpoint
+   * - hold, func, FF
+     - -18.8 ps, 148 endpoints
+     - -28.8 ps, 13 endpoints
+   * - hold, shift, SS
+     - -110.7 ps, 90 endpoints (``scan_in``)
+     - -54.4 ps, 47 endpoints (``scan_en``)
+   * - slew, SS
+     - 369 pins, worst 2.0 ns
+     - 90 pins, worst 2.5 ns
+   * - port buffers
+     - 54 ports without
+     - pass
+   * - rtl registers
+     - 7 differ
+     - pass
