@@ -228,6 +228,14 @@ the banks.
      - 0
      - 0 (router)
      - 27,780
+   * - ``flow_f``
+     - partial sign-off run (rtl, structure, slack, electrical) on the final views
+     - -40.0
+     - -40
+     - -28.8 (func, FF); -54.4 (shift, SS)
+     - 0
+     - not run
+     - 27,780
 
 Records
 -------
