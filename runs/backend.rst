@@ -824,3 +824,17 @@ misses::
    * - rtl registers
      - 7 differ
      - pass
+
+The stage-margin check on ``flow_f``'s databases, against its final views
+and with the margins of ``flow_e``, fails at every stage::
+
+   FAIL  stage_place: worst excess +270.7 ps over the routed, extracted slack (margin 136 ps) at g_bank[5].u_bank/ram/addr_in[1], median +26.5 ps, 1 of 500 endpoints over
+   FAIL  stage_cts: worst excess +36.4 ps over the routed, extracted slack (margin 31 ps) at u_loader/strip_hom[1782]$_DFF_P_/D, median -9.2 ps, 10 of 500 endpoints over
+   FAIL  stage_global_route: worst excess +43.5 ps over the routed, extracted slack (margin 11 ps) at g_bank[5].u_bank/ram/addr_in[1], median -9.1 ps, 6 of 500 endpoints over
+   FAIL  stage_route: worst excess +43.3 ps over the routed, extracted slack (margin 14 ps) at g_bank[5].u_bank/ram/addr_in[1], median -9.0 ps, 5 of 500 endpoints over
+
+The medians are below zero, so most endpoints end better than their stage
+predicted. The few over the margins, a bank address input among them, lost
+their slack between the routed database and the final views, that is in
+the ECO stage whose neighbour clearing rerouted 120 clock nets. The margins
+came from ``flow_e``, which had no ECO stage.
