@@ -835,6 +835,7 @@ and with the margins of ``flow_e``, fails at every stage::
 
 The medians are below zero, so most endpoints end better than their stage
 predicted. The few over the margins, a bank address input among them, lost
-their slack between the routed database and the final views, that is in
-the ECO stage whose neighbour clearing rerouted 120 clock nets. The margins
-came from ``flow_e``, which had no ECO stage.
+their slack between the routed database, timed on its global routes, and
+the final views. That span holds both the extraction and the ECO stage,
+whose neighbour clearing rerouted 120 clock nets, and the two were not
+separated. The margins came from ``flow_e``, which had no ECO stage.
