@@ -52,7 +52,8 @@ minutes on twelve threads), and the own checks: structure passes; rtl and
 port buffers now pass (their pending rows are removed); setup misses by
 40.0 ps at SS on one endpoint; hold misses by 28.8 ps at FF in func and
 54.4 ps at SS in shift; 90 pins break the slew limit at SS. Scan shift, the
-four-state reset check and the targets pass; the RC fit misses. The table
+four-state reset check and the targets pass; the RC fit and the stage
+margins miss. The table
 below keeps `flow_e`'s full run, since `flow_f` has had no full one.
 
 | target | specification | measured (`flow_e`, final) | state |
@@ -98,7 +99,7 @@ the four-state reset check and the targets pass; the RC fit misses. Run
 `make`, through an ECO stage that routed clean; on its final views the
 structure, rtl and port-buffer items pass, as do scan shift, the four-state
 reset check and the targets (SLVT 25.8%, 55,727 of 216,266 cells,
-utilisation 63.3%).
+utilisation 63.3%); the RC fit and the stage margins miss.
 
 Open (`signoff/pending` holds each with its figure):
 
@@ -126,6 +127,10 @@ Open (`signoff/pending` holds each with its figure):
   flow. No layer table meets the 95th percentile on this block, since wire
   capacitance follows each net's neighbours and OpenRCX lumps a straight
   wire's coupling at one end (`runs/backend.rst`).
+- Stage margins (`flow_f`): every stage misses its margin on a few of the
+  500 worst endpoints (global route +43.5 ps over 11 ps, at a bank address
+  input), lost between the routed database and the final views, across
+  extraction and the ECO stage.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - `make signoff` has not yet reached a full verdict from an empty build
