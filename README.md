@@ -42,19 +42,19 @@ slack, electrical, record; open: size`. The structure miss (`fill_tuser[11]`,
 reserved) is answered by an `[[allow]]` entry since; every other miss now
 stands in `signoff/pending` with its figure.
 
-Run `flow_f` is the RTL of 9076f04 built by `make` alone, in one build
-folder that began empty, with the flow of commit 2a8ffdc (scan_in hold
-budgets, port buffers, a 10 ps hold margin at global route) and the ECO
-stage of 499a5d0, run by hand with make's commands (`runs/backend.rst`). It
-reached GDS with no routing violations. Its final views had a partial
+Run `flow_f` is the RTL of 9076f04, built by `make` in one build folder
+that began empty, with the stage scripts of commit 2a8ffdc (scan_in hold
+budgets, port buffers, a 10 ps hold margin at global route), except for the
+ECO stage of 499a5d0, which ran by hand with make's commands and the cell
+that its first attempt had named (`runs/backend.rst`); `make gds` followed.
+It reached GDS with no routing violations. Its final views had a partial
 sign-off run, `signoff run --only rtl,structure,slack,electrical` (28
 minutes on twelve threads), and the own checks: structure passes; rtl and
 port buffers now pass (their pending rows are removed); setup misses by
 40.0 ps at SS on one endpoint; hold misses by 28.8 ps at FF in func and
 54.4 ps at SS in shift; 90 pins break the slew limit at SS. Scan shift, the
 four-state reset check and the targets pass; the RC fit and the stage
-margins miss. The table
-below keeps `flow_e`'s full run, since `flow_f` has had no full one.
+margins miss. The table below keeps `flow_e`'s full run, since `flow_f` has had no full one.
 
 | target | specification | measured (`flow_e`, final) | state |
 |---|---|---|---|
