@@ -33,7 +33,8 @@ report_bank_advance
 
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# hold repair keeps setup: allowed to break it, flow_f's put a buffer on the fill_tuser[2] port net that left a 40 ps setup miss at sign-off
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass

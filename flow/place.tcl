@@ -11,8 +11,11 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # electrical repair
+# repair_design leaves nets under case analysis alone, so scan_mode is freed for it; flow_f kept one buffer driving every clock-gate SE pin (2.5 ns slew)
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 

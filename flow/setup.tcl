@@ -57,6 +57,7 @@ proc read_constraints {} {
 }
 
 # the flow leaves scan_en free, so that shift paths get hold repair along with the functional ones
+# without an input delay its own paths would stay untimed, and flow_f's shift mode missed hold by 54.4 ps at SS from scan_en to SE pins
 # scan_in gets the shift mode's hold budget as well, from the clock's mean arrival as in that mode's constraints
 # the functional constraints bound scan_in by a maximum delay only, and that exception leaves its hold paths unchecked, so it is lifted here
 proc read_flow_constraints {} {
@@ -69,6 +70,11 @@ proc read_flow_constraints {} {
   dict for {clock ports} $scan_clocks {
     unset_path_exceptions -from [get_ports $ports]
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
+  }
+  # scan_en gets the shift mode's hold budget against every clock, as in that mode's constraints, and no setup budget,
+  # since the functional clock periods are shorter than the shift mode's 2000 ps input delay
+  foreach clock {clk_core clk_pix clk_ring} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
   }
 }
 
