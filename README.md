@@ -10,9 +10,10 @@ one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_e`, the frozen RTL, routed
-and filled (`make image-final`; the unit colours cover most of the wiring);
-pack is brown.
+The picture is the final database of run `flow_f`, after its ECO stage,
+routed and filled (`make image-final`; the unit colours cover most of the
+wiring); pack is brown. The loader's queue slots reach up the channels
+between bank pairs.
 
 ## RTL freeze
 
