@@ -143,6 +143,7 @@ package mpc_bench_pkg;
     bit [31:0] ring_results[int];
     int ring_tag_counter;
     int ring_resets;
+    int first_read_tag;
     bit [31:0] ctrl_value;
     bit [31:0] geometry_value;
     bit status_known;
@@ -885,6 +886,9 @@ package mpc_bench_pkg;
           vif.ring_in_data = ring_header(1'b0, vif.ring_node_id, REG_ID);
           ring_in_tag = 0;
           ring_tx.push_back('{1'b1, 32'(rng.next()), 0});
+          // Outside scan mode the two words above meet the node's release cycles, so this read is the
+          // first packet it serves. A counter copy that outlived the reset would show there alone.
+          ring_issue(1'b0, vif.ring_node_id, 1'b0, REG_ISSUED, 32'(rng.next()), 0, first_read_tag);
         end
       end
     endtask
@@ -1271,6 +1275,10 @@ package mpc_bench_pkg;
     endtask
 
     task check_registers_after_ring_reset();
+      bit [31:0] value;
+      ring_wait(first_read_tag, value);
+      if (value != 0)
+        fail($sformatf("ISSUED reads %0d in the first packet served after a ring reset", value));
       ring_read_register(REG_ID);
       ring_read_register(REG_CTRL);
       ring_read_register(REG_GEOMETRY);
@@ -1702,6 +1710,7 @@ package mpc_bench_pkg;
       ring_done_tag = 0;
       ring_tag_counter = 0;
       ring_resets = 0;
+      first_read_tag = 0;
       ctrl_value = '0;
       geometry_value = GEOMETRY_RESET;
       status_known = 1'b0;
