@@ -14,6 +14,7 @@ package mpc_bench_pkg;
   localparam real SNAPSHOT_SETTLE = 400.0;
   localparam real WATCHDOG_NS = 80000.0;
   localparam int ERROR_LIMIT = 20;
+  localparam int COUNT_CARRY = 1 << 15;
 
   typedef struct {
     bit [59:0] data;
@@ -1593,7 +1594,13 @@ package mpc_bench_pkg;
       if (later[0] != 32'(predicted))
         fail($sformatf("ISSUED %0d after %0d pops, credits predict %0d", later[0], pairs_checked, predicted));
 
+      // carry ISSUED past bit 15
       pop_mode = POP_ALWAYS;
+      for (int variant = 3; expect_issued <= longint'(COUNT_CARRY); variant++) begin
+        queue_standard_frame(variant);
+        while (fill_queue.size() > 150)
+          @(posedge vif.clk_core);
+      end
       finish_run();
     endtask
 
