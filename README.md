@@ -60,7 +60,7 @@ margins miss. The table below keeps `flow_e`'s full run, since `flow_f` has had 
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is equivalent at LANES 4 | met |
 | clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -6.3 ps, 3 endpoints | missed by 0.6% |
 | clk_pix, 80 ps uncertainty | 2.439 ns | WNS +549 ps | met |
 | clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.35 ns | met |
@@ -87,7 +87,7 @@ margins miss. The table below keeps `flow_e`'s full run, since `flow_f` has had 
 Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
-full line and branch coverage, 27 of 30 mutants and 20 of 20 control mutants
+full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
 caught), the FIFO-level test, and the first full pass of the flow: placement,
 clock trees with the banks' early branch, global and detailed routing with
 no violations, fill, extraction, final views, GDS and a full sign-off run in
@@ -100,6 +100,16 @@ the four-state reset check and the targets pass; the RC fit misses. Run
 structure, rtl and port-buffer items pass, as do scan shift, the four-state
 reset check and the targets (SLVT 25.8%, 55,727 of 216,266 cells,
 utilisation 63.3%); the RC fit and the stage margins miss.
+
+The one surviving mutant, at `rtl/mpc_pack.sv` line 96, makes pack pick the
+group for pixels 2 and 3 of a group by whether group A's buffer is full,
+instead of keeping the group that gave pixels 0 and 1. The two choices
+differ only if a group A result arrives in the cycle in which a group B,
+whose own A has already left, starts to drain. The issue order rules that
+out: the next pair's A loads its planes 1 to 3 only behind that B's plane 3,
+so its result comes at least five cycles after the B's. With a probe in
+pack, every bench run and random runs with seeds 4 to 40 showed that gap of
+five at the least.
 
 Open (`signoff/pending` holds each with its figure):
 
