@@ -839,3 +839,44 @@ their slack between the routed database, timed on its global routes, and
 the final views. That span holds both the extraction and the ECO stage,
 whose neighbour clearing rerouted 120 clock nets, and the two were not
 separated. The margins came from ``flow_e``, which had no ECO stage.
+
+Full sign-off run of ``flow_f``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at commit cf0d4c6, whose stage
+scripts are those that made ``flow_f``'s views, so make rebuilt nothing and
+went straight to the command (eight threads, 2 hours 1 minute) and the own
+checks beside it. It is the first full verdict on views that went through
+the ECO stage::
+
+   SIGNOFF FAIL mpc (not signed off): 24 passed; failed: rtl, electrical, record; open: size, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+DRC (136 of 676 windows, as the command draws them), LVS, IR drop, power
+(137.0 mW), grid, routing, equivalence, crossings, gate-level simulation
+and the constraint audits pass. The three failed items fail partly or
+wholly on pending rows with nothing left under them: ``mpc:rtl:registers``
+and ``mpc:electrical:port_buffers``, already removed after the partial run
+(ca80c8e) but still present at cf0d4c6, and ``mpc:record``, which this run
+answered by writing ``runs/signoff.csv``; that row is now removed too. The
+misses that remain are those of the partial run, now at every corner::
+
+   fail setup/func/SS: -0.039965 ns (at least 0), fill_tuser[2] to u_loader/fill_tready$_DFF_PN0_/D; 1 of 47460 endpoints miss
+   fail hold/func/SS: -0.011559 ns, 1 of 47417 endpoints miss
+   fail hold/func/TT: -0.02267 ns, 2 of 47417 endpoints miss
+   fail hold/func/FF: -0.028777 ns, u_xbar/g_bank[1].word[112]$_DFF_P_/QN to u_loader/g_queue[1].queue/slot[270]$_DFFE_PP_/SI; 13 of 47417 endpoints miss
+   fail hold/shift/SS: -0.054433 ns, scan_en to u_coord/accumulator[25]$_DFFE_PN_/SE; 47 of 70516 endpoints miss
+   fail hold/shift/TT: -0.050529 ns, 50 of 70516 endpoints miss
+   fail hold/shift/FF: -0.045958 ns, 64 of 70516 endpoints miss
+   fail slew/func/SS: 90 pins over; worst u_xbar/g_bank[7].gate/gate/SE 2.5 ns (at most 0.32)
+
+Slew misses by the same pins in the shift mode, 82 pins at TT and 81 at
+FF. The own checks gave the same results as on the partial run: scan shift,
+the four-state reset check and the targets pass; the RC fit and the stage
+margins fail with the figures above.
+
+The setup miss is not the hold buffer that the records above blamed.
+``flow_g`` (below) builds the tree with hold repair that keeps setup, and
+the same path misses by 40.2 ps after it with no hold buffer on it. The
+capture register ``u_loader/fill_tready`` is clocked at 509 ps at SS, 76 ps
+ahead of the 585 ps mean from which the port's 400 ps input delay counts,
+and its 510 ps of logic from ``fill_tuser[2]`` leave no room for that.

@@ -236,6 +236,14 @@ the banks.
      - 0
      - not run
      - 27,780
+   * - ``flow_f``, cf0d4c6
+     - full sign-off run on the final views
+     - -40.0
+     - -40
+     - -28.8 (func, FF); -54.4 (shift, SS)
+     - 0
+     - pass (136 of 676 windows)
+     - 27,573 (sign-off's figure)
 
 Records
 -------
