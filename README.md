@@ -30,56 +30,46 @@ check passes on run `flow_f`'s netlist of it.
 ## Targets and results
 
 Function figures come from the RTL of c530f16 (`signoff run --only
-lock,design,bench,coverage,mutants`). Implementation figures in the table
-come from run `flow_e` of the same RTL, the first to reach GDS, and from its
-full `signoff run signoff/mpc.toml` (both modes, every corner), with the
-flow and sign-off configuration of commit 6329c1e. `flow_e` was made by
-`make` through placement and by hand with the committed stage scripts after
-it (`runs/backend.rst`). Its ECO stage stopped in detailed routing, so its
-final views come from the routed database without it. The design is not
-signed off. The verdict of that run (1 hour 55 minutes on eight threads)
-was `SIGNOFF FAIL mpc (not signed off): 23 passed; failed: rtl, structure,
-slack, electrical, record; open: size`. The structure miss (`fill_tuser[11]`,
-reserved) is answered by an `[[allow]]` entry since; every other miss now
-stands in `signoff/pending` with its figure.
+lock,design,bench,coverage,mutants`), the mutant count from the same run
+on the bench of commit 1075752. Implementation figures in the table come from run
+`flow_f`, the RTL of 9076f04, and from one full `make signoff` on it (both
+modes, every corner) at commit cf0d4c6. Its stage scripts are those that
+made `flow_f`'s views, so make rebuilt nothing before the command, which
+took 2 hours 1 minute on eight threads. `flow_f` was built by `make` in
+one build folder that began empty, with the stage scripts of commit
+2a8ffdc, except for the ECO stage of 499a5d0, which ran by hand with make's
+commands and the cell that its first attempt had named
+(`runs/backend.rst`). The design is not signed off. The verdict was
+`SIGNOFF FAIL mpc (not signed off): 24 passed; failed: rtl, electrical,
+record; open: size, slack`. The rtl and record items failed only on
+pending rows with nothing left under them (two already removed on main,
+the record row answered by `runs/signoff.csv`, which the command wrote
+with `--record` and which is committed as written); electrical fails on
+slew as well. Every other miss stands in `signoff/pending` with its figure.
 
-Run `flow_f` is the RTL of 9076f04, built by `make` in one build folder
-that began empty, with the stage scripts of commit 2a8ffdc (scan_in hold
-budgets, port buffers, a 10 ps hold margin at global route), except for the
-ECO stage of 499a5d0, which ran by hand with make's commands and the cell
-that its first attempt had named (`runs/backend.rst`); `make gds` followed.
-It reached GDS with no routing violations. Its final views had a partial
-sign-off run, `signoff run --only rtl,structure,slack,electrical` (28
-minutes on twelve threads), and the own checks: structure passes; rtl and
-port buffers now pass (their pending rows are removed); setup misses by
-40.0 ps at SS on one endpoint; hold misses by 28.8 ps at FF in func and
-54.4 ps at SS in shift; 90 pins break the slew limit at SS. Scan shift, the
-four-state reset check and the targets pass; the RC fit and the stage
-margins miss. The table below keeps `flow_e`'s full run, since `flow_f` has had no full one.
-
-| target | specification | measured (`flow_e`, final) | state |
+| target | specification | measured (`flow_f`, final) | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is equivalent at LANES 4 | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -6.3 ps, 3 endpoints | missed by 0.6% |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +549 ps | met |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.35 ns | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | func -18.8 ps (FF, 148 endpoints); shift -110.7 ps (SS, 90 endpoints from `scan_in`) | missed |
-| slew | 0.32 ns | 369 pins over at SS, up to 2.0 ns on the `scan_mode` net | missed |
-| port buffers | every port | 54 ports without | missed |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (136.3 mW) and routing pass | met |
-| bank clock advance | at least 48 ps at FF | 48.1 ps at FF, 147.4 ps at SS (clock tree) | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -40.0 ps, 1 endpoint (`fill_tuser[2]` to `u_loader/fill_tready`) | missed by 4.0% |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +528 ps | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.32 ns | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | func -28.8 ps (FF, 13 endpoints); shift -54.4 ps (SS, 47 endpoints from `scan_en`) | missed |
+| slew | 0.32 ns | 90 pins over at SS, up to 2.5 ns on the `scan_mode` net | missed |
+| port buffers | every port | every port | met |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (137.0 mW) and routing pass | met |
+| bank clock advance | at least 48 ps at FF | 60.5 ps at FF, 169.3 ps at SS (clock tree) | met |
 | hold buffers on bank inputs | at most 14 a bank | 0 | met |
-| size | about 50,000 instances | 186,120 cells at LANES 4 in the synthesised netlist; 169,790 without buffers and ties | missed, see `runs/synth_lanes.rst` |
-| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00; 56.3% at the floorplan, 62.7% final | met |
+| size | about 50,000 instances | 186,200 cells at LANES 4 in the synthesised netlist; about 169,930 without buffers and ties | missed, see `runs/synth_lanes.rst` |
+| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00; 56.3% at the floorplan, 63.3% final | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
 | scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 24.8% (52,220 of 210,877) | met |
-| RTL against netlist | equal | equiv passes; rtl: 7 registers differ from a free start state | missed |
-| layer RC fit | 10% median, 25% 95th percentile | global route 10.0% and 38.2%; placement 18.7% and 75.9% | missed |
-| stage margins | each stage within its margin | placement 136 ps, clock tree 31, global route 11, routed on global routes 14 (`flow/stage_margins.csv`, from `flow_e`) | check passes on `flow_e`, whose own figures made the table |
+| SLVT share | at most 35% of instances | 25.8% (55,727 of 216,266) | met |
+| RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
+| layer RC fit | 10% median, 25% 95th percentile | global route 9.87% and 47.67%; placement 32.08% and 67.64% | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | over at every stage on a few endpoints: placement +270.7 ps against 136, clock tree +36.4 against 31, global route +43.5 against 11, routed on global routes +43.3 against 14 | missed |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
 
@@ -89,18 +79,15 @@ Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
 full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
-caught), the FIFO-level test, and the first full pass of the flow: placement,
+caught), the FIFO-level test, and the flow from synthesis to GDS: placement,
 clock trees with the banks' early branch, global and detailed routing with
-no violations, fill, extraction, final views, GDS and a full sign-off run in
-both modes at every corner, with DRC, LVS, IR drop, power, grid,
-equivalence, crossings and gate-level simulation passing. The own checks ran
-on `flow_e`'s final database and netlist: scan shift through all 16 chains,
-the four-state reset check and the targets pass; the RC fit misses. Run
-`flow_f` took the RTL of 9076f04 from an empty build folder to GDS by
-`make`, through an ECO stage that routed clean; on its final views the
-structure, rtl and port-buffer items pass, as do scan shift, the four-state
-reset check and the targets (SLVT 25.8%, 55,727 of 216,266 cells,
-utilisation 63.3%); the RC fit and the stage margins miss.
+no violations, an ECO stage on the routed database, fill, extraction, final
+views and GDS. `make signoff` has reached a full verdict in both modes at
+every corner on `flow_f`, with DRC, LVS, IR drop, power, grid, routing,
+equivalence, crossings, gate-level simulation, structure and the constraint
+audits passing, and with the own checks beside it: scan shift through all
+16 chains, the four-state reset check and the targets pass; the RC fit and
+the stage margins miss.
 
 The one surviving mutant, at `rtl/mpc_pack.sv` line 96, makes pack pick the
 group for pixels 2 and 3 of a group by whether group A's buffer is full,
@@ -115,18 +102,21 @@ five at the least.
 Open (`signoff/pending` holds each with its figure):
 
 - Setup (`flow_f`, -40.0 ps at SS, one endpoint): the path from
-  `fill_tuser[2]` to `u_loader/fill_tready` runs through a hold buffer that
-  the clock-tree stage's hold repair put on the port net. That repair allows
-  setup misses; making it keep setup, as at global route, reruns the flow
-  from the clock tree.
+  `fill_tuser[2]` into `u_loader/fill_tready`, a register that the tree
+  clocks 76 ps ahead of the mean from which the port's input delay counts.
+  The clock-tree stage's hold repair, which allowed setup misses, was
+  blamed before; run `flow_g` keeps setup there and still misses the path
+  by 40.2 ps after the tree.
 - Hold (`flow_f`): func -28.8 ps at FF on scan SI paths into loader queue
   slots whose capture clock moved when the ECO stage rerouted 120 clock
-  nets (the stage now leaves clock nets in place, commit 9661f97, not yet
-  run); shift -54.4 ps at SS from the `scan_en` port to SE pins, which the
-  flow's constraints leave untimed for hold, as they did `scan_in` before.
-- Slew (`flow_f`, 90 pins at SS): placement buffers `scan_mode`, but its
-  repair runs with `scan_mode` under case analysis, so one buffer still
-  drives the 80 clock-gate SE pins (2.5 ns).
+  nets (the stage now leaves clock nets in place, commit 9661f97); shift
+  -54.4 ps at SS from the `scan_en` port to SE pins, which the flow's
+  constraints left untimed for hold (they now give `scan_en` the shift
+  mode's hold budget, commit b84bfc8).
+- Slew (`flow_f`, 90 pins at SS): placement buffered `scan_mode`, but its
+  repair ran with `scan_mode` under case analysis, so one buffer drove the
+  80 clock-gate SE pins (2.5 ns). Placement now repairs that net with
+  `scan_mode` free (commit b84bfc8).
 - The ECO stage: its detailed route stops on DRT-1231 on a pin of an
   untouched flop beside the changes. A second route in the same session
   kept the first one's 8,515 violations, so the stage now exits, naming the
@@ -144,10 +134,11 @@ Open (`signoff/pending` holds each with its figure):
   extraction and the ECO stage.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
-- `make signoff` has not yet reached a full verdict from an empty build
-  folder. From an empty folder the stages take about five and a half hours
-  on this machine before the two-hour sign-off run, and `flow_f` was
-  stopped after its partial run for lack of time.
+- The full verdict comes from the kept build folder of `flow_f`, not from
+  an empty one: from an empty folder the stages take about five and a half
+  hours on this machine before the two-hour sign-off run. Run `flow_g`,
+  with the three flow changes of b84bfc8, is under way from the floorplan
+  (`runs/backend.rst`).
 
 ## Building
 
