@@ -30,8 +30,8 @@ check passes on run `flow_f`'s netlist of it.
 ## Targets and results
 
 Function figures come from the RTL of c530f16 (`signoff run --only
-lock,design,bench,coverage,mutants`), the mutant count from the same run
-on the bench of commit 1075752. Implementation figures in the table come from run
+lock,design,bench,coverage,mutants`), the mutant count from a run of the
+same items on the bench of commit 1075752. Implementation figures in the table come from run
 `flow_f`, the RTL of 9076f04, and from one full `make signoff` on it (both
 modes, every corner) at commit cf0d4c6. Its stage scripts are those that
 made `flow_f`'s views, so make rebuilt nothing before the command, which
