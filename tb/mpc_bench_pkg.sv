@@ -12,6 +12,8 @@ package mpc_bench_pkg;
   // the transfer of CTRL and GEOMETRY has no specified latency; the bench allows this much
   localparam real CONFIG_SETTLE = 200.0;
   localparam real SNAPSHOT_SETTLE = 400.0;
+  localparam int SNAPSHOT_CYCLES = 16;
+  localparam real HELD_RESET = 300.0;
   localparam real WATCHDOG_NS = 80000.0;
   localparam int ERROR_LIMIT = 20;
   localparam int COUNT_CARRY = 1 << 15;
@@ -48,6 +50,7 @@ package mpc_bench_pkg;
 
     string test_name;
     int seed;
+    real core_period;
     real pix_period;
     random_c rng;
     int errors;
@@ -142,6 +145,8 @@ package mpc_bench_pkg;
     int ring_release_edges;
     int ring_done_tag;
     bit [31:0] ring_results[int];
+    real ring_pass_times[int];
+    real ring_last_pass;
     int ring_tag_counter;
     int ring_resets;
     int first_read_tag;
@@ -150,6 +155,12 @@ package mpc_bench_pkg;
     bit status_known;
     bit [1:0] status_configured;
     event ring_payload_taken;
+
+    // reset times
+
+    real reset_start;
+    real reset_release;
+    bit reset_held;
 
     // reporting
 
@@ -389,6 +400,8 @@ package mpc_bench_pkg;
         ring_served = 1'b0;
       end
       ring_expected = node_model(vif.ring_in_valid && !node_ignores, vif.ring_in_data, ring_in_tag);
+      if (ring_expected.valid && ring_expected.tag != 0)
+        ring_pass_times[ring_expected.tag] = time_ns();
 
       if (ring_tx.size() > 0) begin
         word = ring_tx.pop_front();
@@ -482,6 +495,10 @@ package mpc_bench_pkg;
         result = ring_results[tag];
         ring_results.delete(tag);
       end
+      if (ring_pass_times.exists(tag)) begin
+        ring_last_pass = ring_pass_times[tag];
+        ring_pass_times.delete(tag);
+      end
     endtask
 
     task ring_packet(bit write, int node, bit done, logic [7:0] address, bit [31:0] payload, int gap,
@@ -493,6 +510,13 @@ package mpc_bench_pkg;
 
     task ring_read(logic [7:0] address, output bit [31:0] value);
       ring_packet(1'b0, vif.ring_node_id, 1'b0, address, 32'(rng.next()), rng.below(3) == 0 ? rng.below(3) : 0, value);
+    endtask
+
+    task ring_read_timed(logic [7:0] address, output bit [31:0] value, output real passed);
+      int tag;
+      ring_issue(1'b0, vif.ring_node_id, 1'b0, address, 32'(rng.next()), 0, tag);
+      ring_wait(tag, value);
+      passed = ring_last_pass;
     endtask
 
     task ring_read_register(logic [7:0] address);
@@ -852,6 +876,8 @@ package mpc_bench_pkg;
         vif.rst_pix_n = 1'b0;
       if (ring)
         vif.rst_ring_n = 1'b0;
+      reset_start = start;
+      reset_held = 1'b1;
 
       release_core = start + whole_ps(core_length);
       release_pixel = start + whole_ps(pixel_length);
@@ -892,6 +918,8 @@ package mpc_bench_pkg;
           ring_issue(1'b0, vif.ring_node_id, 1'b0, REG_ISSUED, 32'(rng.next()), 0, first_read_tag);
         end
       end
+      reset_release = time_ns();
+      reset_held = 1'b0;
     endtask
 
     // configuration
@@ -1290,6 +1318,97 @@ package mpc_bench_pkg;
       read_counter(REG_ISSUED, "ISSUED", 0);
     endtask
 
+    // The counters are quiet before the reset, so the snapshot that it may leave is known. BUSY
+    // counts every idle core cycle, so its reads are bounded by the time instead.
+    task held_reset(bit core, real length);
+      logic [7:0] address[2];
+      string name[2];
+      string domain;
+      longint prior[2];
+      longint cycles;
+      longint low;
+      longint high;
+      bit cleared[2];
+      bit reading;
+      bit [31:0] value;
+      real passed;
+      real prior_pass;
+      int tag[2];
+      int k;
+
+      if (core) begin
+        domain = "core";
+        address = '{REG_ISSUED, REG_BUSY};
+        name = '{"ISSUED", "BUSY"};
+      end else begin
+        domain = "pixel";
+        address = '{REG_UNDERRUNS, REG_DROPPED};
+        name = '{"UNDERRUNS", "DROPPED"};
+
+        // blank pops for a nonzero UNDERRUNS
+        pop_hold = 1'b0;
+        pop_mode = POP_ALWAYS;
+        wait_ns(40.0 * pix_period);
+        pop_mode = POP_OFF;
+        wait_ns(SNAPSHOT_SETTLE);
+      end
+      for (k = 0; k < 2; k++) begin
+        ring_read_timed(address[k], value, prior_pass);
+        prior[k] = longint'(value);
+      end
+      if (prior[0] == 0)
+        fail($sformatf("bench: %s is 0 before a held reset", name[0]));
+
+      cleared = '{1'b0, 1'b0};
+      reading = 1'b1;
+      fork
+        begin
+          // the first reads pass the node before it can have taken the cleared count
+          repeat (2)
+            @(posedge vif.clk_ring);
+          pulse_resets(core, !core, 1'b0, length, length, 0.0);
+          wait_ns((SNAPSHOT_CYCLES + 12) * RING_PERIOD);
+          reading = 1'b0;
+        end
+        while (reading) begin
+          for (k = 0; k < 2; k++)
+            ring_issue(1'b0, vif.ring_node_id, 1'b0, address[k], 32'(rng.next()), 0, tag[k]);
+          for (k = 0; k < 2; k++) begin
+            ring_wait(tag[k], value);
+            passed = ring_last_pass;
+
+            // held in reset
+            if (passed > reset_start && (reset_held || passed < reset_release)) begin
+              high = prior[k];
+              if (core && k == 1)
+                high += longint'((reset_start - prior_pass + SNAPSHOT_CYCLES * RING_PERIOD) / core_period) + 2;
+              if (value != 0 && cleared[k])
+                fail($sformatf("%s reads %0d in a held %s reset after it read 0", name[k], value, domain));
+              else if (value != 0 && (longint'(value) < prior[k] || longint'(value) > high))
+                fail($sformatf("%s reads %0d in a held %s reset, expected 0 or its snapshot from before the reset, %0d to %0d",
+                               name[k], value, domain, prior[k], high));
+              if (value == 0)
+                cleared[k] = 1'b1;
+            end
+
+            // restarted count
+            if (!reset_held && passed >= reset_release + SNAPSHOT_CYCLES * RING_PERIOD) begin
+              low = 0;
+              high = 0;
+              if (core && k == 1) begin
+                cycles = longint'((passed - reset_release) / core_period);
+                high = cycles;
+                low = cycles - longint'(SNAPSHOT_CYCLES * RING_PERIOD / core_period) - 8;
+              end
+              if (longint'(value) < low || longint'(value) > high)
+                fail($sformatf("%s reads %0d %0.1f ring cycles after a %s reset, expected the restarted count, %0d to %0d",
+                               name[k], value, (passed - reset_release) / RING_PERIOD, domain, low, high));
+            end
+          end
+        end
+      join
+    endtask
+
     task start_traffic(int variant);
       int first;
       first = plan_serial;
@@ -1330,6 +1449,10 @@ package mpc_bench_pkg;
         end
         recover_and_check(1'b1, 1'b0, 1'b0, i);
       end
+      for (int i = 12; i < 14; i++) begin
+        held_reset(1'b1, HELD_RESET + rng.uniform(0.0, 100.0));
+        recover_and_check(1'b1, 1'b0, 1'b0, i);
+      end
       finish_run();
     endtask
 
@@ -1365,6 +1488,10 @@ package mpc_bench_pkg;
           join
           geometry_rows = rows;
         end
+        recover_and_check(1'b0, 1'b1, 1'b0, i);
+      end
+      for (int i = 12; i < 14; i++) begin
+        held_reset(1'b0, HELD_RESET + rng.uniform(0.0, 100.0));
         recover_and_check(1'b0, 1'b1, 1'b0, i);
       end
       finish_run();
@@ -1649,6 +1776,8 @@ package mpc_bench_pkg;
       seed = 1;
       test_name = "workload";
       void'($value$plusargs("seed=%d", seed));
+      core_period = 1.0;
+      void'($value$plusargs("period_ns=%f", core_period));
       pix_period = PIX_PERIOD;
       void'($value$plusargs("pix_period_ns=%f", pix_period));
       void'($value$plusargs("test=%s", test_name));
@@ -1716,7 +1845,11 @@ package mpc_bench_pkg;
       ring_release_edges = 0;
       ring_done_tag = 0;
       ring_tag_counter = 0;
+      ring_last_pass = 0.0;
       ring_resets = 0;
+      reset_start = 0.0;
+      reset_release = 0.0;
+      reset_held = 1'b0;
       first_read_tag = 0;
       ctrl_value = '0;
       geometry_value = GEOMETRY_RESET;
