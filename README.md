@@ -112,6 +112,21 @@ so its result comes at least five cycles after the B's. With a probe in
 pack, every bench run and random runs with seeds 4 to 40 showed that gap of
 five at the least.
 
+The interface specification promised that while the core or pixel domain is
+held in reset, reads of its counters return the last snapshot taken before
+the reset. The frozen RTL clears the domain's side of the snapshot handshake
+with its counters, and the ring node takes the cleared acknowledge as an
+answer. In simulation of 280 core and 320 pixel resets of 10 to 500 ns, 960
+of the 1,292 reads of `ISSUED` and `BUSY` and 1,100 of the 1,481 reads of
+`UNDERRUNS` and `DROPPED` made during a reset returned 0, and the rest a
+snapshot from before it. Every read from the sixth `clk_ring` cycle after
+the release returned the restarted count. The Registers section of the
+interface specification now states this behaviour, with 16 cycles as the
+bound, and the `reset_core` and `reset_pix` runs check it. Because the reset
+clears the holding register outside the handshake, a reset whose first
+source clock edge meets the node's capture edge could, in silicon, leave a
+copy that mixes the snapshot and 0, which simulation can't show.
+
 Open (`signoff/pending` holds each with its figure):
 
 - Setup (`flow_f`, -40.0 ps at SS, one endpoint): the path from
