@@ -48,7 +48,7 @@ reason = "FIFO words are read only below the synchronised write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring*hold*"]
-reason = "holding registers of the configuration and counter handshakes, captured when the synchronised request toggles"
+reason = "holding registers of the configuration handshakes, captured when the synchronised request toggles, and of the counter handshakes, captured when the synchronised acknowledge answers the request; a reset of the counter's own domain clears its holding register outside that qualification, a hazard listed in the README"
 
 [[crossing]]
 scheme = "reset"

@@ -147,6 +147,12 @@ Open (`signoff/pending` holds each with its figure):
   500 worst endpoints (global route +43.5 ps over 11 ps, at a bank address
   input), lost between the routed database and the final views, across
   extraction and the ECO stage.
+- Counter snapshots under a reset of their own domain: the core or pixel
+  reset clears the holding register that the ring node copies, outside the
+  handshake, so a copy taken on the same edge could mix the old snapshot
+  and 0 in silicon. Simulation can't show it, and the crossings check
+  passes on the structure. The fix, a holding register that only the
+  handshake loads, changes the frozen RTL and is not made.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - The full verdict comes from the kept build folder of `flow_f`, not from
