@@ -151,8 +151,7 @@ Open (`signoff/pending` holds each with its figure):
   reset clears the holding register that the ring node copies, outside the
   handshake, so a copy taken on the same edge could mix the old snapshot
   and 0 in silicon. Simulation can't show it, and the crossings check
-  passes on the structure. The fix, a holding register that only the
-  handshake loads, changes the frozen RTL and is not made.
+  passes on the structure. A fix changes the frozen RTL and is not made.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
 - The full verdict comes from the kept build folder of `flow_f`, not from
