@@ -876,7 +876,8 @@ margins fail with the figures above.
 
 The setup miss is not the hold buffer that the records above blamed.
 ``flow_g`` (below) builds the tree with hold repair that keeps setup, and
-the same path misses by 40.2 ps after it with no hold buffer on it. The
-capture register ``u_loader/fill_tready`` is clocked at 509 ps at SS, 76 ps
-ahead of the 585 ps mean from which the port's 400 ps input delay counts,
+the same path misses by 35.3 ps after it with no hold buffer on it. The
+capture register ``u_loader/fill_tready`` is clocked at 509 ps at SS, 71 ps
+ahead of the register near the tree's mean (580 ps) from which the port's
+400 ps input delay counts,
 and its 510 ps of logic from ``fill_tuser[2]`` leave no room for that.
