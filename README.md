@@ -118,11 +118,11 @@ Open (`signoff/pending` holds each with its figure):
 
 - Setup (`flow_f`, -40.0 ps at SS, one endpoint): the path from
   `fill_tuser[2]` into `u_loader/fill_tready`, a register that the tree
-  clocks 71 ps ahead of the register that the port's input delay counts
-  from.
-  The clock-tree stage's hold repair, which allowed setup misses, was
-  blamed before; run `flow_g` keeps setup there and still misses the path
-  by 35.3 ps after the tree.
+  clocks early. The clock-tree stage's hold repair, which allowed setup
+  misses, was blamed before. Run `flow_g` keeps setup there and still
+  misses the path by 35.3 ps after the tree, with no hold buffer on it and
+  the register clocked 71 ps ahead of the one from which the port's input
+  delay counts.
 - Hold (`flow_f`): func -28.8 ps at FF on scan SI paths into loader queue
   slots whose capture clock moved when the ECO stage rerouted 120 clock
   nets (the stage now leaves clock nets in place, commit 9661f97); shift
