@@ -881,3 +881,53 @@ capture register ``u_loader/fill_tready`` is clocked at 509 ps at SS, 71 ps
 ahead of the register near the tree's mean (580 ps) from which the port's
 400 ps input delay counts,
 and its 510 ps of logic from ``fill_tuser[2]`` leave no room for that.
+
+Run ``flow_g``
+--------------
+
+``flow_g`` is the RTL of 9076f04 with the stage scripts of b84bfc8, which
+carry three changes, each from a miss of ``flow_f``'s sign-off run. Its
+build folder began with ``flow_f``'s synthesis and technology set-up, whose
+inputs those changes leave alone; make ran every stage from the floorplan
+(six threads to the clock tree, eight for global route).
+
+``scan_en`` now gets the shift mode's hold budget against each clock in
+the flow's constraints, as ``scan_in`` does. On ``flow_f``'s global-route
+database the flow then sees the sign-off's shift hold miss::
+
+   u_coord/accumulator[24]$_DFFE_PN_/SE (SDFHx1_ASAP7_75t_L)  634.6  589.0  -45.7 (VIOLATED)
+
+against -54.4 ps at sign-off on the final views.
+
+Placement's ``repair_design`` runs with ``scan_mode`` free of case
+analysis. It found 940 slew violations where ``flow_f`` found 939, and put
+2,286 buffers where ``flow_f`` put 2,282; the four new ones are on the
+``scan_mode`` net. Placed timing is otherwise the same (setup -8.1 ps,
+hold -2.0 ps).
+
+The clock tree's hold repair keeps setup. It inserted 3,262 hold buffers
+where ``flow_f``'s inserted 11,439, and left::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The second setup pass then found 4 failing endpoints, against 1,879 in
+``flow_f``. The stage took 44 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree
+     - ``flow_f``
+     - ``flow_g``
+   * - clk_core setup WNS, SS
+     - -39.2 ps, 1 endpoint
+     - -35.3 ps, 1 endpoint
+   * - clk_core hold WNS
+     - -19.1 ps, 19 endpoints
+     - -35.3 ps, 272 endpoints
+   * - hold buffers
+     - 11,439
+     - 3,262
+
+The hold misses left are mostly functional D paths in the loader and scan
+SI paths, for global route's repair, which keeps setup too.
