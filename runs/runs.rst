@@ -244,6 +244,30 @@ the banks.
      - 0
      - pass (136 of 676 windows)
      - 27,573 (sign-off's figure)
+   * - ``flow_g``, b84bfc8
+     - placement, ``scan_mode`` repaired free of case analysis
+     - -8.1
+     - -8
+     - -2.0
+     - 0.0994
+     - not routed
+     - 25,582
+   * - ``flow_g``
+     - clock tree, hold repair keeping setup
+     - -35.3
+     - -35
+     - -35.3
+     -
+     - not routed
+     - 27,377
+   * - ``flow_g``
+     - global route, hold margin 10 ps, second setup pass
+     - -22.4
+     - -76
+     - -0.6
+     - 0
+     - not routed
+     - 27,747
 
 Records
 -------
