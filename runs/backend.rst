@@ -931,3 +931,18 @@ The second setup pass then found 4 failing endpoints, against 1,879 in
 
 The hold misses left are mostly functional D paths in the loader and scan
 SI paths, for global route's repair, which keeps setup too.
+
+Global route (eight threads, 1 hour 39 minutes, most of it hold repair)
+left no overflow. The hold misses that the clock tree left were all taken
+here::
+
+   [INFO RSZ-0046] Found 4830 endpoints with hold violations.
+       final |       0 |    3292 |            0 |    +0.9% |  10.003 |   0.000 | u_loader/strip_hom[988]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 3292 hold buffers.
+
+The second setup pass ended at -21.0 ps, and the stage's report, after
+legalisation, at -22.4 ps on 46 endpoints (TNS -75.6 ps) with hold at
+-0.6 ps on one. ``flow_f`` stood at -21.5 ps on 7 endpoints and +0.6 ps
+there. Its worst path is the one from ``fill_tuser[2]`` into
+``u_loader/fill_tready``; the others are the same port into
+``u_loader/strip_hom`` registers, at -2.6 ps.
