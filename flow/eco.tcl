@@ -56,6 +56,61 @@ set places_before [cell_places $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip_last_gasp
+
+# setup misses that repair leaves are met by a later capture clock where the capturing register's own paths have slack to give
+# (fill_tuser[2] into u_loader/fill_tready, a register clocked about 70 ps ahead of the one the port budget counts from);
+# on flow_f's final views three buffers took that path from -52.5 to +13.7 ps, and hold repair then mended the -52.1 ps that they cost its hold
+set skew_buffer BUFx4_ASAP7_75t_L
+set skew_step 30
+set skew_margin 5
+set skew_buffers_max 4
+set skew_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+  lappend skew_ends [get_full_name [get_property $path endpoint]]
+}
+set skewed 0
+foreach end_name $skew_ends {
+  set cell_name [string range $end_name 0 [expr {[string last / $end_name] - 1}]]
+  set inst [$block findInst $cell_name]
+  # registers only, since a later clock on a clock gate would move every register behind it
+  if {$inst eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [sta::find_pin $cell_name/CLK]
+  set end_pin [sta::find_pin $end_name]
+  set launch_pins {}
+  set data_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend launch_pins [sta::find_pin $cell_name/[[$iterm getMTerm] getName]]
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend data_pins [sta::find_pin $cell_name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set count 0
+  while {$count < $skew_buffers_max} {
+    set capture_slack [get_property $end_pin slack_max]
+    set launch_slack [tcl::mathfunc::min {*}[lmap pin $launch_pins {get_property $pin slack_max}]]
+    # each buffer takes about skew_step ps from the register's launches; the hold repair below takes what it costs hold
+    if {$capture_slack >= $skew_margin || $launch_slack < $skew_step + $skew_margin} {
+      break
+    }
+    set name skew_${skewed}_$count
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -buffer_name $name -net_name ${name}_clk \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    incr count
+  }
+  if {$count} {
+    incr skewed
+    puts [format "eco: %s clocked later through %d buffers, setup slack %.1f ps, launch %.1f ps, hold %.1f ps" $cell_name $count \
+      [get_property $end_pin slack_max] \
+      [tcl::mathfunc::min {*}[lmap pin $launch_pins {get_property $pin slack_max}]] \
+      [tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin slack_min}]]]
+  }
+}
+
 # hold repair keeps setup, as at global route
 repair_timing -hold -hold_margin $hold_margin
 
