@@ -946,3 +946,29 @@ legalisation, at -22.4 ps on 46 endpoints (TNS -75.6 ps) with hold at
 there. Its worst path is the one from ``fill_tuser[2]`` into
 ``u_loader/fill_tready``; the others are the same port into
 ``u_loader/strip_hom`` registers, at -2.6 ps.
+
+Later capture clock in the ECO stage
+------------------------------------
+
+The fill port's setup miss lies in ``u_loader/fill_tready``'s clock. In a
+timing session on ``flow_f``'s final views and parasitics, with the flow's
+constraints, one BUFx4 on that register's clock pin took the path from
+-52.5 to -31.5 ps, and three took it to +13.7 ps, at about 22 ps each. The
+register's own paths kept +120.2 ps. Its hold fell to -52.1 ps, on short
+paths from ``fill_tuser[0]`` and ``fill_tuser[1]`` that have setup slack to
+give::
+
+   fill_tuser[0] (in)                     505.9
+   u_loader/hold8316/Y (BUFx2_ASAP7_75t_SL)   523.2
+   u_loader/_17775_/Y (BUFx3_ASAP7_75t_SL)    556.3
+   u_loader/_32261_/Y (NAND2x1_ASAP7_75t_SL)  579.2
+   u_loader/_32264_/Y (AO21x1_ASAP7_75t_SL)   599.8
+   u_loader/_32265_/Y (OA211x2_ASAP7_75t_SL)  630.7
+   data required time                     682.9   slack -52.1
+
+Hold repair keeping setup then mended every hold miss of the session with
+39 buffers (worst +5.0 ps), and left the register's setup at +10.4 ps. The
+new nets had no parasitics in that session, so these are estimates. The
+ECO stage now does the same after its setup repair, for any register whose
+setup miss survives it and whose own paths keep the slack, with at most
+four buffers each (commit 89b4766).
