@@ -174,6 +174,7 @@ for the rest.
 | `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and, beside it, the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the constraints of both modes (`doc/integration.rst`) |
 | `make image-final` | the picture of the final database, with its wiring |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make sources` | compares the supply feed points in `signoff/mpc.sources.toml` with the built grid |
@@ -187,7 +188,7 @@ from the committed files.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review, protocol models |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models |
 | `rtl/` | SystemVerilog, one module per file; `rtl/model/` holds the SRAM's behavioural model |
 | `model/` | reference model package |
 | `tb/`, `tests/` | top-level testbench, FIFO-level test, tests of the own checks |
