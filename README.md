@@ -82,7 +82,8 @@ full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
 caught), the FIFO-level test, and the flow from synthesis to GDS: placement,
 clock trees with the banks' early branch, global and detailed routing with
 no violations, an ECO stage on the routed database, fill, extraction, final
-views and GDS. `make signoff` has reached a full verdict in both modes at
+views and GDS, the hand-off views (`make views`) and the integration notes.
+`make signoff` has reached a full verdict in both modes at
 every corner on `flow_f`, with DRC, LVS, IR drop, power, grid, routing,
 equivalence, crossings, gate-level simulation, structure and the constraint
 audits passing, and with the own checks beside it: scan shift through all
@@ -122,7 +123,11 @@ Open (`signoff/pending` holds each with its figure):
   misses, was blamed before. Run `flow_g` keeps setup there and still
   misses the path by 35.3 ps after the tree, with no hold buffer on it and
   the register clocked 71 ps ahead of the one from which the port's input
-  delay counts.
+  delay counts. The ECO stage now clocks such a register later
+  through up to four buffers where its own paths have the slack (commit
+  89b4766); tried on `flow_f`'s final views, three took the path from
+  -52.5 to +13.7 ps and hold repair mended the hold that they cost. It has
+  not run in the flow yet.
 - Hold (`flow_f`): func -28.8 ps at FF on scan SI paths into loader queue
   slots whose capture clock moved when the ECO stage rerouted 120 clock
   nets (the stage now leaves clock nets in place, commit 9661f97); shift
