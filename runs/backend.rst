@@ -972,3 +972,14 @@ new nets had no parasitics in that session, so these are estimates. The
 ECO stage now does the same after its setup repair, for any register whose
 setup miss survives it and whose own paths keep the slack, with at most
 four buffers each (commit 89b4766).
+
+Hand-off views of ``flow_f``
+----------------------------
+
+``make -j2 views NUM_CORES=1`` at commit ef21169, with ``flow_f``'s final
+database and GDS taken as they were (``-o``), wrote every view in 10
+minutes. The SS model gives ``clk_core`` to ``fill_tready`` 883 ps at the
+smallest load, the FF model 524 ps, so each model carries its own corner's
+clock insertion. The written constraints name their reference registers
+(``g_lane[1].u_lane/bend[23]$_DFF_P_/CLK`` for the fill port) and need no
+sign-off helpers to be read.
