@@ -983,3 +983,25 @@ smallest load, the FF model 524 ps, so each model carries its own corner's
 clock insertion. The written constraints name their reference registers
 (``g_lane[1].u_lane/bend[23]$_DFF_P_/CLK`` for the fill port) and need no
 sign-off helpers to be read.
+
+Detailed route of ``flow_g``
+----------------------------
+
+``make route`` on twelve threads took 1 h 20 min of routing at a peak of
+29.0 GB, beside a CI run, and ended clean::
+
+   violations by iteration: 47,738  9,206  7,649  197  1  1  0
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 217518 filler instances.
+
+Wire length 1,286,095 um, 2,235,543 vias. On OpenRCX parasitics, at the
+start of the ECO stage::
+
+   clk_core setup: wns -44.677372 ps, tns -162.6 ps, 75 failing endpoints
+   clk_core hold: wns -8.198831 ps, tns -174.5 ps, 62 failing endpoints
+
+Against ``flow_f`` at the same point (-49.8 ps on 204 endpoints, TNS
+-563.2 ps; hold -6.5 ps on 54), setup TNS is under a third. The worst path
+is again a fill port bit (``fill_tuser[8]``) into ``u_loader/fill_tready``;
+the next is ``u_loader/strip_ready`` at -11.2 ps. Its ECO stage, with the
+later capture clock of 89b4766, followed in the same ``make gds``.

@@ -268,6 +268,14 @@ the banks.
      - 0
      - not routed
      - 27,747
+   * - ``flow_g``
+     - detailed route and fill, timed on OpenRCX parasitics
+     - -44.7
+     - -163
+     - -8.2
+     - 0
+     - 0 after iteration 6
+     - 27,747
 
 Records
 -------
