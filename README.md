@@ -163,7 +163,10 @@ Open (`signoff/pending` holds each with its figure):
 - The full verdict comes from the kept build folder of `flow_f`, not from
   an empty one: from an empty folder the stages take about five and a half
   hours on this machine before the two-hour sign-off run. Run `flow_g`,
-  with the three flow changes of b84bfc8, is under way from the floorplan
+  with the three flow changes of b84bfc8 and the ECO stage of 89b4766,
+  has been built by `make` from the floorplan through detailed routing
+  (clean; extracted setup -44.7 ps on 75 endpoints, hold -8.2 ps); its ECO
+  stage, final views and sign-off run have not completed
   (`runs/backend.rst`).
 
 ## Building
