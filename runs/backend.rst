@@ -1005,3 +1005,20 @@ Against ``flow_f`` at the same point (-49.8 ps on 204 endpoints, TNS
 is again a fill port bit (``fill_tuser[8]``) into ``u_loader/fill_tready``;
 the next is ``u_loader/strip_ready`` at -11.2 ps. Its ECO stage, with the
 later capture clock of 89b4766, followed in the same ``make gds``.
+
+ECO stage of ``flow_g``
+-----------------------
+
+Repair on the extracted routed database took setup from -44.5 ps on 75
+endpoints to -10.0 ps on one, ``u_loader/fill_tready``, and the later
+capture clock then took that one::
+
+   [INFO RSZ-0038] Inserted 219 buffers in 125 nets.
+       final |       0 |      18 |        0 |      1 |    11 |    +0.0% |  -10.021 |     -999.3 |      -10.0 |      1 | u_loader/fill_tready$_DFF_PN0_/D
+   eco: u_loader/fill_tready$_DFF_PN0_ clocked later through 1 buffers, setup slack 11.0 ps, launch 91.4 ps, hold 12.2 ps
+   [INFO RSZ-0046] Found 292 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 299 hold buffers.
+   eco: 520 cells more, 1000 nets to route again, 2780 more on 1695 cells beside the 539 new or changed ones
+
+These are estimates before routing, on the routed parasitics for the nets
+that kept their wires.
