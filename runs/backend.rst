@@ -1022,3 +1022,22 @@ capture clock then took that one::
 
 These are estimates before routing, on the routed parasitics for the nets
 that kept their wires.
+
+The stage's detailed route, on its first attempt in make's loop, stopped
+on no pin access and ended clean after 7 iterations in 32 minutes at a
+peak of 37.0 GB::
+
+   violations by iteration: 12,968  846  464  54  6  6  0
+   eco: 0 routing violations left
+
+The final views, extracted again, read::
+
+   clk_core   setup  -49.404037       -184.3         66
+   clk_core   hold    -4.675482         -9.1          2
+
+Setup is back to -49.4 ps, worst again ``fill_tuser[2]`` into
+``u_loader/fill_tready`` through the one later-clock buffer
+(``skew_0_0``). The estimate before routing (+11.0 ps) held none of it,
+and why was not read before this record was written. Hold improved from
+-8.2 to -4.7 ps on two endpoints. ``make gds`` was still running when this
+was written, and no sign-off run has been made on these views.

@@ -276,6 +276,22 @@ the banks.
      - 0
      - 0 after iteration 6
      - 27,747
+   * - ``flow_g``, 89b4766
+     - ECO stage, later capture clock on one register
+     - -10.0 before the later clock, +11.0 after (estimates before routing)
+     -
+     -
+     -
+     - 0 after iteration 6
+     -
+   * - ``flow_g``
+     - final views after the ECO stage, timed on OpenRCX parasitics
+     - -49.4
+     - -184
+     - -4.7
+     - 0
+     - 0 (router)
+     - 27,787
 
 Records
 -------

@@ -126,8 +126,9 @@ Open (`signoff/pending` holds each with its figure):
   delay counts. The ECO stage now clocks such a register later
   through up to four buffers where its own paths have the slack (commit
   89b4766); tried on `flow_f`'s final views, three took the path from
-  -52.5 to +13.7 ps and hold repair mended the hold that they cost. It has
-  not run in the flow yet.
+  -52.5 to +13.7 ps and hold repair mended the hold that they cost. In
+  `flow_g`'s ECO stage one buffer gave +11.0 ps before routing, but its
+  final views miss the path by 49.4 ps again.
 - Hold (`flow_f`): func -28.8 ps at FF on scan SI paths into loader queue
   slots whose capture clock moved when the ECO stage rerouted 120 clock
   nets (the stage now leaves clock nets in place, commit 9661f97); shift
@@ -164,9 +165,11 @@ Open (`signoff/pending` holds each with its figure):
   an empty one: from an empty folder the stages take about five and a half
   hours on this machine before the two-hour sign-off run. Run `flow_g`,
   with the three flow changes of b84bfc8 and the ECO stage of 89b4766,
-  has been built by `make` from the floorplan through detailed routing
-  (clean; extracted setup -44.7 ps on 75 endpoints, hold -8.2 ps); its ECO
-  stage, final views and sign-off run have not completed
+  has been built by `make` from the floorplan to its final views, its ECO
+  stage routing clean at the first attempt. The final views read setup
+  -49.4 ps on 66 endpoints (again `fill_tuser[2]` into
+  `u_loader/fill_tready`, whose later-clock buffer gave +11.0 ps before
+  routing) and hold -4.7 ps on two; no sign-off run has been made on them
   (`runs/backend.rst`).
 
 ## Building
