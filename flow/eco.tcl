@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_flow_constraints
 
 # timing on extracted parasitics
+# every net first gets a placement estimate, which the extracted parasitics then replace: a net that repair changes loses its
+# extracted parasitics, and without an estimate the resizer gave it no wire at all (EST-0027); flow_g's ECO so judged
+# fill_tuser[2] into u_loader/fill_tready at +11.0 ps, and its final views read -49.4 ps, with 46.8 ps of wire delay
+# on a net whose pins repair had swapped; repair now re-estimates the nets that it changes from their placement
+estimate_parasitics -placement
 read_spef -corner ss $out_dir/5_4_eco_before.spef
 read_spef -corner ff $out_dir/5_4_eco_before.spef
 report_clock_slack $out_dir/5_4_eco_before.rpt
@@ -62,7 +67,8 @@ repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip
 # on flow_f's final views three buffers took that path from -52.5 to +13.7 ps, and hold repair then mended the -52.1 ps that they cost its hold
 set skew_buffer BUFx4_ASAP7_75t_L
 set skew_step 30
-set skew_margin 5
+# the margin covers what a placement estimate misses on the nets that the buffer and repair change
+set skew_margin 15
 set skew_buffers_max 4
 set skew_ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
