@@ -6,13 +6,14 @@ set ::clock_tree_built 1
 read_flow_constraints
 
 # timing on extracted parasitics
-# every net first gets a placement estimate, which the extracted parasitics then replace: a net that repair changes loses its
-# extracted parasitics, and without an estimate the resizer gave it no wire at all (EST-0027); flow_g's ECO so judged
-# fill_tuser[2] into u_loader/fill_tready at +11.0 ps, and its final views read -49.4 ps, with 46.8 ps of wire delay
-# on a net whose pins repair had swapped; repair now re-estimates the nets that it changes from their placement
-estimate_parasitics -placement
 read_spef -corner ss $out_dir/5_4_eco_before.spef
 read_spef -corner ff $out_dir/5_4_eco_before.spef
+# a net that repair changes loses its extracted parasitics; with no source of estimates set, the resizer gave such a net
+# no wire at all (EST-0027, since repair_timing takes the routed source only while every net is routed), and flow_g's ECO
+# so judged fill_tuser[2] into u_loader/fill_tready at +11.0 ps that its final views read at -49.4 ps, with 46.8 ps of wire
+# delay on a net whose pins repair had swapped; with placement as the source, repair estimates the nets that it changes
+# and keeps the extracted parasitics of the rest (estimate_parasitics would replace those, and stopped repair with EST-0104)
+est::set_parasitics_src placement
 report_clock_slack $out_dir/5_4_eco_before.rpt
 
 set setup_slack [sta::worst_slack_cmd max]
