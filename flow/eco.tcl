@@ -71,6 +71,10 @@ set skew_step 30
 # the margin covers what a placement estimate misses on the nets that the buffer and repair change
 set skew_margin 15
 set skew_buffers_max 4
+# a buffer costs the register's short paths about its delay at FF in hold; before each one, hold repair at the register's data
+# pins, keeping setup, makes that room, and where it can't the register keeps the clock that it has (at eb94037 four buffers
+# cost those paths 41.9 ps of hold, and hold repair after them gave back only 24 ps)
+set skew_hold_cost 20
 set skew_ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
   lappend skew_ends [get_full_name [get_property $path endpoint]]
@@ -87,19 +91,36 @@ foreach end_name $skew_ends {
   set end_pin [sta::find_pin $end_name]
   set launch_pins {}
   set data_pins {}
+  set hold_pins {}
   foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
-      lappend launch_pins [sta::find_pin $cell_name/[[$iterm getMTerm] getName]]
-    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-      lappend data_pins [sta::find_pin $cell_name/[[$iterm getMTerm] getName]]
+      lappend launch_pins [sta::find_pin $cell_name/$pin_name]
+    } elseif {[$iterm isInputSignal] && $pin_name ne "CLK"} {
+      lappend data_pins [sta::find_pin $cell_name/$pin_name]
+      # the asynchronous set and reset pins have removal checks, which hold repair doesn't serve
+      if {$pin_name in {D SI SE}} {
+        lappend hold_pins [sta::find_pin $cell_name/$pin_name]
+      }
     }
   }
   set count 0
   while {$count < $skew_buffers_max} {
     set capture_slack [get_property $end_pin slack_max]
     set launch_slack [tcl::mathfunc::min {*}[lmap pin $launch_pins {get_property $pin slack_max}]]
-    # each buffer takes about skew_step ps from the register's launches; the hold repair below takes what it costs hold
+    # each buffer takes about skew_step ps from the register's launches
     if {$capture_slack >= $skew_margin || $launch_slack < $skew_step + $skew_margin} {
+      break
+    }
+    set room [expr {$hold_margin + $skew_hold_cost}]
+    foreach pin $hold_pins {
+      if {[get_property $pin slack_min] < $room} {
+        rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $room] 0 0.2 10000
+      }
+    }
+    set hold_slack [tcl::mathfunc::min {*}[lmap pin $hold_pins {get_property $pin slack_min}]]
+    if {$hold_slack < $room} {
+      puts [format "eco: %s keeps its clock, hold slack %.1f ps after repair, %.1f ps needed for another buffer" $cell_name $hold_slack $room]
       break
     }
     set name skew_${skewed}_$count

@@ -292,6 +292,14 @@ the banks.
      - 0
      - 0 (router)
      - 27,787
+   * - ``flow_g``, eb94037
+     - ECO stage with placement estimates for changed nets; four later-clock buffers; stopped by hand in its second route attempt
+     - -53.1 after repair, +36.7 after the later clock (estimates before routing)
+     -
+     - -18.0 at ``fill_tready`` after hold repair (estimate)
+     -
+     - first attempt stopped on DRT-1231
+     -
 
 Records
 -------
