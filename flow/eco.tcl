@@ -60,7 +60,8 @@ remove_fillers
 set signatures_before [net_signatures $block]
 set places_before [cell_places $block]
 global_route -start_incremental
-repair_design
+# sign-off read 10 pins up to 4.3 ps over the 320 ps slew limit on flow_g's final views, so the ECO repairs to 5% inside it
+repair_design -slew_margin 5
 repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip_last_gasp
 
 # setup misses that repair leaves are met by a later capture clock where the capturing register's own paths have slack to give
