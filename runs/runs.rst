@@ -300,6 +300,14 @@ the banks.
      -
      - first attempt stopped on DRT-1231
      -
+   * - ``flow_g``, 89b4766
+     - full sign-off run on the final views of its first ECO stage, both modes, every corner
+     - -36.8 (SS)
+     - -37
+     - -8.2 (FF, 7 endpoints)
+     - 0
+     - 0 (drc passes)
+     - 27,580
 
 Records
 -------

@@ -10,8 +10,8 @@ one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_f`, after its ECO stage,
-routed and filled (`make image-final`; the unit colours cover most of the
+The picture is the final database of run `flow_g`, after its first ECO
+stage, routed and filled (`make image-final`; the unit colours cover most of the
 wiring); pack is brown. The loader's queue slots reach up the channels
 between bank pairs.
 
@@ -31,32 +31,30 @@ check passes on run `flow_f`'s netlist of it.
 
 Function figures come from the RTL of c530f16 (`signoff run --only
 lock,design,bench,coverage,mutants`), the mutant count from a run of the
-same items on the bench of commit 1075752. Implementation figures in the table come from run
-`flow_f`, the RTL of 9076f04, and from one full `make signoff` on it (both
-modes, every corner) at commit cf0d4c6. Its stage scripts are those that
-made `flow_f`'s views, so make rebuilt nothing before the command, which
-took 2 hours 1 minute on eight threads. `flow_f` was built by `make` in
-one build folder that began empty, with the stage scripts of commit
-2a8ffdc, except for the ECO stage of 499a5d0, which ran by hand with make's
-commands and the cell that its first attempt had named
-(`runs/backend.rst`). The design is not signed off. The verdict was
-`SIGNOFF FAIL mpc (not signed off): 24 passed; failed: rtl, electrical,
-record; open: size, slack`. The rtl and record items failed only on
-pending rows with nothing left under them (two already removed on main,
-the record row answered by `runs/signoff.csv`, which the command wrote
-with `--record` and which is committed as written); electrical fails on
-slew as well. Every other miss stands in `signoff/pending` with its figure.
+same items on the bench of commit 1075752. Implementation figures in the
+table come from run `flow_g`, the RTL of 9076f04, and from one full
+`make signoff` on it (both modes, every corner) at commit 89b4766, whose
+stage scripts made its views, so make rebuilt nothing before the command,
+which took 2 hours on ten threads. `flow_g` was built by `make` from the
+floorplan, its ECO stage in make's loop, in a build folder that began with
+`flow_f`'s synthesis, whose input hash is identical. The design is not
+signed off. The verdict was `SIGNOFF OPEN mpc (not signed off): 25 passed;
+open: size, slack, electrical`: no item failed, and every miss stands in
+`signoff/pending` with its figure. `runs/signoff.csv` is committed as the
+command wrote it. The ECO stage has changed since that run (commits
+eb94037, f940849 and 59e29fd, each from what the run or its probes showed)
+and has not been through a sign-off run (`runs/backend.rst`).
 
-| target | specification | measured (`flow_f`, final) | state |
+| target | specification | measured (`flow_g`, final) | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -40.0 ps, 1 endpoint (`fill_tuser[2]` to `u_loader/fill_tready`) | missed by 4.0% |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +528 ps | met |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.32 ns | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | func -28.8 ps (FF, 13 endpoints); shift -54.4 ps (SS, 47 endpoints from `scan_en`) | missed |
-| slew | 0.32 ns | 90 pins over at SS, up to 2.5 ns on the `scan_mode` net | missed |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -36.8 ps, 1 endpoint (`fill_tuser[2]` to `u_loader/fill_tready`) | missed by 3.7% |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +525 ps | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.33 ns | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | -8.2 ps at FF on 7 endpoints in both modes (worst `fill_tuser[1]` to `u_loader/fill_tready`); SS +5.1 ps, TT +0.7 ps | missed |
+| slew | 0.32 ns | 10 pins over at SS, up to 0.3243 ns, on ten crossbar nets; none at TT or FF | missed |
 | port buffers | every port | every port | met |
 | DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (137.0 mW) and routing pass | met |
 | bank clock advance | at least 48 ps at FF | 60.5 ps at FF, 169.3 ps at SS (clock tree) | met |
@@ -66,10 +64,10 @@ slew as well. Every other miss stands in `signoff/pending` with its figure.
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
 | scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 25.8% (55,727 of 216,266) | met |
+| SLVT share | at most 35% of instances | 25.7% (55,620 of 216,363) | met |
 | RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
-| layer RC fit | 10% median, 25% 95th percentile | global route 9.87% and 47.67%; placement 32.08% and 67.64% | missed |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | over at every stage on a few endpoints: placement +270.7 ps against 136, clock tree +36.4 against 31, global route +43.5 against 11, routed on global routes +43.3 against 14 | missed |
+| layer RC fit | 10% median, 25% 95th percentile | global route 10.52% and 51.16%; placement 31.73% and 68.41% | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | over on a few endpoints at bank address inputs: placement +269.1 ps against 136, global route +50.4 against 11, routed on global routes +51.6 against 14; the clock tree stage within (+16.6 against 31) | missed |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
 
@@ -84,11 +82,12 @@ clock trees with the banks' early branch, global and detailed routing with
 no violations, an ECO stage on the routed database, fill, extraction, final
 views and GDS, the hand-off views (`make views`) and the integration notes.
 `make signoff` has reached a full verdict in both modes at
-every corner on `flow_f`, with DRC, LVS, IR drop, power, grid, routing,
-equivalence, crossings, gate-level simulation, structure and the constraint
-audits passing, and with the own checks beside it: scan shift through all
-16 chains, the four-state reset check and the targets pass; the RC fit and
-the stage margins miss.
+every corner on `flow_f` and on `flow_g`. On `flow_g` no item fails: DRC,
+LVS, IR drop, power, grid, routing, equivalence, crossings, gate-level
+simulation, structure, the RTL registers and the constraint audits pass,
+and size, slack and slew stay open on their pending rows. Beside it, scan
+shift through all 16 chains, the four-state reset check and the targets
+pass; the RC fit and the stage margins miss.
 
 The one surviving mutant, at `rtl/mpc_pack.sv` line 96, makes pack pick the
 group for pixels 2 and 3 of a group by whether group A's buffer is full,
@@ -117,43 +116,50 @@ copy that mixes the snapshot and 0, which simulation can't show.
 
 Open (`signoff/pending` holds each with its figure):
 
-- Setup (`flow_f`, -40.0 ps at SS, one endpoint): the path from
-  `fill_tuser[2]` into `u_loader/fill_tready`, a register that the tree
-  clocks early. The clock-tree stage's hold repair, which allowed setup
-  misses, was blamed before. Run `flow_g` keeps setup there and still
-  misses the path by 35.3 ps after the tree, with no hold buffer on it and
-  the register clocked 71 ps ahead of the one from which the port's input
-  delay counts. The ECO stage now clocks such a register later
-  through up to four buffers where its own paths have the slack (commit
-  89b4766); tried on `flow_f`'s final views, three took the path from
-  -52.5 to +13.7 ps and hold repair mended the hold that they cost. In
-  `flow_g`'s ECO stage one buffer gave +11.0 ps before routing, but its
-  final views miss the path by 49.4 ps again.
-- Hold (`flow_f`): func -28.8 ps at FF on scan SI paths into loader queue
-  slots whose capture clock moved when the ECO stage rerouted 120 clock
-  nets (the stage now leaves clock nets in place, commit 9661f97); shift
-  -54.4 ps at SS from the `scan_en` port to SE pins, which the flow's
-  constraints left untimed for hold (they now give `scan_en` the shift
-  mode's hold budget, commit b84bfc8).
-- Slew (`flow_f`, 90 pins at SS): placement buffered `scan_mode`, but its
-  repair ran with `scan_mode` under case analysis, so one buffer drove the
-  80 clock-gate SE pins (2.5 ns). Placement now repairs that net with
-  `scan_mode` free (commit b84bfc8).
+- Setup (`flow_g`, -36.8 ps at SS, one endpoint): the path from
+  `fill_tuser[2]` into `u_loader/fill_tready` (`flow_f`: -40.0 ps). The
+  port budget gives the path no clock reconvergence credit, so at SS the
+  register's clock counts early against the reference register's late
+  one (71 ps apart before the ECO stage), and its logic from the port is
+  about 540 ps. The ECO stage clocks the register later, but the same
+  register's short paths from `fill_tuser[0]` and `[1]` leave little hold
+  for that: one buffer in `flow_g` cost the -8.2 ps hold miss below. Its
+  estimate before routing had read +11.0 ps, because nets that repair
+  changed carried no wire in the estimate; the stage now estimates them
+  from their placement (eb94037) and makes room in hold before each
+  buffer (f940849). Estimated before routing on `flow_g`'s routed
+  database, that stops at one buffer with setup at -31.4 ps. Shorter
+  logic from `fill_tuser` into `fill_tready` is what would close it: an
+  RTL change, for which the sign-off reports give the reason, not made
+  yet.
+- Hold (`flow_g`, -8.2 ps at FF on 7 endpoints, both modes): the
+  `fill_tready` short path above, two port paths from `fill_tdata` into
+  `u_loader/remaining` (-4.9 and -1.8 ps) and two scan SI paths from
+  crossbar word registers (-4.7 and -4.4 ps). `flow_f`'s shift-mode misses
+  from `scan_en` (-54.4 ps) are gone with its hold budget in the flow's
+  constraints (b84bfc8).
+- Slew (`flow_g`, 10 pins at SS, up to 4.3 ps over 0.32 ns on ten
+  crossbar nets; none at TT or FF): the `scan_mode` net that `flow_f`
+  left at 2.5 ns is buffered. The ECO stage's repair now keeps 5% inside
+  the limit (59e29fd).
 - The ECO stage: its detailed route stops on DRT-1231 on a pin of an
   untouched flop beside the changes. A second route in the same session
   kept the first one's 8,515 violations, so the stage now exits, naming the
   cells, and make runs it again in a new session with their nets cleared;
   `flow_f`'s ECO converged that way, with the first attempt's cell given by
-  hand.
-- The layer RC fit misses its 95th percentiles and the placement median
-  (`flow_f`: 47.7% at global route), and the fitted table is not used by the
+  hand. `flow_g`'s first ECO stage routed clean at the first attempt; its
+  second stopped on DRT-1231 at the first attempt and was stopped by hand
+  in the second.
+- The layer RC fit misses its 95th percentiles and both medians
+  (`flow_g`: 10.52% and 51.16% at global route), and the fitted table is not used by the
   flow. No layer table meets the 95th percentile on this block, since wire
   capacitance follows each net's neighbours and OpenRCX lumps a straight
   wire's coupling at one end (`runs/backend.rst`).
-- Stage margins (`flow_f`): every stage misses its margin on a few of the
-  500 worst endpoints (global route +43.5 ps over 11 ps, at a bank address
+- Stage margins (`flow_g`): placement, global route and the routed
+  database on its global routes miss their margins on two to four of the
+  500 worst endpoints (global route +50.4 ps over 11 ps, at a bank address
   input), lost between the routed database and the final views, across
-  extraction and the ECO stage.
+  extraction and the ECO stage; the clock tree stage is within its margin.
 - Counter snapshots under a reset of their own domain: the core or pixel
   reset clears the holding register that the ring node copies, outside the
   handshake, so a copy taken on the same edge could mix the old snapshot
@@ -161,16 +167,11 @@ Open (`signoff/pending` holds each with its figure):
   passes on the structure. A fix changes the frozen RTL and is not made.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
-- The full verdict comes from the kept build folder of `flow_f`, not from
-  an empty one: from an empty folder the stages take about five and a half
-  hours on this machine before the two-hour sign-off run. Run `flow_g`,
-  with the three flow changes of b84bfc8 and the ECO stage of 89b4766,
-  has been built by `make` from the floorplan to its final views, its ECO
-  stage routing clean at the first attempt. The final views read setup
-  -49.4 ps on 66 endpoints (again `fill_tuser[2]` into
-  `u_loader/fill_tready`, whose later-clock buffer gave +11.0 ps before
-  routing) and hold -4.7 ps on two; no sign-off run has been made on them
-  (`runs/backend.rst`).
+- No full verdict yet comes from an empty build folder: from an empty
+  folder the stages take about five and a half hours on this machine
+  before the two-hour sign-off run. `flow_g`'s verdict comes from a folder
+  that `make` built from the floorplan, with `flow_f`'s synthesis of
+  identical input hash, and the ECO stage has changed since it.
 
 ## Building
 
