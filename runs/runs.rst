@@ -308,6 +308,14 @@ the banks.
      - 0
      - 0 (drc passes)
      - 27,580
+   * - ``flow_g``, 59e29fd
+     - ECO stage again (placement estimates, hold room before the later clock, slew margin), final views on OpenRCX parasitics
+     - -24.7
+     - -55
+     - +3.9
+     - 0
+     - 0 after iteration 6
+     - 27,803
 
 Records
 -------

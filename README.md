@@ -127,8 +127,11 @@ Open (`signoff/pending` holds each with its figure):
   estimate before routing had read +11.0 ps, because nets that repair
   changed carried no wire in the estimate; the stage now estimates them
   from their placement (eb94037) and makes room in hold before each
-  buffer (f940849). Estimated before routing on `flow_g`'s routed
-  database, that stops at one buffer with setup at -31.4 ps. Shorter
+  buffer (f940849). Run again on `flow_g`'s routed database at 59e29fd,
+  the stage stopped at one buffer, and the final views read setup
+  -24.7 ps (`fill_tuser[8]` into `fill_tready`, 32 endpoints, TNS
+  -55.0 ps) and hold +3.9 ps; no sign-off run on those views had ended
+  when this was written (`runs/backend.rst`). Shorter
   logic from `fill_tuser` into `fill_tready` is what would close it: an
   RTL change, for which the sign-off reports give the reason, not made
   yet.
@@ -171,7 +174,9 @@ Open (`signoff/pending` holds each with its figure):
   folder the stages take about five and a half hours on this machine
   before the two-hour sign-off run. `flow_g`'s verdict comes from a folder
   that `make` built from the floorplan, with `flow_f`'s synthesis of
-  identical input hash, and the ECO stage has changed since it.
+  identical input hash, and the ECO stage has changed since it. The ECO
+  stage as committed (59e29fd) has made final views of `flow_g` but has
+  no sign-off verdict yet.
 
 ## Building
 
