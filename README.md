@@ -25,7 +25,7 @@ commit 9076f04 registers only bits 14:3 of the coordinate unit's next-column
 window bounds, whose low bits always load 3'b111 and which synthesis tied
 off, so that the rtl check found seven registers differing from the RTL.
 Lock, design, bench (832), coverage and mutants pass on it, and the rtl
-check passes on run `flow_f`'s netlist of it.
+check passes on the netlists of runs `flow_f` and `flow_g`.
 
 ## Targets and results
 
