@@ -316,6 +316,14 @@ the banks.
      - 0
      - 0 after iteration 6
      - 27,803
+   * - ``flow_g``, 59e29fd
+     - full sign-off run on those final views, both modes, every corner
+     - -12.9 (SS)
+     - -13
+     - -2.0 (FF, 3 endpoints; 4 in shift)
+     - 0
+     - 0 (drc passes)
+     - 27,596
 
 Records
 -------

@@ -10,8 +10,8 @@ one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_g`, after its first ECO
-stage, routed and filled (`make image-final`; the unit colours cover most of the
+The picture is the final database of run `flow_g` with the ECO stage of
+59e29fd, routed and filled (`make image-final`; the unit colours cover most of the
 wiring); pack is brown. The loader's queue slots reach up the channels
 between bank pairs.
 
@@ -32,29 +32,32 @@ check passes on the netlists of runs `flow_f` and `flow_g`.
 Function figures come from the RTL of c530f16 (`signoff run --only
 lock,design,bench,coverage,mutants`), the mutant count from a run of the
 same items on the bench of commit 1075752. Implementation figures in the
-table come from run `flow_g`, the RTL of 9076f04, and from one full
-`make signoff` on it (both modes, every corner) at commit 89b4766, whose
-stage scripts made its views, so make rebuilt nothing before the command,
-which took 2 hours on ten threads. `flow_g` was built by `make` from the
-floorplan, its ECO stage in make's loop, in a build folder that began with
-`flow_f`'s synthesis, whose input hash is identical. The design is not
+table come from run `flow_g`, the RTL of 9076f04, with the ECO stage of
+commit 59e29fd, and from one full `make signoff` on it (both modes, every
+corner) at that commit, in 1 hour 50 minutes on ten threads. `flow_g` was
+built by `make` from the floorplan to its routed database, in a build
+folder that began with `flow_f`'s synthesis, whose input hash is
+identical. That folder was copied, and `make gds` and then `make
+signoff`, both at 59e29fd, ran the ECO stage, the final views, GDS and the
+sign-off command in the copy. The
+stage scripts of 59e29fd are those of this commit. The design is not
 signed off. The verdict was `SIGNOFF OPEN mpc (not signed off): 25 passed;
 open: size, slack, electrical`: no item failed, and every miss stands in
 `signoff/pending` with its figure. `runs/signoff.csv` is committed as the
-command wrote it. The ECO stage has changed since that run (commits
-eb94037, f940849 and 59e29fd, each from what the run or its probes showed)
-and has not been through a sign-off run (`runs/backend.rst`).
+command wrote it. An earlier full run on `flow_g` with its first ECO stage
+(commit 89b4766) read setup -36.8 ps, hold -8.2 ps and 10 slew pins
+(`runs/backend.rst`).
 
 | target | specification | measured (`flow_g`, final) | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -36.8 ps, 1 endpoint (`fill_tuser[2]` to `u_loader/fill_tready`) | missed by 3.7% |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -12.9 ps, 1 endpoint (`fill_tuser[8]` to `u_loader/fill_tready`) | missed by 1.3% |
 | clk_pix, 80 ps uncertainty | 2.439 ns | WNS +525 ps | met |
 | clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.33 ns | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | -8.2 ps at FF on 7 endpoints in both modes (worst `fill_tuser[1]` to `u_loader/fill_tready`); SS +5.1 ps, TT +0.7 ps | missed |
-| slew | 0.32 ns | 10 pins over at SS, up to 0.3243 ns, on ten crossbar nets; none at TT or FF | missed |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | -2.0 ps at FF on 3 endpoints (4 in shift), port paths from `fill_tdata`; SS +5.5 ps, TT +9.3 ps | missed |
+| slew | 0.32 ns | 2 pins over at SS, up to 0.3262 ns; none at TT or FF | missed |
 | port buffers | every port | every port | met |
 | DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (137.0 mW) and routing pass | met |
 | bank clock advance | at least 48 ps at FF | 60.5 ps at FF, 169.3 ps at SS (clock tree) | met |
@@ -64,10 +67,10 @@ and has not been through a sign-off run (`runs/backend.rst`).
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
 | scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 25.7% (55,620 of 216,363) | met |
+| SLVT share | at most 35% of instances | 25.6% (55,501 of 216,410) | met |
 | RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
-| layer RC fit | 10% median, 25% 95th percentile | global route 10.52% and 51.16%; placement 31.73% and 68.41% | missed |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | over on a few endpoints at bank address inputs: placement +269.1 ps against 136, global route +50.4 against 11, routed on global routes +51.6 against 14; the clock tree stage within (+16.6 against 31) | missed |
+| layer RC fit | 10% median, 25% 95th percentile | global route 10.40% and 52.33%; placement 31.95% and 69.05% | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | over on one endpoint, a bank address input: placement +254.2 ps against 136, global route +51.0 against 11, routed on global routes +52.1 against 14; the clock tree stage within (+14.4 against 31) | missed |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
 
@@ -82,7 +85,7 @@ clock trees with the banks' early branch, global and detailed routing with
 no violations, an ECO stage on the routed database, fill, extraction, final
 views and GDS, the hand-off views (`make views`) and the integration notes.
 `make signoff` has reached a full verdict in both modes at
-every corner on `flow_f` and on `flow_g`. On `flow_g` no item fails: DRC,
+every corner on `flow_f` and twice on `flow_g`. On `flow_g` no item fails: DRC,
 LVS, IR drop, power, grid, routing, equivalence, crossings, gate-level
 simulation, structure, the RTL registers and the constraint audits pass,
 and size, slack and slew stay open on their pending rows. Beside it, scan
@@ -116,52 +119,45 @@ copy that mixes the snapshot and 0, which simulation can't show.
 
 Open (`signoff/pending` holds each with its figure):
 
-- Setup (`flow_g`, -36.8 ps at SS, one endpoint): the path from
-  `fill_tuser[2]` into `u_loader/fill_tready` (`flow_f`: -40.0 ps). The
-  port budget gives the path no clock reconvergence credit, so at SS the
-  register's clock counts early against the reference register's late
-  one (71 ps apart before the ECO stage), and its logic from the port is
-  about 540 ps. The ECO stage clocks the register later, but the same
-  register's short paths from `fill_tuser[0]` and `[1]` leave little hold
-  for that: one buffer in `flow_g` cost the -8.2 ps hold miss below. Its
-  estimate before routing had read +11.0 ps, because nets that repair
-  changed carried no wire in the estimate; the stage now estimates them
-  from their placement (eb94037) and makes room in hold before each
-  buffer (f940849). Run again on `flow_g`'s routed database at 59e29fd,
-  the stage stopped at one buffer, and the final views read setup
-  -24.7 ps (`fill_tuser[8]` into `fill_tready`, 32 endpoints, TNS
-  -55.0 ps) and hold +3.9 ps; no sign-off run on those views had ended
-  when this was written (`runs/backend.rst`). Shorter
-  logic from `fill_tuser` into `fill_tready` is what would close it: an
-  RTL change, for which the sign-off reports give the reason, not made
-  yet.
-- Hold (`flow_g`, -8.2 ps at FF on 7 endpoints, both modes): the
-  `fill_tready` short path above, two port paths from `fill_tdata` into
-  `u_loader/remaining` (-4.9 and -1.8 ps) and two scan SI paths from
-  crossbar word registers (-4.7 and -4.4 ps). `flow_f`'s shift-mode misses
-  from `scan_en` (-54.4 ps) are gone with its hold budget in the flow's
+- Setup (`flow_g`, -12.9 ps at SS, one endpoint): the path from
+  `fill_tuser[8]` into `u_loader/fill_tready` (first ECO stage -36.8 ps,
+  `flow_f` -40.0 ps). The port budget gives the path no clock
+  reconvergence credit, so at SS the register's clock counts early
+  against the reference register's late one (71 ps apart before the ECO
+  stage), and its logic from the port is about 540 ps. The ECO stage
+  clocks the register later, but the same register's short paths from
+  `fill_tuser[0]` and `[1]` leave little hold for that. The stage now
+  estimates the nets that repair changes from their placement (eb94037;
+  before, they carried no wire, and the first ECO stage's +11.0 ps
+  estimate read -49.4 ps in its final views), and makes room in hold before each later-clock
+  buffer (f940849); on `flow_g` that allowed one buffer. Shorter logic
+  from `fill_tuser` into `fill_tready` is what would close it: an RTL
+  change, for which the sign-off reports give the reason, not made yet.
+- Hold (`flow_g`, -2.0 ps at FF on 3 endpoints, 4 in shift): port paths
+  from `fill_tdata[194]` and `[104]` into `u_loader` registers, and in
+  shift `scan_en` into one SE pin (-0.2 ps). `flow_f`'s shift-mode misses
+  from `scan_en` (-54.4 ps) went with its hold budget in the flow's
   constraints (b84bfc8).
-- Slew (`flow_g`, 10 pins at SS, up to 4.3 ps over 0.32 ns on ten
-  crossbar nets; none at TT or FF): the `scan_mode` net that `flow_f`
-  left at 2.5 ns is buffered. The ECO stage's repair now keeps 5% inside
-  the limit (59e29fd).
+- Slew (`flow_g`, 2 pins at SS, up to 6.2 ps over 0.32 ns; none at TT or
+  FF), after the ECO stage's repair 5% inside the limit (59e29fd). The
+  `scan_mode` net that `flow_f` left at 2.5 ns is buffered in placement.
 - The ECO stage: its detailed route stops on DRT-1231 on a pin of an
   untouched flop beside the changes. A second route in the same session
   kept the first one's 8,515 violations, so the stage now exits, naming the
   cells, and make runs it again in a new session with their nets cleared;
   `flow_f`'s ECO converged that way, with the first attempt's cell given by
-  hand. `flow_g`'s first ECO stage routed clean at the first attempt; its
-  second stopped on DRT-1231 at the first attempt and was stopped by hand
-  in the second.
+  hand. `flow_g`'s ECO stages of 89b4766 and 59e29fd routed clean at the
+  first attempt; that of eb94037 stopped on DRT-1231 at the first attempt
+  and was stopped by hand in the second.
 - The layer RC fit misses its 95th percentiles and both medians
-  (`flow_g`: 10.52% and 51.16% at global route), and the fitted table is not used by the
+  (`flow_g`: 10.40% and 52.33% at global route), and the fitted table is not used by the
   flow. No layer table meets the 95th percentile on this block, since wire
   capacitance follows each net's neighbours and OpenRCX lumps a straight
   wire's coupling at one end (`runs/backend.rst`).
 - Stage margins (`flow_g`): placement, global route and the routed
-  database on its global routes miss their margins on two to four of the
-  500 worst endpoints (global route +50.4 ps over 11 ps, at a bank address
-  input), lost between the routed database and the final views, across
+  database on its global routes miss their margins on one of the 500
+  worst endpoints, a bank address input (global route +51.0 ps over
+  11 ps), lost between the routed database and the final views, across
   extraction and the ECO stage; the clock tree stage is within its margin.
 - Counter snapshots under a reset of their own domain: the core or pixel
   reset clears the holding register that the ring node copies, outside the
@@ -172,11 +168,9 @@ Open (`signoff/pending` holds each with its figure):
   150,000 cells that the limits allow the synthesised netlist.
 - No full verdict yet comes from an empty build folder: from an empty
   folder the stages take about five and a half hours on this machine
-  before the two-hour sign-off run. `flow_g`'s verdict comes from a folder
+  before the two-hour sign-off run. `flow_g`'s verdicts come from folders
   that `make` built from the floorplan, with `flow_f`'s synthesis of
-  identical input hash, and the ECO stage has changed since it. The ECO
-  stage as committed (59e29fd) has made final views of `flow_g` but has
-  no sign-off verdict yet.
+  identical input hash.
 
 ## Building
 
