@@ -426,32 +426,56 @@ module mpc_fill_loader (
   // is held by the source and checked exactly, but after a taken beat or an
   // idle cycle the next beat is unknown, so ready needs room for whatever the
   // stream may send next (a texel beat while a strip is open, else a descriptor).
-  logic [7:0] bank_full_next;
   logic held;
   logic known_fits;
   logic unknown_fits;
 
   // a staged word already owns its place in the queue
   logic [7:0][2:0] bank_words;
+  logic [7:0] full_idle;
+  logic [7:0] full_taken;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_words[b] = 3'(queue_level[b][0]) + 3'(queue_level[b][1]) + 3'(queue_level[b][2]) + 3'(queue_level[b][3]) + 3'(stage_push[b]) - 3'(write_done[b]);
-      bank_full_next[b] = bank_words[b] + 3'(bank_take[b]) >= 3'd4;
+      full_idle[b] = bank_words[b] >= 3'd4;
+      full_taken[b] = bank_words[b] + 3'd1 >= 3'd4;
     end
   end
+
+  // room in each bank pair that a texel beat can hit, worked out from
+  // registers alone, so that the beat at the port only selects the answer
+  localparam logic [3:0][7:0] PAIR_BANKS = {8'b1010_0000, 8'b0101_0000, 8'b0000_1010, 8'b0000_0101};
+
+  logic [1:0] bank_pair;
+  logic [3:0] pair_fits_idle;
+  logic [3:0] pair_fits_taken;
+  logic idle_fits;
+  logic room_next;
+
+  assign bank_pair = {beat_group[0], texel_slot[0]};
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_fits_idle[pair] = (PAIR_BANKS[pair] & full_idle) == 8'h00;
+      pair_fits_taken[pair] = (PAIR_BANKS[pair] & full_taken | ~PAIR_BANKS[pair] & full_idle) == 8'h00;
+    end
+  end
+
+  assign idle_fits = full_idle == 8'h00;
+  assign room_next = beat_take && is_texel ? pair_fits_taken[bank_pair] : idle_fits;
 
   assign held = fill_tvalid && !fill_tready;
 
   always_comb begin
     case (beat_kind)
-      mpc_pkg::KIND_TEXEL: known_fits = (bank_hit & bank_full_next) == 8'h00;
+      mpc_pkg::KIND_TEXEL: known_fits = pair_fits_idle[bank_pair];
       mpc_pkg::KIND_DESCRIPTOR: known_fits = !valid_next[1];
       default: known_fits = 1'b1;
     endcase
   end
 
-  assign unknown_fits = filling_next ? bank_full_next == 8'h00 : !valid_next[1];
+  assign unknown_fits = filling_next ? room_next : !valid_next[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
