@@ -60,8 +60,9 @@ remove_fillers
 set signatures_before [net_signatures $block]
 set places_before [cell_places $block]
 global_route -start_incremental
-# sign-off read 10 pins up to 4.3 ps over the 320 ps slew limit on flow_g's final views, so the ECO repairs to 5% inside it
-repair_design -slew_margin 5
+# sign-off read 10 pins up to 4.3 ps over the 320 ps slew limit on flow_g's final views after a plain repair, and 2 pins up
+# to 6.2 ps over after one 5% inside it, so the ECO repairs to 10% inside it
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip_last_gasp
 
 # setup misses that repair leaves are met by a later capture clock where the capturing register's own paths have slack to give
@@ -142,6 +143,31 @@ foreach end_name $skew_ends {
 
 # hold repair keeps setup, as at global route
 repair_timing -hold -hold_margin $hold_margin
+
+# sign-off takes the port budgets' reference pin at each corner on its own, nearest that corner's mean clock arrival, while
+# this session, with both corners loaded, counts from one pin at both; on flow_g's final views the inputs of clk_core counted
+# from a register 10.2 ps after the mean at FF, so sign-off read fill_tdata[194] into u_loader/stage_data[194] at -2.0 ps
+# where these views read +7.5 ps; registers fed from input ports are repaired by that lead over the mean at FF on top
+set reference_lead 0.0
+foreach clock_name [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]] {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  foreach key [array names ::clock_arrival::chosen $clock_name,*] {
+    set pin_times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set lead [sta::time_sta_ui [expr {[dict get $pin_times $clock_name ff] - [dict get $means ff]}]]
+    puts [format "eco: %s counts from %s, %.1f ps after the mean at FF" $clock_name [lindex [split $key ,] 1] $lead]
+    set reference_lead [expr {max($reference_lead, $lead)}]
+  }
+}
+set port_hold_margin [expr {$hold_margin + $reference_lead}]
+set port_ends {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $port_hold_margin] {
+  lappend port_ends [get_property $path endpoint]
+}
+foreach pin [lsort -unique $port_ends] {
+  rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $port_hold_margin] 0 0.2 10000
+}
+puts [format "eco: %d endpoints fed from input ports repaired to %.1f ps of hold" [llength [lsort -unique $port_ends]] $port_hold_margin]
 
 # only new and resized cells move in legalisation
 set locked {}
