@@ -16,10 +16,37 @@ read_spef -corner ff $out_dir/5_4_eco_before.spef
 est::set_parasitics_src placement
 report_clock_slack $out_dir/5_4_eco_before.rpt
 
+# sign-off takes the port budgets' reference pin at each corner on its own, nearest that corner's mean clock arrival, while
+# this session, with both corners loaded, counts from one pin at both; on flow_g's final views the inputs of clk_core counted
+# from a register 10.2 ps after the mean at FF, so sign-off read fill_tdata[194] into u_loader/stage_data[194] at -2.0 ps
+# where these views read +7.5 ps; registers fed from input ports are repaired by that lead over the mean at FF on top
+set reference_lead 0.0
+foreach clock_name [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]] {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  foreach key [array names ::clock_arrival::chosen $clock_name,*] {
+    set pin_times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set lead [sta::time_sta_ui [expr {[dict get $pin_times $clock_name ff] - [dict get $means ff]}]]
+    puts [format "eco: %s counts from %s, %.1f ps after the mean at FF" $clock_name [lindex [split $key ,] 1] $lead]
+    set reference_lead [expr {max($reference_lead, $lead)}]
+  }
+}
+set port_hold_margin [expr {$hold_margin + $reference_lead}]
+
+proc port_hold_ends {margin} {
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend ends [get_property $path endpoint]
+  }
+  return [lsort -unique $ends]
+}
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: setup %.1f ps, hold %.1f ps before repair" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set port_count [llength [port_hold_ends $port_hold_margin]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d endpoints fed from input ports below %.1f ps of hold before repair" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $port_count $port_hold_margin]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $port_count == 0} {
   puts "eco: nothing to repair"
   file copy -force $out_dir/5_3_route.odb $out_dir/5_4_eco.odb
   exit
@@ -144,30 +171,12 @@ foreach end_name $skew_ends {
 # hold repair keeps setup, as at global route
 repair_timing -hold -hold_margin $hold_margin
 
-# sign-off takes the port budgets' reference pin at each corner on its own, nearest that corner's mean clock arrival, while
-# this session, with both corners loaded, counts from one pin at both; on flow_g's final views the inputs of clk_core counted
-# from a register 10.2 ps after the mean at FF, so sign-off read fill_tdata[194] into u_loader/stage_data[194] at -2.0 ps
-# where these views read +7.5 ps; registers fed from input ports are repaired by that lead over the mean at FF on top
-set reference_lead 0.0
-foreach clock_name [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]] {
-  lassign [::clock_arrival::measure $clock_name] name pins means
-  foreach key [array names ::clock_arrival::chosen $clock_name,*] {
-    set pin_times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
-    set lead [sta::time_sta_ui [expr {[dict get $pin_times $clock_name ff] - [dict get $means ff]}]]
-    puts [format "eco: %s counts from %s, %.1f ps after the mean at FF" $clock_name [lindex [split $key ,] 1] $lead]
-    set reference_lead [expr {max($reference_lead, $lead)}]
-  }
-}
-set port_hold_margin [expr {$hold_margin + $reference_lead}]
-set port_ends {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $port_hold_margin] {
-  lappend port_ends [get_property $path endpoint]
-}
-foreach pin [lsort -unique $port_ends] {
+# registers fed from input ports
+foreach pin [port_hold_ends $port_hold_margin] {
   rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $port_hold_margin] 0 0.2 10000
 }
-puts [format "eco: %d endpoints fed from input ports repaired to %.1f ps of hold" [llength [lsort -unique $port_ends]] $port_hold_margin]
+puts [format "eco: %d endpoints fed from input ports below %.1f ps of hold after repair" [llength [port_hold_ends $port_hold_margin]] \
+  $port_hold_margin]
 
 # only new and resized cells move in legalisation
 set locked {}
