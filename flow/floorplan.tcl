@@ -40,10 +40,16 @@ if {$core_width / $core_height > $max_aspect} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2, banks %.0f um2, core at %.0f%% %.3f x %.2f um" \
+  $cell_area $macro_area [expr {100 * $target_utilisation}] $core_width $core_height]
+
+# the outline was fixed at RTL freeze from the frozen RTL's synthesis, so later RTL changes keep it
+set core_width [expr {$frozen_core_sites * $site_width}]
+set core_height [expr {$frozen_core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: frozen core %.3f x %.2f um at %.1f%%, die %.3f x %.2f um" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

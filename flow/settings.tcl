@@ -6,6 +6,8 @@ set site asap7sc7p5t
 set target_utilisation 0.56
 set max_aspect 1.3
 set core_margin 2.16
+set frozen_core_sites 4596
+set frozen_core_rows 920
 set bank_master fakeram_256x128
 set bank_channel 12.0
 set pair_gap 3.0
