@@ -19,19 +19,18 @@ between bank pairs.
 
 The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
 report, a review or a failing test. The outline is fixed from that RTL's
-synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan). One change
-came after the freeze, with its reason from the sign-off run of `flow_e`:
-commit 9076f04 registers only bits 14:3 of the coordinate unit's next-column
-window bounds, whose low bits always load 3'b111 and which synthesis tied
-off, so that the rtl check found seven registers differing from the RTL.
-Lock, design, bench (832), coverage and mutants pass on it, and the rtl
-check passes on the netlists of runs `flow_f` and `flow_g`.
+synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan). Two changes
+came after the freeze, each with its reason from a sign-off run:
+
+| commit | change | reason | checks |
+|---|---|---|---|
+| 9076f04 | the coordinate unit registers only bits 14:3 of its next-column window bounds, whose low bits always load 3'b111 | synthesis tied those registers off, so the rtl check of `flow_e` found seven registers differing from the RTL | lock, design, bench (832), coverage and mutants pass; the rtl check passes on the netlists of `flow_f` and `flow_g` |
+| 61132ad | the fill loader decides `fill_tready` from room flags of each bank pair, worked out from registers, so that the beat at the port only selects among them | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best) | `scripts/rtl_equiv/run.sh` proves the module equal to its previous form; lock, design, bench (832), coverage and mutants pass; not yet through layout |
 
 ## Targets and results
 
-Function figures come from the RTL of c530f16 (`signoff run --only
-lock,design,bench,coverage,mutants`), the mutant count from a run of the
-same items on the bench of commit 1075752. Implementation figures in the
+Function figures come from the RTL of 61132ad (`signoff run --only
+lock,design,bench,coverage,mutants`). Implementation figures in the
 table come from run `flow_g`, the RTL of 9076f04, with the ECO stage of
 commit 59e29fd, and from one full `make signoff` on it (both modes, every
 corner) at that commit, in 1 hour 50 minutes on ten threads. `flow_g` was
@@ -46,7 +45,9 @@ open: size, slack, electrical`: no item failed, and every miss stands in
 `signoff/pending` with its figure. `runs/signoff.csv` is committed as the
 command wrote it. An earlier full run on `flow_g` with its first ECO stage
 (commit 89b4766) read setup -36.8 ps, hold -8.2 ps and 10 slew pins
-(`runs/backend.rst`).
+(`runs/backend.rst`). The RTL of 61132ad and the ECO stage of 2bbfeb5 have
+not yet been through layout: run `flow_h`, `make signoff` at 16a8741 in an
+empty build folder, had not ended when these figures were written.
 
 | target | specification | measured (`flow_g`, final) | state |
 |---|---|---|---|
@@ -63,7 +64,7 @@ command wrote it. An earlier full run on `flow_g` with its first ECO stage
 | bank clock advance | at least 48 ps at FF | 60.5 ps at FF, 169.3 ps at SS (clock tree) | met |
 | hold buffers on bank inputs | at most 14 a bank | 0 | met |
 | size | about 50,000 instances | 186,200 cells at LANES 4 in the synthesised netlist; about 169,930 without buffers and ties | missed, see `runs/synth_lanes.rst` |
-| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00; 56.3% at the floorplan, 63.3% final | met |
+| outline | near-square, aspect at most 1.3, 56% start | 252.56 x 252.72 um, aspect 1.00, which `flow_g`'s floorplan derived from its own synthesis; the flow keeps the frozen 252.50 x 252.72 um from 16a8741 on; 56.3% at the floorplan, 63.3% final | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
 | scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
@@ -121,26 +122,22 @@ Open (`signoff/pending` holds each with its figure):
 
 - Setup (`flow_g`, -12.9 ps at SS, one endpoint): the path from
   `fill_tuser[8]` into `u_loader/fill_tready` (first ECO stage -36.8 ps,
-  `flow_f` -40.0 ps). The port budget gives the path no clock
-  reconvergence credit, so at SS the register's clock counts early
-  against the reference register's late one (71 ps apart before the ECO
-  stage), and its logic from the port is about 540 ps. The ECO stage
-  clocks the register later, but the same register's short paths from
-  `fill_tuser[0]` and `[1]` leave little hold for that. The stage now
-  estimates the nets that repair changes from their placement (eb94037;
-  before, they carried no wire, and the first ECO stage's +11.0 ps
-  estimate read -49.4 ps in its final views), and makes room in hold before each later-clock
-  buffer (f940849); on `flow_g` that allowed one buffer. Shorter logic
-  from `fill_tuser` into `fill_tready` is what would close it: an RTL
-  change, for which the sign-off reports give the reason, not made yet.
+  `flow_f` -40.0 ps), about 540 ps of logic after the port's 400 ps
+  budget. The ECO stage's later capture clock took one buffer, all the
+  hold room that the register's short paths from `fill_tuser[0]` and `[1]`
+  left. Commit 61132ad shortens the logic in the RTL (see the freeze
+  table); its slack is not yet measured.
 - Hold (`flow_g`, -2.0 ps at FF on 3 endpoints, 4 in shift): port paths
   from `fill_tdata[194]` and `[104]` into `u_loader` registers, and in
-  shift `scan_en` into one SE pin (-0.2 ps). `flow_f`'s shift-mode misses
-  from `scan_en` (-54.4 ps) went with its hold budget in the flow's
-  constraints (b84bfc8).
+  shift `scan_en` into one SE pin (-0.2 ps). The final views read these
+  paths met because the flow, with SS and FF loaded together, counts the
+  port budgets from a register 10.2 ps after the mean clock arrival at
+  FF, where sign-off picks one near the mean at each corner. From
+  2bbfeb5 the ECO stage repairs registers fed from input ports by that
+  lead on top of the hold margin; not yet run.
 - Slew (`flow_g`, 2 pins at SS, up to 6.2 ps over 0.32 ns; none at TT or
-  FF), after the ECO stage's repair 5% inside the limit (59e29fd). The
-  `scan_mode` net that `flow_f` left at 2.5 ns is buffered in placement.
+  FF), after the ECO stage's repair 5% inside the limit (59e29fd). From
+  2bbfeb5 the repair keeps 10% inside; not yet run.
 - The ECO stage: its detailed route stops on DRT-1231 on a pin of an
   untouched flop beside the changes. A second route in the same session
   kept the first one's 8,515 violations, so the stage now exits, naming the
@@ -157,8 +154,10 @@ Open (`signoff/pending` holds each with its figure):
 - Stage margins (`flow_g`): placement, global route and the routed
   database on its global routes miss their margins on one of the 500
   worst endpoints, a bank address input (global route +51.0 ps over
-  11 ps), lost between the routed database and the final views, across
-  extraction and the ECO stage; the clock tree stage is within its margin.
+  11 ps). The loss is in extraction, not in the ECO stage: on the routed
+  database before the ECO stage, extracted, the input reads +18.7 ps,
+  against +69.4 ps on its global routes and +17.3 ps in the final views.
+  The clock tree stage is within its margin.
 - Counter snapshots under a reset of their own domain: the core or pixel
   reset clears the holding register that the ring node copies, outside the
   handshake, so a copy taken on the same edge could mix the old snapshot
@@ -170,7 +169,9 @@ Open (`signoff/pending` holds each with its figure):
   folder the stages take about five and a half hours on this machine
   before the two-hour sign-off run. `flow_g`'s verdicts come from folders
   that `make` built from the floorplan, with `flow_f`'s synthesis of
-  identical input hash.
+  identical input hash. Run `flow_h` (`make signoff NUM_CORES=12
+  SIGNOFF_CORES=10` at 16a8741 in an empty folder) is recorded in
+  `runs/backend.rst` as far as it had come.
 
 ## Building
 
@@ -191,6 +192,7 @@ for the rest.
 | `make sources` | compares the supply feed points in `signoff/mpc.sources.toml` with the built grid |
 | `make fifo-test` | FIFO depth at DEPTH and DEPTH-1 with the depth overridden |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
+| `scripts/rtl_equiv/run.sh REV FILE TOP [WIRE...]` | proves one module of the working tree equal to its form at a git revision with yosys, every register and output matched by name; used for RTL changes after the freeze (outside CI, about four minutes for the loader) |
 
 `build/` holds every result and is never committed; `make` rebuilds it
 from the committed files.
