@@ -90,17 +90,31 @@ module mpc_fill_loader (
     end
   end
 
-  assign texel_last = plane_final[beat_plane] && &(plane_empty | plane_select) && hom_pending == 4'b0000;
-  assign homography_last = hom_pending == plane_select && &plane_empty;
-
   // stream rules
+  // each plane's rules are worked out apart, so that the beat's plane bits,
+  // which arrive late from the port, only select the result
+  logic [3:0] plane_texel_last;
+  logic [3:0] plane_homography_last;
+  logic [3:0] plane_texel_error;
+  logic [3:0] plane_homography_error;
   logic texel_error;
   logic homography_error;
   logic descriptor_error;
   logic beat_error;
 
-  assign texel_error = !filling || plane_empty[beat_plane] || {1'b0, beat_row} >= fill_rows[beat_plane] || fill_tlast != texel_last;
-  assign homography_error = !filling || !hom_pending[beat_plane] || fill_tlast != homography_last;
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      plane_texel_last[p] = plane_final[p] && &(plane_empty | (4'b0001 << p)) && hom_pending == 4'b0000;
+      plane_homography_last[p] = hom_pending == (4'b0001 << p) && &plane_empty;
+      plane_texel_error[p] = !filling || plane_empty[p] || {1'b0, beat_row} >= fill_rows[p] || fill_tlast != plane_texel_last[p];
+      plane_homography_error[p] = !filling || !hom_pending[p] || fill_tlast != plane_homography_last[p];
+    end
+  end
+
+  assign texel_last = plane_texel_last[beat_plane];
+  assign homography_last = plane_homography_last[beat_plane];
+  assign texel_error = plane_texel_error[beat_plane];
+  assign homography_error = plane_homography_error[beat_plane];
 
   // a descriptor that cuts into an open strip breaks the beat order and is
   // dropped; only then can it meet a full queue.
@@ -427,8 +441,6 @@ module mpc_fill_loader (
   // idle cycle the next beat is unknown, so ready needs room for whatever the
   // stream may send next (a texel beat while a strip is open, else a descriptor).
   logic held;
-  logic known_fits;
-  logic unknown_fits;
 
   // a staged word already owns its place in the queue
   logic [7:0][2:0] bank_words;
@@ -447,13 +459,9 @@ module mpc_fill_loader (
   // registers alone, so that the beat at the port only selects the answer
   localparam logic [3:0][7:0] PAIR_BANKS = {8'b1010_0000, 8'b0101_0000, 8'b0000_1010, 8'b0000_0101};
 
-  logic [1:0] bank_pair;
   logic [3:0] pair_fits_idle;
   logic [3:0] pair_fits_taken;
   logic idle_fits;
-  logic room_next;
-
-  assign bank_pair = {beat_group[0], texel_slot[0]};
 
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
@@ -463,25 +471,39 @@ module mpc_fill_loader (
   end
 
   assign idle_fits = full_idle == 8'h00;
-  assign room_next = beat_take && is_texel ? pair_fits_taken[bank_pair] : idle_fits;
-
   assign held = fill_tvalid && !fill_tready;
 
-  always_comb begin
-    case (beat_kind)
-      mpc_pkg::KIND_TEXEL: known_fits = pair_fits_idle[bank_pair];
-      mpc_pkg::KIND_DESCRIPTOR: known_fits = !valid_next[1];
-      default: known_fits = 1'b1;
-    endcase
-  end
+  // the decision for each plane the beat may name
+  logic [3:0][1:0] plane_bank_pair;
+  logic [3:0] plane_complete;
+  logic [3:0] plane_filling_next;
+  logic [3:0] plane_ready;
 
-  assign unknown_fits = filling_next ? room_next : !valid_next[1];
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      plane_bank_pair[p] = {beat_group[0], fill_base[p][0] ^ beat_row[0]};
+      plane_complete[p] = beat_take && (is_texel && !plane_texel_error[p] && plane_texel_last[p]
+                                        || is_homography && !plane_homography_error[p] && plane_homography_last[p]);
+      plane_filling_next[p] = descriptor_write ? !descriptor_last : filling && !plane_complete[p];
+      if (held) begin
+        case (beat_kind)
+          mpc_pkg::KIND_TEXEL: plane_ready[p] = pair_fits_idle[plane_bank_pair[p]];
+          mpc_pkg::KIND_DESCRIPTOR: plane_ready[p] = !valid_next[1];
+          default: plane_ready[p] = 1'b1;
+        endcase
+      end else if (plane_filling_next[p]) begin
+        plane_ready[p] = beat_take && is_texel ? pair_fits_taken[plane_bank_pair[p]] : idle_fits;
+      end else begin
+        plane_ready[p] = !valid_next[1];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_tready <= 1'b0;
     end else begin
-      fill_tready <= core_enable && (held ? known_fits : unknown_fits);
+      fill_tready <= core_enable && plane_ready[beat_plane];
     end
   end
 
