@@ -25,11 +25,11 @@ came after the freeze, each with its reason from a sign-off run:
 | commit | change | reason | checks |
 |---|---|---|---|
 | 9076f04 | the coordinate unit registers only bits 14:3 of its next-column window bounds, whose low bits always load 3'b111 | synthesis tied those registers off, so the rtl check of `flow_e` found seven registers differing from the RTL | lock, design, bench (832), coverage and mutants pass; the rtl check passes on the netlists of `flow_f` and `flow_g` |
-| 61132ad | the fill loader decides `fill_tready` from room flags of each bank pair, worked out from registers, so that the beat at the port only selects among them | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best) | `scripts/rtl_equiv/run.sh` proves the module equal to its previous form; lock, design, bench (832), coverage and mutants pass; not yet through layout |
+| 61132ad, b2a52d6 | the fill loader works out its stream rules and the `fill_tready` decision for each plane and bank pair from registers, so that the beat's plane and group bits from the port only select the answer | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best), and placement of 61132ad alone left +3.0 ps with ideal clocks | `scripts/rtl_equiv/run.sh` proves the module equal to bc462c1; lock, design, bench (832), coverage and mutants pass; not yet through layout |
 
 ## Targets and results
 
-Function figures come from the RTL of 61132ad (`signoff run --only
+Function figures come from the RTL of b2a52d6 (`signoff run --only
 lock,design,bench,coverage,mutants`). Implementation figures in the
 table come from run `flow_g`, the RTL of 9076f04, with the ECO stage of
 commit 59e29fd, and from one full `make signoff` on it (both modes, every
@@ -45,14 +45,14 @@ open: size, slack, electrical`: no item failed, and every miss stands in
 `signoff/pending` with its figure. `runs/signoff.csv` is committed as the
 command wrote it. An earlier full run on `flow_g` with its first ECO stage
 (commit 89b4766) read setup -36.8 ps, hold -8.2 ps and 10 slew pins
-(`runs/backend.rst`). The RTL of 61132ad and the ECO stage of 2bbfeb5 have
-not yet been through layout: run `flow_h`, `make signoff` at 16a8741 in an
+(`runs/backend.rst`). The RTL of b2a52d6 and the ECO stage of 2bbfeb5 have
+not yet been through layout: run `flow_h`, `make signoff` at b2a52d6 in an
 empty build folder, had not ended when these figures were written.
 
 | target | specification | measured (`flow_g`, final) | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
-| coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
+| coverage | 90% of lines and branches | 99.91% and 99.74%, one reasoned exclusion; the one point missed is the arm for a held homography beat in the loader's ready decision | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
 | clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -12.9 ps, 1 endpoint (`fill_tuser[8]` to `u_loader/fill_tready`) | missed by 1.3% |
 | clk_pix, 80 ps uncertainty | 2.439 ns | WNS +525 ps | met |
@@ -80,8 +80,8 @@ empty build folder, had not ended when these figures were written.
 Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
-full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
-caught), the FIFO-level test, and the flow from synthesis to GDS: placement,
+coverage of every line and branch but the loader's held homography beat,
+29 of 30 mutants and 20 of 20 control mutants caught), the FIFO-level test, and the flow from synthesis to GDS: placement,
 clock trees with the banks' early branch, global and detailed routing with
 no violations, an ECO stage on the routed database, fill, extraction, final
 views and GDS, the hand-off views (`make views`) and the integration notes.
@@ -125,8 +125,8 @@ Open (`signoff/pending` holds each with its figure):
   `flow_f` -40.0 ps), about 540 ps of logic after the port's 400 ps
   budget. The ECO stage's later capture clock took one buffer, all the
   hold room that the register's short paths from `fill_tuser[0]` and `[1]`
-  left. Commit 61132ad shortens the logic in the RTL (see the freeze
-  table); its slack is not yet measured.
+  left. Commits 61132ad and b2a52d6 shorten the logic in the RTL (see
+  the freeze table); the slack after layout is not yet measured.
 - Hold (`flow_g`, -2.0 ps at FF on 3 endpoints, 4 in shift): port paths
   from `fill_tdata[194]` and `[104]` into `u_loader` registers, and in
   shift `scan_en` into one SE pin (-0.2 ps). The final views read these
@@ -170,7 +170,7 @@ Open (`signoff/pending` holds each with its figure):
   before the two-hour sign-off run. `flow_g`'s verdicts come from folders
   that `make` built from the floorplan, with `flow_f`'s synthesis of
   identical input hash. Run `flow_h` (`make signoff NUM_CORES=12
-  SIGNOFF_CORES=10` at 16a8741 in an empty folder) is recorded in
+  SIGNOFF_CORES=10` at b2a52d6 in an empty folder) is recorded in
   `runs/backend.rst` as far as it had come.
 
 ## Building
