@@ -20,7 +20,7 @@
     "timescale": "1ns/100fs",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=replays",
-                 "+test=homography", "+test=reset_core", "+test=reset_pix", "+test=reset_ring",
+                 "+test=homography,held_beats", "+test=reset_core", "+test=reset_pix", "+test=reset_ring",
                  "+test=reset_mixed", "+test=underrun +pix_period_ns=3.0", "+test=ring", "+test=random +seed=3"]
   },
   "spec": "doc/plan.rst",

@@ -16,6 +16,7 @@ package mpc_bench_pkg;
   localparam real HELD_RESET = 300.0;
   localparam real WATCHDOG_NS = 80000.0;
   localparam int ERROR_LIMIT = 20;
+  localparam int HELD_EDGES = 24;
   localparam int COUNT_CARRY = 1 << 15;
 
   typedef struct {
@@ -121,6 +122,10 @@ package mpc_bench_pkg;
     int descriptors_accepted;
     real last_fill_accept;
     beat_t offered;
+    int offered_holds;
+    int held_beats[4];
+    longint beats_accepted;
+    bit prompt_check;
 
     // display state
 
@@ -204,8 +209,11 @@ package mpc_bench_pkg;
       accepted = vif.fill_tvalid && vif.fill_tready;
       if (accepted && checks_armed)
         beat_accepted(offered);
+      if (vif.fill_tvalid && !vif.fill_tready && checks_armed)
+        beat_held(offered);
 
       if (accepted || !vif.fill_tvalid || offered.generation != fill_generation) begin
+        offered_holds = 0;
         while (fill_queue.size() > 0 && fill_queue[0].generation != fill_generation)
           void'(fill_queue.pop_front());
         if (accepted && fill_queue.size() > 0 && fill_queue[0].generation == offered.generation
@@ -213,7 +221,7 @@ package mpc_bench_pkg;
           void'(fill_queue.pop_front());
         if (fill_queue.size() > 0 && fill_queue[0].delay > 0)
           fill_queue[0].delay--;
-        if (fill_queue.size() > 0 && fill_queue[0].delay == 0
+        if (fill_queue.size() > 0 && fill_queue[0].delay == 0 && !fill_queue[0].kept_back
             && !(fill_gap_percent > 0 && rng.chance(fill_gap_percent))) begin
           offered = fill_queue[0];
           vif.fill_tvalid <= 1'b1;
@@ -234,6 +242,7 @@ package mpc_bench_pkg;
     // that strip needed credits for all of its groups.
     function void beat_accepted(beat_t beat);
       longint allowed;
+      beats_accepted++;
       last_fill_accept = time_ns();
       if (beat.descriptor) begin
         if (credit_check && descriptors_accepted >= 2) begin
@@ -246,6 +255,19 @@ package mpc_bench_pkg;
       end
       if (beat.strip_end)
         strips_accepted = beat.serial + 1;
+    endfunction
+
+    // the port may refuse a beat it has not seen yet, since fill_tready is decided a cycle
+    // ahead; once a beat is held, only a descriptor or a texel beat may be refused again
+    function void beat_held(beat_t beat);
+      bit [1:0] kind;
+      kind = beat.user[1:0];
+      offered_holds++;
+      if (offered_holds == 1)
+        held_beats[kind]++;
+      if (prompt_check && offered_holds == 2 && (kind == KIND_HOMOGRAPHY || kind == KIND_RESERVED))
+        fail($sformatf("beat of kind %0d (fill_tuser %h) refused at a second edge while the port was open",
+                       kind, beat.user));
     endfunction
 
     // display model
@@ -1731,6 +1753,162 @@ package mpc_bench_pkg;
       finish_run();
     endtask
 
+    task test_held_beats();
+      warp_t warp[PLANES];
+      beat_t beat;
+      int first;
+      real start;
+
+      start_block(56, 2);
+      credit_check = 1'b1;
+      prompt_check = 1'b1;
+
+      // strays behind a full strip queue
+      // without pops strip 0 stalls on credits, so strip 1 fills the queue and every beat after
+      // its last one meets fill_tready low
+      standard_warps(warp, 0);
+      set_warps(warp, 56.0, 1.0);
+      queue_strip(0, 0, 56, 1'b1, 1'b0);
+      queue_strip(56, 0, 56, 1'b0, 1'b1);
+      fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b0));
+      fill_queue.push_back(stray_beat(KIND_HOMOGRAPHY, 1'b0));
+      fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b1));
+      queue_strip(0, 1, 56, 1'b0, 1'b0);
+      queue_strip(56, 1, 56, 1'b0, 1'b1);
+
+      start = time_ns();
+      while (!(descriptors_accepted == 2 && fill_queue.size() > 0 && fill_queue[0].descriptor)) begin
+        @(posedge vif.clk_core);
+        if (time_ns() - start > 3000.0) begin
+          fail("strays behind the full strip queue never taken");
+          break;
+        end
+      end
+      repeat (4)
+        @(posedge vif.clk_core);
+      if (!(vif.fill_tvalid && !vif.fill_tready && offered.descriptor))
+        fail("descriptor not held while the strip queue is full");
+      if (held_beats[KIND_RESERVED] < 2 || held_beats[KIND_HOMOGRAPHY] < 1)
+        fail($sformatf("bench: %0d reserved and %0d homography strays held behind the full strip queue, wanted 2 and 1",
+                       held_beats[KIND_RESERVED], held_beats[KIND_HOMOGRAPHY]));
+      wait_ns(SNAPSHOT_SETTLE);
+      read_counter(REG_FILL_ERRORS, "FILL_ERRORS", expect_fill_errors);
+      start_popping(0, POP_ALWAYS, 100);
+
+      // announced homography beat
+      for (int p = 0; p < PLANES; p++)
+        warp[p].source_x += 5.5;
+      set_warps(warp, 56.0, 1.0);
+      first = fill_queue.size();
+      queue_strip(0, 0, 56, 1'b1, 1'b0);
+      fill_queue[first + 1].kept_back = 1'b1;
+      hold_while_closed($sformatf("first homography beat of strip %0d", plan_serial - 1), expect_fill_errors);
+
+      // last beat of a strip with empty windows
+      // the strip after it inherits this set, so a lost coefficient shows in its pixels
+      for (int p = 0; p < PLANES; p++)
+        warp[p].source_y += 3.25;
+      set_warps(warp, 56.0, 1.0);
+      strip_fault = FAULT_EMPTY;
+      queue_strip(56, 0, 56, 1'b0, 1'b1);
+      strip_fault = FAULT_NONE;
+      fill_queue[fill_queue.size() - 1].kept_back = 1'b1;
+      hold_while_closed($sformatf("closing homography beat of strip %0d", plan_serial - 1), expect_fill_errors);
+
+      // unannounced homography beat
+      first = fill_queue.size();
+      queue_strip(0, 1, 56, 1'b0, 1'b0);
+      beat = stray_beat(KIND_HOMOGRAPHY, 1'b0);
+      beat.kept_back = 1'b1;
+      fill_queue.insert(first + 1, beat);
+      hold_while_closed($sformatf("unannounced homography beat in strip %0d", plan_serial - 1),
+                        expect_fill_errors - 1);
+
+      // reserved kind among texel beats
+      first = fill_queue.size();
+      queue_strip(56, 1, 56, 1'b0, 1'b1);
+      beat = stray_beat(KIND_RESERVED, 1'b0);
+      beat.kept_back = 1'b1;
+      fill_queue.insert(first + (fill_queue.size() - first) / 2, beat);
+      hold_while_closed($sformatf("reserved beat in strip %0d", plan_serial - 1), expect_fill_errors - 1);
+
+      // inherited set after the strays
+      queue_frame(0, 2, 56, 1'b0, 0, warp);
+      finish_run();
+      if (held_beats[KIND_HOMOGRAPHY] < 4 || held_beats[KIND_RESERVED] < 3)
+        fail($sformatf("bench: %0d homography and %0d reserved beats held, wanted 4 and 3",
+                       held_beats[KIND_HOMOGRAPHY], held_beats[KIND_RESERVED]));
+      $display("held beats: %0d texel, %0d descriptor, %0d homography, %0d reserved", held_beats[KIND_TEXEL],
+               held_beats[KIND_DESCRIPTOR], held_beats[KIND_HOMOGRAPHY], held_beats[KIND_RESERVED]);
+    endtask
+
+    function beat_t stray_beat(bit [1:0] kind, bit last);
+      beat_t beat;
+      if (kind == KIND_HOMOGRAPHY) begin
+        beat = garbage_beat(plan_serial, homography_user(rng.below(PLANES)), rng);
+        beat.data[255:252] = '0;
+      end else
+        beat = garbage_beat(plan_serial, {1'b0, 9'(rng.below(512)), KIND_RESERVED}, rng);
+      beat.last = last;
+      beat.generation = fill_generation;
+      expect_fill_errors++;
+      total_fill_errors++;
+      return beat;
+    endfunction
+
+    // the port closes before the kept-back beat is presented, so the beat is held for as long as
+    // CORE_EN is clear; pops stop meanwhile, so the gap in supply leaves no underruns
+    task hold_while_closed(string what, longint errors_before);
+      beat_t beat;
+      bit [1:0] kind;
+      int holds;
+      longint taken;
+      real start;
+
+      start = time_ns();
+      while (!(fill_queue.size() > 0 && fill_queue[0].kept_back && !vif.fill_tvalid)) begin
+        @(posedge vif.clk_core);
+        if (time_ns() - start > 4000.0) begin
+          fail($sformatf("%s never reached the head of the fill stream", what));
+          return;
+        end
+      end
+
+      // close
+      pop_mode = POP_OFF;
+      prompt_check = 1'b0;
+      ring_write_register(REG_CTRL, 32'd0);
+      wait_ns(CONFIG_SETTLE);
+      fill_ctrl_closed = 1'b1;
+      read_counter(REG_FILL_ERRORS, "FILL_ERRORS", errors_before);
+
+      // present
+      beat = fill_queue[0];
+      kind = beat.user[1:0];
+      holds = held_beats[kind];
+      taken = beats_accepted;
+      fill_queue[0].kept_back = 1'b0;
+      repeat (HELD_EDGES)
+        @(posedge vif.clk_core);
+      if (!(vif.fill_tvalid && offered.user == beat.user && offered.data == beat.data) || beats_accepted != taken
+          || held_beats[kind] != holds + 1 || offered_holds < HELD_EDGES - 2)
+        fail($sformatf("%s not held behind the closed port: %0d edges held, %0d beats taken", what, offered_holds,
+                       beats_accepted - taken));
+
+      // reopen
+      ring_write_register(REG_CTRL, 32'd1);
+      start = time_ns();
+      while (beats_accepted == taken) begin
+        @(posedge vif.clk_core);
+        if (time_ns() - start > 2.0 * CONFIG_SETTLE) begin
+          fail($sformatf("%s still held %0.1f ns after the port reopened", what, time_ns() - start));
+          return;
+        end
+      end
+      prompt_check = 1'b1;
+      pop_mode = POP_ALWAYS;
+    endtask
+
     function void check_model();
       coefficients_t h;
       coordinate_t c;
@@ -1756,34 +1934,17 @@ package mpc_bench_pkg;
         fail("model: over operator and RGB10 rounding");
     endfunction
 
-    task run();
-      vif.rst_core_n = 1'b1;
-      vif.rst_pix_n = 1'b1;
-      vif.rst_ring_n = 1'b1;
-      vif.fill_tvalid = 1'b0;
-      vif.fill_tdata = '0;
-      vif.fill_tuser = '0;
-      vif.fill_tlast = 1'b0;
-      vif.pix_ready = 1'b0;
-      vif.ring_in_valid = 1'b0;
-      vif.ring_in_data = '0;
-      vif.scan_en = 1'b0;
-      vif.scan_mode = 1'b0;
-      vif.scan_in = '0;
-
-      errors = 0;
+    // a run may chain tests, each on a block that it resets itself, so everything a test leaves
+    // behind is cleared here
+    function void clear_state();
       checks_armed = 1'b0;
-      seed = 1;
-      test_name = "workload";
-      void'($value$plusargs("seed=%d", seed));
-      core_period = 1.0;
-      void'($value$plusargs("period_ns=%f", core_period));
-      pix_period = PIX_PERIOD;
-      void'($value$plusargs("pix_period_ns=%f", pix_period));
-      void'($value$plusargs("test=%s", test_name));
-      rng = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + longint'(test_name.getc(0)));
-      vif.ring_node_id = 4'(rng.range(1, 14));
-
+      fill_queue.delete();
+      stream.delete();
+      cumulative_pixels.delete();
+      frame_completed.delete();
+      ring_tx.delete();
+      ring_results.delete();
+      ring_pass_times.delete();
       expect_outside = 0;
       expect_replays = 0;
       expect_fill_errors = 0;
@@ -1831,6 +1992,10 @@ package mpc_bench_pkg;
       descriptors_accepted = 0;
       last_fill_accept = 0.0;
       offered.generation = -1;
+      offered_holds = 0;
+      held_beats = '{default: 0};
+      beats_accepted = 0;
+      prompt_check = 1'b0;
       pop_mode = POP_OFF;
       pop_percent = 100;
       pop_until_empty = 1'b0;
@@ -1855,6 +2020,52 @@ package mpc_bench_pkg;
       geometry_value = GEOMETRY_RESET;
       status_known = 1'b0;
       status_configured = 2'b00;
+    endfunction
+
+    function void split_names(string list, ref string names[$]);
+      int from;
+      names.delete();
+      from = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          names.push_back(list.substr(from, i - 1));
+          from = i + 1;
+        end
+    endfunction
+
+    task run();
+      string tests[$];
+
+      vif.rst_core_n = 1'b1;
+      vif.rst_pix_n = 1'b1;
+      vif.rst_ring_n = 1'b1;
+      vif.fill_tvalid = 1'b0;
+      vif.fill_tdata = '0;
+      vif.fill_tuser = '0;
+      vif.fill_tlast = 1'b0;
+      vif.pix_ready = 1'b0;
+      vif.ring_in_valid = 1'b0;
+      vif.ring_in_data = '0;
+      vif.scan_en = 1'b0;
+      vif.scan_mode = 1'b0;
+      vif.scan_in = '0;
+
+      errors = 0;
+      checks_armed = 1'b0;
+      seed = 1;
+      test_name = "workload";
+      void'($value$plusargs("seed=%d", seed));
+      core_period = 1.0;
+      void'($value$plusargs("period_ns=%f", core_period));
+      pix_period = PIX_PERIOD;
+      void'($value$plusargs("pix_period_ns=%f", pix_period));
+      void'($value$plusargs("test=%s", test_name));
+      split_names(test_name, tests);
+      test_name = tests[0];
+      rng = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + longint'(test_name.getc(0)));
+      vif.ring_node_id = 4'(rng.range(1, 14));
+
+      clear_state();
 
       fork
         run_fetch();
@@ -1868,19 +2079,25 @@ package mpc_bench_pkg;
       join_none
 
       check_model();
-      case (test_name)
-        "workload": test_workload();
-        "random": test_random();
-        "replays": test_replays();
-        "homography": test_homography();
-        "reset_core": test_reset_core();
-        "reset_pix": test_reset_pix();
-        "reset_ring": test_reset_ring();
-        "reset_mixed": test_reset_mixed();
-        "underrun": test_underrun();
-        "ring": test_ring();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (tests[i]) begin
+        if (i > 0)
+          clear_state();
+        test_name = tests[i];
+        case (test_name)
+          "workload": test_workload();
+          "random": test_random();
+          "replays": test_replays();
+          "homography": test_homography();
+          "reset_core": test_reset_core();
+          "reset_pix": test_reset_pix();
+          "reset_ring": test_reset_ring();
+          "reset_mixed": test_reset_mixed();
+          "underrun": test_underrun();
+          "ring": test_ring();
+          "held_beats": test_held_beats();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
 
       if (errors == 0)
         $display("BENCH PASS");

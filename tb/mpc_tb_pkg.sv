@@ -144,6 +144,7 @@ package mpc_tb_pkg;
     bit strip_end;
     int generation;
     int delay;
+    bit kept_back;
   } beat_t;
 
   typedef enum int {
@@ -309,6 +310,7 @@ package mpc_tb_pkg;
         beat.strip_end = 1'b0;
         beat.generation = 0;
         beat.delay = 0;
+        beat.kept_back = 1'b0;
         s.beats.push_back(beat);
         s.descriptor.beats[plane]++;
       end
@@ -348,6 +350,7 @@ package mpc_tb_pkg;
     beat.strip_end = 1'b0;
     beat.generation = 0;
     beat.delay = 0;
+    beat.kept_back = 1'b0;
     beat.descriptor = 1'b1;
     beat.data = descriptor_beat(s.descriptor);
     beat.user = descriptor_user();
@@ -392,6 +395,7 @@ package mpc_tb_pkg;
     beat.strip_end = 1'b0;
     beat.generation = 0;
     beat.delay = 0;
+    beat.kept_back = 1'b0;
     return beat;
   endfunction
 
