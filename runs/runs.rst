@@ -324,6 +324,14 @@ the banks.
      - 0
      - 0 (drc passes)
      - 27,596
+   * - ``flow_h``, b2a52d6
+     - placement from an empty build folder, RTL of b2a52d6
+     - -1.2
+     - -2
+     - -1.9
+     - 0.0996
+     - not routed
+     - 25,628
 
 Records
 -------
