@@ -332,6 +332,14 @@ the banks.
      - 0.0996
      - not routed
      - 25,628
+   * - ``flow_h``
+     - clock tree, hold repair keeping setup
+     - +0.4
+     - 0
+     - -40.5
+     -
+     - not routed
+     - 27,485
 
 Records
 -------
