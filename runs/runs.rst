@@ -340,6 +340,14 @@ the banks.
      -
      - not routed
      - 27,485
+   * - ``flow_h``
+     - global route, hold margin 10 ps, second setup pass
+     - -3.0
+     - -49
+     - +3.9
+     - 0
+     - not routed
+     - 27,917
 
 Records
 -------
