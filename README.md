@@ -46,8 +46,11 @@ open: size, slack, electrical`: no item failed, and every miss stands in
 command wrote it. An earlier full run on `flow_g` with its first ECO stage
 (commit 89b4766) read setup -36.8 ps, hold -8.2 ps and 10 slew pins
 (`runs/backend.rst`). The RTL of b2a52d6 and the ECO stage of 2bbfeb5 have
-not yet been through layout: run `flow_h`, `make signoff` at b2a52d6 in an
-empty build folder, had not ended when these figures were written.
+not yet been through a full run: run `flow_h`, `make signoff` at b2a52d6 in
+an empty build folder, had reached detailed routing when these figures were
+written. At its global route, setup read -3.0 ps on 48 endpoints fed from
+the fill port (`flow_g`: -22.4 ps), with no path into `fill_tready` among
+them, and hold +3.9 ps.
 
 | target | specification | measured (`flow_g`, final) | state |
 |---|---|---|---|
@@ -126,7 +129,9 @@ Open (`signoff/pending` holds each with its figure):
   budget. The ECO stage's later capture clock took one buffer, all the
   hold room that the register's short paths from `fill_tuser[0]` and `[1]`
   left. Commits 61132ad and b2a52d6 shorten the logic in the RTL (see
-  the freeze table); the slack after layout is not yet measured.
+  the freeze table). At `flow_h`'s placement no port path is among the
+  worst into `fill_tready`, and at its global route none of its paths
+  misses; routed and signed-off figures are not yet measured.
 - Hold (`flow_g`, -2.0 ps at FF on 3 endpoints, 4 in shift): port paths
   from `fill_tdata[194]` and `[104]` into `u_loader` registers, and in
   shift `scan_en` into one SE pin (-0.2 ps). The final views read these
