@@ -51,12 +51,21 @@ proc remove_dead_logic {net} {
 }
 
 # up the west half of a region and down the east half, so that each chain starts and ends near the south pins
+# registers on one clock net take one such pass each, since a scan link between two gated branches needs hold buffers
 proc chain_order {flops} {
-  set by_x [lsort -real -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
-  return [lmap flop [concat $up $down] {lindex $flop 0}]
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set order {}
+  foreach net [lsort [dict keys $groups]] {
+    set by_x [lsort -real -index 1 [dict get $groups $net]]
+    set half [expr {[llength $by_x] / 2}]
+    set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+    lappend order {*}[lmap flop [concat $up $down] {lindex $flop 0}]
+  }
+  return $order
 }
 
 # scan flops by clock domain, with their centres
@@ -70,7 +79,8 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked by '$clocks'"
   }
   set box [$inst getBBox]
-  dict lappend domains $clocks [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  dict lappend domains $clocks [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] \
+    [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # fourteen core chains in vertical strips of equal count, then one chain each for pixel and ring
