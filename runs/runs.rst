@@ -348,6 +348,14 @@ the banks.
      - 0
      - not routed
      - 27,917
+   * - ``flow_hs``, 9a0b5ee
+     - clock tree, on ``flow_h``'s floorplan, scan chains by clock net
+     - +0.04
+     - 0
+     - -4.4
+     -
+     - not routed
+     - 27,060
 
 Records
 -------

@@ -38,8 +38,9 @@ built by `make` from the floorplan to its routed database, in a build
 folder that began with `flow_f`'s synthesis, whose input hash is
 identical. That folder was copied, and `make gds` and then `make
 signoff`, both at 59e29fd, ran the ECO stage, the final views, GDS and the
-sign-off command in the copy. The
-stage scripts of 59e29fd are those of this commit. The design is not
+sign-off command in the copy. Since then the RTL of the fill loader
+(61132ad, b2a52d6), the ECO stage (2bbfeb5), the floorplan's outline
+(16a8741) and the scan stitch (9a0b5ee) have changed. The design is not
 signed off. The verdict was `SIGNOFF OPEN mpc (not signed off): 25 passed;
 open: size, slack, electrical`: no item failed, and every miss stands in
 `signoff/pending` with its figure. `runs/signoff.csv` is committed as the
@@ -50,7 +51,8 @@ not yet been through a full run: run `flow_h`, `make signoff` at b2a52d6 in
 an empty build folder, had reached detailed routing when these figures were
 written. At its global route, setup read -3.0 ps on 48 endpoints fed from
 the fill port (`flow_g`: -22.4 ps), with no path into `fill_tready` among
-them, and hold +3.9 ps.
+them, and hold +3.9 ps. The scan stitch of 9a0b5ee came after `flow_h`'s
+commit and was measured to the clock tree stage only, in run `flow_hs`.
 
 | target | specification | measured (`flow_g`, final) | state |
 |---|---|---|---|
@@ -140,6 +142,10 @@ Open (`signoff/pending` holds each with its figure):
   FF, where sign-off picks one near the mean at each corner. From
   2bbfeb5 the ECO stage repairs registers fed from input ports by that
   lead on top of the hold margin; not yet run.
+- Hold buffers: at `flow_h`'s clock tree stage a quarter of the scan
+  links crossed between gated clock branches, and 7,020 hold buffers left
+  -40.5 ps. Stitching by clock net (9a0b5ee) cut that to 2,962 buffers and
+  -4.4 ps in run `flow_hs`; no run with it has been routed.
 - Slew (`flow_g`, 2 pins at SS, up to 6.2 ps over 0.32 ns; none at TT or
   FF), after the ECO stage's repair 5% inside the limit (59e29fd). From
   2bbfeb5 the repair keeps 10% inside; not yet run.
