@@ -348,6 +348,30 @@ the banks.
      - 0
      - not routed
      - 27,917
+   * - ``flow_h``
+     - detailed route and fill, twelve threads (routed database, extracted, before the ECO stage)
+     - -7.3
+     - -27
+     - -6.6 (17 endpoints)
+     -
+     - 0
+     -
+   * - ``flow_h``
+     - ECO stage and final views on OpenRCX parasitics (the flow's view)
+     - -3.6
+     - -4
+     - -7.1 (1 endpoint)
+     -
+     - 0
+     -
+   * - ``flow_h``
+     - full sign-off run on those final views, both modes, every corner, ten threads
+     - +0.17 (SS)
+     - 0
+     - -7.1 (FF, 1 endpoint)
+     - 0
+     - 0 (drc passes)
+     - 27,801
    * - ``flow_hs``, 9a0b5ee
      - clock tree, on ``flow_h``'s floorplan, scan chains by clock net
      - +0.04

@@ -10,10 +10,10 @@ one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_g` with the ECO stage of
-59e29fd, routed and filled (`make image-final`; the unit colours cover most of the
-wiring); pack is brown. The loader's queue slots reach up the channels
-between bank pairs.
+The picture is the final database of run `flow_h` at b2a52d6, routed and
+filled (`make image-final`; the unit colours cover most of the wiring);
+pack is brown. The loader's queue slots reach up the channels between
+bank pairs.
 
 ## RTL freeze
 
@@ -25,58 +25,56 @@ came after the freeze, each with its reason from a sign-off run:
 | commit | change | reason | checks |
 |---|---|---|---|
 | 9076f04 | the coordinate unit registers only bits 14:3 of its next-column window bounds, whose low bits always load 3'b111 | synthesis tied those registers off, so the rtl check of `flow_e` found seven registers differing from the RTL | lock, design, bench (832), coverage and mutants pass; the rtl check passes on the netlists of `flow_f` and `flow_g` |
-| 61132ad, b2a52d6 | the fill loader works out its stream rules and the `fill_tready` decision for each plane and bank pair from registers, so that the beat's plane and group bits from the port only select the answer | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best), and placement of 61132ad alone left +3.0 ps with ideal clocks | `scripts/rtl_equiv/run.sh` proves the module equal to bc462c1; lock, design, bench (832), coverage and mutants pass; not yet through layout |
+| 61132ad, b2a52d6 | the fill loader works out its stream rules and the `fill_tready` decision for each plane and bank pair from registers, so that the beat's plane and group bits from the port only select the answer | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best), and placement of 61132ad alone left +3.0 ps with ideal clocks | `scripts/rtl_equiv/run.sh` proves the module equal to bc462c1; lock, design, bench (832), coverage and mutants pass; run `flow_h` met setup at sign-off (+0.17 ps at SS), with no path into `fill_tready` among the worst, and its rtl and equiv checks pass |
 
 ## Targets and results
 
 Function figures come from the RTL of b2a52d6 (`signoff run --only
-lock,design,bench,coverage,mutants`). Implementation figures in the
-table come from run `flow_g`, the RTL of 9076f04, with the ECO stage of
-commit 59e29fd, and from one full `make signoff` on it (both modes, every
-corner) at that commit, in 1 hour 50 minutes on ten threads. `flow_g` was
-built by `make` from the floorplan to its routed database, in a build
-folder that began with `flow_f`'s synthesis, whose input hash is
-identical. That folder was copied, and `make gds` and then `make
-signoff`, both at 59e29fd, ran the ECO stage, the final views, GDS and the
-sign-off command in the copy. Since then the RTL of the fill loader
-(61132ad, b2a52d6), the ECO stage (2bbfeb5), the floorplan's outline
-(16a8741) and the scan stitch (9a0b5ee) have changed. The design is not
-signed off. The verdict was `SIGNOFF OPEN mpc (not signed off): 25 passed;
-open: size, slack, electrical`: no item failed, and every miss stands in
-`signoff/pending` with its figure. `runs/signoff.csv` is committed as the
-command wrote it. An earlier full run on `flow_g` with its first ECO stage
-(commit 89b4766) read setup -36.8 ps, hold -8.2 ps and 10 slew pins
-(`runs/backend.rst`). The RTL of b2a52d6 and the ECO stage of 2bbfeb5 have
-not yet been through a full run: run `flow_h`, `make signoff` at b2a52d6 in
-an empty build folder, had reached detailed routing when these figures were
-written. At its global route, setup read -3.0 ps on 48 endpoints fed from
-the fill port (`flow_g`: -22.4 ps), with no path into `fill_tready` among
-them, and hold +3.9 ps. The scan stitch of 9a0b5ee came after `flow_h`'s
-commit and was measured to the clock tree stage only, in run `flow_hs`.
+lock,design,bench,coverage,mutants`). Implementation figures come from
+run `flow_h`: one `make signoff NUM_CORES=12 SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--record` at commit b2a52d6 in a fresh clone whose build
+folder began empty, through synthesis, every stage, GDS and a full run
+of the sign-off command in both modes at every corner. The run was
+stopped once, between its routed database and its ECO stage, when a
+session ended; the same command then found every earlier stage's input
+hash unchanged and went on from the ECO stage (`runs/backend.rst`).
+The stages took about five and a half hours on twelve threads and the
+sign-off run 1 hour 40 minutes on ten. The design is not signed off. The verdict was
+`SIGNOFF FAIL mpc (not signed off): 24 passed; failed: slack, clocks;
+open: size, electrical`. The slack item failed on two counts: hold at FF
+on one scan link, which its pending row covers, and that row's setup
+twin, left with nothing under it once setup was met and since removed.
+The clocks item failed on clock-pin slew at TT, which had no row then
+and has one now. `runs/flow_h_signoff.txt` holds the verdict lines and
+`runs/signoff.csv` the figures, as the command wrote
+it. Commits after b2a52d6 change the bench (640266a, a test added), the
+scan stitch (9a0b5ee) and records; they have not been through a full
+run.
 
-| target | specification | measured (`flow_g`, final) | state |
+| target | specification | measured (`flow_h`, final) | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS -12.9 ps, 1 endpoint (`fill_tuser[8]` to `u_loader/fill_tready`) | missed by 1.3% |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +525 ps | met |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.33 ns | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | -2.0 ps at FF on 3 endpoints (4 in shift), port paths from `fill_tdata`; SS +5.5 ps, TT +9.3 ps | missed |
-| slew | 0.32 ns | 2 pins over at SS, up to 0.3262 ns; none at TT or FF | missed |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +0.17 ps (`fill_tuser[3]` to `u_loader/strip_hom[874]`); TT +143 ps, FF +221 ps | met |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +500 ps (the flow's final view) | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.31 ns (the flow's final view) | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | -7.1 ps at FF on 1 endpoint in both modes, a scan link between clock branches; SS +5.4 ps, TT +7.3 ps | missed |
+| slew | 0.32 ns | 7 pins over at SS, up to 0.3418 ns, on two nets; none at TT or FF | missed |
+| clock-pin slew | 60 ps at TT | 73.4 ps and 66.0 ps on two registers far from their leaf buffers; every other register under 40 ps | missed |
 | port buffers | every port | every port | met |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (137.0 mW) and routing pass | met |
-| bank clock advance | at least 48 ps at FF | 60.5 ps at FF, 169.3 ps at SS (clock tree) | met |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir, grid, power (137.5 mW) and routing pass | met |
+| bank clock advance | at least 48 ps at FF | 55.8 ps at FF, 160.0 ps at SS (`flow_h`'s clock tree stage) | met |
 | hold buffers on bank inputs | at most 14 a bank | 0 | met |
-| size | about 50,000 instances | 186,200 cells at LANES 4 in the synthesised netlist; about 169,930 without buffers and ties | missed, see `runs/synth_lanes.rst` |
-| outline | near-square, aspect at most 1.3, 56% start | 252.56 x 252.72 um, aspect 1.00, which `flow_g`'s floorplan derived from its own synthesis; the flow keeps the frozen 252.50 x 252.72 um from 16a8741 on; 56.3% at the floorplan, 63.3% final | met |
+| size | about 50,000 instances | 185,923 cells at LANES 4 in the synthesised netlist; 169,620 without buffers and ties | missed, see `runs/synth_lanes.rst` |
+| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00, the frozen outline; 56.5% at the floorplan, 63.7% final | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
 | scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 25.6% (55,501 of 216,410) | met |
+| SLVT share | at most 35% of instances | 25.1% (54,694 of 217,532) | met |
 | RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
-| layer RC fit | 10% median, 25% 95th percentile | global route 10.40% and 52.33%; placement 31.95% and 69.05% | missed |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | over on one endpoint, a bank address input: placement +254.2 ps against 136, global route +51.0 against 11, routed on global routes +52.1 against 14; the clock tree stage within (+14.4 against 31) | missed |
+| layer RC fit | 10% median, 25% 95th percentile | global route 10.70% and 48.28%; placement 34.75% and 69.11% | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | the clock tree stage over on 4 of the 500 worst endpoints (+39.4 ps against 31); placement, global route and the routed database on its global routes within theirs | missed |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
 
@@ -90,13 +88,14 @@ caught), the FIFO-level test, and the flow from synthesis to GDS: placement,
 clock trees with the banks' early branch, global and detailed routing with
 no violations, an ECO stage on the routed database, fill, extraction, final
 views and GDS, the hand-off views (`make views`) and the integration notes.
-`make signoff` has reached a full verdict in both modes at
-every corner on `flow_f` and twice on `flow_g`. On `flow_g` no item fails: DRC,
-LVS, IR drop, power, grid, routing, equivalence, crossings, gate-level
-simulation, structure, the RTL registers and the constraint audits pass,
-and size, slack and slew stay open on their pending rows. Beside it, scan
-shift through all 16 chains, the four-state reset check and the targets
-pass; the RC fit and the stage margins miss.
+`make signoff` has reached a full verdict in both modes at every corner
+from an empty build folder (`flow_h`), and before that on `flow_f` and
+twice on `flow_g`. On `flow_h` setup is met at every corner; DRC, LVS, IR
+drop, power, grid, routing, equivalence, crossings, gate-level
+simulation, structure, the RTL registers and the constraint audits pass;
+hold, slew, clock-pin slew and size miss. Beside it, scan shift through
+all 16 chains, the four-state reset check and the targets pass; the RC
+fit and the stage margins miss.
 
 The one surviving mutant, at `rtl/mpc_pack.sv` line 96, makes pack pick the
 group for pixels 2 and 3 of a group by whether group A's buffer is full,
@@ -125,50 +124,39 @@ copy that mixes the snapshot and 0, which simulation can't show.
 
 Open (`signoff/pending` holds each with its figure):
 
-- Setup (`flow_g`, -12.9 ps at SS, one endpoint): the path from
-  `fill_tuser[8]` into `u_loader/fill_tready` (first ECO stage -36.8 ps,
-  `flow_f` -40.0 ps), about 540 ps of logic after the port's 400 ps
-  budget. The ECO stage's later capture clock took one buffer, all the
-  hold room that the register's short paths from `fill_tuser[0]` and `[1]`
-  left. Commits 61132ad and b2a52d6 shorten the logic in the RTL (see
-  the freeze table). At `flow_h`'s placement no port path is among the
-  worst into `fill_tready`, and at its global route none of its paths
-  misses; routed and signed-off figures are not yet measured.
-- Hold (`flow_g`, -2.0 ps at FF on 3 endpoints, 4 in shift): port paths
-  from `fill_tdata[194]` and `[104]` into `u_loader` registers, and in
-  shift `scan_en` into one SE pin (-0.2 ps). The final views read these
-  paths met because the flow, with SS and FF loaded together, counts the
-  port budgets from a register 10.2 ps after the mean clock arrival at
-  FF, where sign-off picks one near the mean at each corner. From
-  2bbfeb5 the ECO stage repairs registers fed from input ports by that
-  lead on top of the hold margin; not yet run.
-- Hold buffers: at `flow_h`'s clock tree stage a quarter of the scan
-  links crossed between gated clock branches, and 7,020 hold buffers left
-  -40.5 ps. Stitching by clock net (9a0b5ee) cut that to 2,962 buffers and
-  -4.4 ps in run `flow_hs`; no run with it has been routed.
-- Slew (`flow_g`, 2 pins at SS, up to 6.2 ps over 0.32 ns; none at TT or
-  FF), after the ECO stage's repair 5% inside the limit (59e29fd). From
-  2bbfeb5 the repair keeps 10% inside; not yet run.
-- The ECO stage: its detailed route stops on DRT-1231 on a pin of an
-  untouched flop beside the changes. A second route in the same session
-  kept the first one's 8,515 violations, so the stage now exits, naming the
-  cells, and make runs it again in a new session with their nets cleared;
-  `flow_f`'s ECO converged that way, with the first attempt's cell given by
-  hand. `flow_g`'s ECO stages of 89b4766 and 59e29fd routed clean at the
-  first attempt; that of eb94037 stopped on DRT-1231 at the first attempt
-  and was stopped by hand in the second.
+- Hold (`flow_h`, -7.1 ps at FF on 1 endpoint in both modes): the scan
+  link from `u_coord/item_step_u[9]` to `u_loader/strip_hom[1239]` SI,
+  launched from the coordinate unit's gated branch 86 ps before the
+  capture clock. The flow's final views read the same figure: the ECO
+  stage judges the nets it changes on placement estimates and does not
+  time them again once routed. No port path misses; the ECO stage's
+  repair by the reference-pin lead (2bbfeb5) took the port-fed
+  endpoints below 18.5 ps from 340 to 21.
+- Hold buffers and scan links between clock branches: `flow_h` needed
+  7,020 hold buffers at the clock tree and 5,763 at global route, most on
+  scan links. Stitching by clock net (9a0b5ee) cut the clock tree stage's
+  to 2,962 in run `flow_hs`; no full run has it yet.
+- Slew (`flow_h`, 7 pins at SS, up to 0.3418 ns, none at TT or FF): two
+  nets from scan registers' QN that read 0.300 and 0.316 ns before the
+  ECO stage, which then sized their inverter loads up and routed them
+  again.
+- Clock-pin slew (`flow_h`, 73.4 ps and 66.0 ps at TT against 60 ps):
+  two registers that the clock tree stage hung on leaf buffers 74 um and
+  89 um away. The flow loads no typical corner and its constraints set no
+  clock transition limit, so no stage measured it.
+- The ECO stage is one round: what it changes is timed on estimates,
+  routed, and not timed again. A further round on the extracted result
+  is the change that the three misses above call for; not yet made.
 - The layer RC fit misses its 95th percentiles and both medians
-  (`flow_g`: 10.40% and 52.33% at global route), and the fitted table is not used by the
-  flow. No layer table meets the 95th percentile on this block, since wire
-  capacitance follows each net's neighbours and OpenRCX lumps a straight
-  wire's coupling at one end (`runs/backend.rst`).
-- Stage margins (`flow_g`): placement, global route and the routed
-  database on its global routes miss their margins on one of the 500
-  worst endpoints, a bank address input (global route +51.0 ps over
-  11 ps). The loss is in extraction, not in the ECO stage: on the routed
-  database before the ECO stage, extracted, the input reads +18.7 ps,
-  against +69.4 ps on its global routes and +17.3 ps in the final views.
-  The clock tree stage is within its margin.
+  (`flow_h`: 10.70% and 48.28% at global route), and the fitted table is
+  not used by the flow. No layer table meets the 95th percentile on this
+  block, since wire capacitance follows each net's neighbours and OpenRCX
+  lumps a straight wire's coupling at one end (`runs/backend.rst`).
+- Stage margins (`flow_h`): the clock tree stage misses its margin on 4
+  of the 500 worst endpoints (+39.4 ps against 31, `u_loader/remaining[15]`);
+  the other stages are within theirs. The margins come from `flow_e`,
+  which had no ECO stage; `flow_g` missed instead at placement, global
+  route and routed, on a bank address input whose loss lay in extraction.
 - Counter snapshots under a reset of their own domain: the core or pixel
   reset clears the holding register that the ring node copies, outside the
   handshake, so a copy taken on the same edge could mix the old snapshot
@@ -176,13 +164,10 @@ Open (`signoff/pending` holds each with its figure):
   passes on the structure. A fix changes the frozen RTL and is not made.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
-- No full verdict yet comes from an empty build folder: from an empty
-  folder the stages take about five and a half hours on this machine
-  before the two-hour sign-off run. `flow_g`'s verdicts come from folders
-  that `make` built from the floorplan, with `flow_f`'s synthesis of
-  identical input hash. Run `flow_h` (`make signoff NUM_CORES=12
-  SIGNOFF_CORES=10` at b2a52d6 in an empty folder) is recorded in
-  `runs/backend.rst` as far as it had come.
+- The ECO stage's detailed route can stop on DRT-1231 on a pin of an
+  untouched flop beside the changes; the stage then exits naming the
+  cells, and make runs it again in a new session with their nets
+  cleared. `flow_h`'s ECO stage routed clean at its first attempt.
 
 ## Building
 
