@@ -112,19 +112,28 @@ route: $(OUT)/5_3_route.odb
 $(OUT)/5_3_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/5_3_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# eco on the routed database
-# the stage exits with status 3 when a pin has lost its access point, and runs again with that cell's nets cleared
+# eco on the routed database, in two rounds
+# each round extracts its input, repairs, and routes what it changed; the second finds what the first left on the wires
+# that it routed, and copies its input when nothing is left to repair
+# a round exits with status 3 when a pin has lost its access point, and runs again with that cell's nets cleared
+# $(1) routed database, $(2) its extraction, $(3) the round's database, $(4) the round's file names
+define eco_round
+	MPC_EXTRACT_ODB=$(OUT)/$(1) MPC_EXTRACT_SPEF=$(OUT)/$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/$(4)_extract.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(OUT)/$(4)_access.txt $(OUT)/$(4).log $(OUT)/$(3)
+	for attempt in 1 2 3 4; do \
+	  MPC_ECO_IN=$(1) MPC_ECO_SPEF=$(2) MPC_ECO_OUT=$(3) MPC_ECO_TAG=$(4) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(OUT)/$(4).log; \
+	  status=$${PIPESTATUS[0]}; test $$status -eq 3 || exit $$status; \
+	done; \
+	echo "eco: detailed route stopped on DRT-1231 in every attempt of $(4)"; exit 1
+	test -s $(OUT)/$(3)
+endef
+
 HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETUP)
 $(STAMPS)/eco.hash: $(HASH_INPUTS_eco)
 eco: $(OUT)/5_4_eco.odb
 $(OUT)/5_4_eco.odb: $(STAMPS)/eco.hash
-	MPC_EXTRACT_ODB=$(OUT)/5_3_route.odb MPC_EXTRACT_SPEF=$(OUT)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/5_4_extract.log; test $${PIPESTATUS[0]} -eq 0
-	rm -f $(OUT)/5_4_eco_access.txt $(OUT)/5_4_eco.log
-	for attempt in 1 2 3 4; do \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(OUT)/5_4_eco.log; status=$${PIPESTATUS[0]}; \
-	  test $$status -eq 3 || exit $$status; \
-	done; \
-	echo "eco: detailed route stopped on DRT-1231 in every attempt"; exit 1
+	$(call eco_round,5_3_route.odb,5_4_eco_before.spef,5_4_eco_1.odb,5_4_eco)
+	$(call eco_round,5_4_eco_1.odb,5_4_eco_1.spef,5_4_eco.odb,5_4_eco_2)
 
 # extraction and final views
 HASH_INPUTS_final = $(OUT)/5_4_eco.odb flow/finish.tcl $(FLOW_SETUP)

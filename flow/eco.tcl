@@ -1,20 +1,30 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/5_3_route.odb
+# the stage runs in rounds: each reads a routed database and its extraction, repairs, routes what changed and writes
+# the next database; a round finds what the one before it left on the wires that it routed
+# (flow_h's single round left hold -7.1 ps and 7 slew pins on nets that it had judged on estimates and then routed)
+set eco_in $out_dir/$::env(MPC_ECO_IN)
+set eco_spef $out_dir/$::env(MPC_ECO_SPEF)
+set eco_out $out_dir/$::env(MPC_ECO_OUT)
+set eco_tag $out_dir/$::env(MPC_ECO_TAG)
+# names of the cells that a round adds by hand start with the round's name, eco or eco_2
+set eco_prefix [string map {5_4_ {}} $::env(MPC_ECO_TAG)]
+
+read_db $eco_in
 set_design_rules
 set ::clock_tree_built 1
 read_flow_constraints
 
 # timing on extracted parasitics
-read_spef -corner ss $out_dir/5_4_eco_before.spef
-read_spef -corner ff $out_dir/5_4_eco_before.spef
+read_spef -corner ss $eco_spef
+read_spef -corner ff $eco_spef
 # a net that repair changes loses its extracted parasitics; with no source of estimates set, the resizer gave such a net
 # no wire at all (EST-0027, since repair_timing takes the routed source only while every net is routed), and flow_g's ECO
 # so judged fill_tuser[2] into u_loader/fill_tready at +11.0 ps that its final views read at -49.4 ps, with 46.8 ps of wire
 # delay on a net whose pins repair had swapped; with placement as the source, repair estimates the nets that it changes
 # and keeps the extracted parasitics of the rest (estimate_parasitics would replace those, and stopped repair with EST-0104)
 est::set_parasitics_src placement
-report_clock_slack $out_dir/5_4_eco_before.rpt
+report_clock_slack ${eco_tag}_before.rpt
 
 # sign-off takes the port budgets' reference pin at each corner on its own, nearest that corner's mean clock arrival, while
 # this session, with both corners loaded, counts from one pin at both; on flow_g's final views the inputs of clk_core counted
@@ -41,14 +51,42 @@ proc port_hold_ends {margin} {
   return [lsort -unique $ends]
 }
 
+# sign-off holds every register's clock pin to 60 ps of slew at the typical corner, which this flow doesn't load; at SS
+# the pins read 6% above their typical figures on flow_h (77.8 ps against 73.4), so the flow holds them to 50 ps at SS;
+# flow_h's clock tree stage hung two registers on leaf buffers 74 um and 89 um away, and no other register read above 40 ps
+set clock_pin_slew_limit 50.0
+set clock_pin_buffer BUFx4_ASAP7_75t_L
+# get_property gives slew in the user's unit, ps
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin ne "NULL" && [get_property $pin slew_max] > $limit} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set port_count [llength [port_hold_ends $port_hold_margin]]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d endpoints fed from input ports below %.1f ps of hold before repair" \
-  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $port_count $port_hold_margin]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $port_count == 0} {
+set slew_count [sta::max_slew_violation_count]
+set clock_pins [slow_clock_pins $clock_pin_slew_limit]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d endpoints fed from input ports below %.1f ps of hold, %d pins over their slew limit,\
+  %d register clock pins above %.0f ps before repair" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $port_count \
+  $port_hold_margin $slew_count [llength $clock_pins] $clock_pin_slew_limit]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $port_count == 0 && $slew_count == 0 && [llength $clock_pins] == 0} {
   puts "eco: nothing to repair"
-  file copy -force $out_dir/5_3_route.odb $out_dir/5_4_eco.odb
+  file copy -force $eco_in $eco_out
   exit
 }
 
@@ -87,6 +125,35 @@ remove_fillers
 set signatures_before [net_signatures $block]
 set places_before [cell_places $block]
 global_route -start_incremental
+
+# a register whose clock pin is slow gets a buffer of its own halfway along the wire from its leaf buffer, ahead of the
+# timing repairs, so that they see its new clock
+set clock_buffered 0
+foreach iterm $clock_pins {
+  set inst [$iterm getInst]
+  set driver NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {$driver ne "NULL"} {
+    lassign [$driver getLocation] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  set name ${eco_prefix}_clock_pin_$clock_buffered
+  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [sta::find_pin [$inst getName]/CLK] -buffer_name $name \
+    -net_name ${name}_clk -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  incr clock_buffered
+}
+foreach iterm $clock_pins {
+  puts [format "eco: %s clock pin %.1f ps after its own buffer" [[$iterm getInst] getName] \
+    [get_property [sta::find_pin [[$iterm getInst] getName]/CLK] slew_max]]
+}
+
 # sign-off read 10 pins up to 4.3 ps over the 320 ps slew limit on flow_g's final views after a plain repair, and 2 pins up
 # to 6.2 ps over after one 5% inside it, so the ECO repairs to 10% inside it
 repair_design -slew_margin 10
@@ -152,7 +219,7 @@ foreach end_name $skew_ends {
       puts [format "eco: %s keeps its clock, hold slack %.1f ps after repair, %.1f ps needed for another buffer" $cell_name $hold_slack $room]
       break
     }
-    set name skew_${skewed}_$count
+    set name ${eco_prefix}_skew_${skewed}_$count
     set location [$inst getLocation]
     insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -buffer_name $name -net_name ${name}_clk \
       -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
@@ -236,7 +303,7 @@ foreach item $changed {
   }
 }
 # cells whose pins had no access point in an earlier attempt of this stage lose their nets' wires too
-set access_path $out_dir/5_4_eco_access.txt
+set access_path ${eco_tag}_access.txt
 if {[file exists $access_path]} {
   set file [open $access_path]
   foreach name [split [string trim [read $file]] \n] {
@@ -265,16 +332,16 @@ dict for {name inst} $neighbours {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets to route again,\
   $neighbour_nets more on [dict size $neighbours] cells beside the [llength $changed] new or changed ones"
-global_route -end_incremental -congestion_report_file $out_dir/5_4_congestion.rpt
+global_route -end_incremental -congestion_report_file ${eco_tag}_congestion.rpt
 
 # a routed pin of an untouched cell can still lose its access point (DRT-1231) once its neighbours change
 # a second detailed_route in the same session keeps the first one's violations (flow_f: 8,515, never cleared),
 # so the stage names the cells and exits with status 3, and make runs it again in a new session
-utl::teeFileBegin $out_dir/5_4_eco_route.log
-set failed [catch {detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+utl::teeFileBegin ${eco_tag}_route.log
+set failed [catch {detailed_route -output_drc ${eco_tag}_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
 utl::teeFileEnd
 if {$failed} {
-  set file [open $out_dir/5_4_eco_route.log]
+  set file [open ${eco_tag}_route.log]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
   close $file
   if {[llength $pins] == 0} {
@@ -290,7 +357,7 @@ if {$failed} {
   exit 3
 }
 
-set file [open $out_dir/5_4_eco_drc.rpt]
+set file [open ${eco_tag}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "eco: $violations routing violations left"
@@ -298,4 +365,4 @@ puts "eco: $violations routing violations left"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-write_db $out_dir/5_4_eco.odb
+write_db $eco_out

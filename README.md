@@ -144,9 +144,13 @@ Open (`signoff/pending` holds each with its figure):
   two registers that the clock tree stage hung on leaf buffers 74 um and
   89 um away. The flow loads no typical corner and its constraints set no
   clock transition limit, so no stage measured it.
-- The ECO stage is one round: what it changes is timed on estimates,
-  routed, and not timed again. A further round on the extracted result
-  is the change that the three misses above call for; not yet made.
+- The ECO stage of `flow_h` was one round: what it changed was timed on
+  estimates, routed, and not timed again. The stage now runs a second
+  round on the first round's extracted result, which copies its input
+  when nothing is left to repair, and each round gives a register whose
+  clock pin reads over 50 ps at SS a buffer of its own halfway from its
+  leaf buffer (`flow/eco.tcl`). Probed on `flow_h`'s final database up to
+  the repairs; no full run has it yet.
 - The layer RC fit misses its 95th percentiles and both medians
   (`flow_h`: 10.70% and 48.28% at global route), and the fitted table is
   not used by the flow. No layer table meets the 95th percentile on this
