@@ -380,6 +380,38 @@ the banks.
      -
      - not routed
      - 27,060
+   * - ``flow_i``, 7c31921
+     - placement from an empty build folder, scan chains by clock net, eight threads
+     - -1.2
+     - -2
+     - -1.9
+     - 0.0996
+     - not routed
+     - 25,635
+   * - ``flow_i``
+     - clock tree
+     - +0.04
+     - 0
+     - -4.4
+     -
+     - not routed
+     - 27,060
+   * - ``flow_i``
+     - global route
+     - -2.3
+     - -16
+     - +7.2
+     - 0
+     - not routed
+     - 27,270
+   * - ``flow_i``
+     - detailed route and fill; the ECO stage of 79bbff8 started on it
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records
 -------

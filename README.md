@@ -45,11 +45,18 @@ open: size, electrical`. The slack item failed on two counts: hold at FF
 on one scan link, which its pending row covers, and that row's setup
 twin, left with nothing under it once setup was met and since removed.
 The clocks item failed on clock-pin slew at TT, which had no row then
-and has one now. `runs/flow_h_signoff.txt` holds the verdict lines and
+and has one now. With the rows as committed, `signoff run signoff/mpc.toml
+--only slack,clocks,electrical` on `flow_h`'s final views reads all three
+OPEN, every miss under its row. `runs/flow_h_signoff.txt` holds the verdict lines and
 `runs/signoff.csv` the figures, as the command wrote
 it. Commits after b2a52d6 change the bench (640266a, a test added), the
-scan stitch (9a0b5ee) and records; they have not been through a full
-run.
+scan stitch (9a0b5ee), the ECO stage (79bbff8) and records; they have not
+been through a full run. Run `flow_i`, the same command from an empty
+folder at 7c31921 to its routed database and at 79bbff8 from the ECO
+stage on, was in its ECO stage when these figures were written: with
+the scan stitch by clock net its clock tree and global route stages
+needed 5,693 hold buffers against `flow_h`'s 12,783, and its global route
+read setup -2.3 ps on 20 endpoints and hold +7.2 ps (`runs/backend.rst`).
 
 | target | specification | measured (`flow_h`, final) | state |
 |---|---|---|---|
