@@ -56,7 +56,10 @@ folder at 7c31921 to its routed database and at 79bbff8 from the ECO
 stage on, was in its ECO stage when these figures were written: with
 the scan stitch by clock net its clock tree and global route stages
 needed 5,693 hold buffers against `flow_h`'s 12,783, and its global route
-read setup -2.3 ps on 20 endpoints and hold +7.2 ps (`runs/backend.rst`).
+read setup -2.3 ps on 20 endpoints and hold +7.2 ps. After the first ECO
+round, extracted, the flow read setup -1.0 ps, hold +4.1 ps, 3 slew pins
+and no register clock pin over 50 ps at SS, where `flow_h`'s single
+round had left hold -7.1 ps and 7 slew pins (`runs/backend.rst`).
 
 | target | specification | measured (`flow_h`, final) | state |
 |---|---|---|---|
