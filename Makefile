@@ -187,7 +187,10 @@ TESTS += test-check-floorplan
 test-check-floorplan: $(OUT)/4_1_global_place.odb
 	OUT=$(OUT) TECH=$(TECH) SDC=$(SDC) NUM_CORES=$(NUM_CORES) tests/check_floorplan/run.sh $<
 
-test: $(TESTS)
+# the tests share no output folder, so they run side by side while synthesis holds one thread
+TEST_JOBS ?= 4
+test:
+	$(MAKE) -j$(TEST_JOBS) --output-sync=target $(TESTS)
 
 clean-flow:
 	rm -rf $(OUT) $(TECH) $(STAMPS) $(ORFS_WORK)
