@@ -178,6 +178,8 @@ Open (`signoff/pending` holds each with its figure):
   passes on the structure. A fix changes the frozen RTL and is not made.
 - The block is about four times the planned 50,000 instances, above the
   150,000 cells that the limits allow the synthesised netlist.
+- CI takes about 54 minutes against an aim of 20, most of it in the
+  synthesis and placement of the full design (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
@@ -193,7 +195,7 @@ for the rest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database |
+| `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database; four targets at a time (`TEST_JOBS`) |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and, beside it, the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the constraints of both modes (`doc/integration.rst`) |
@@ -203,6 +205,12 @@ for the rest.
 | `make fifo-test` | FIFO depth at DEPTH and DEPTH-1 with the depth overridden |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `scripts/rtl_equiv/run.sh REV FILE TOP [WIRE...]` | proves one module of the working tree equal to its form at a git revision with yosys, every register and output matched by name; used for RTL changes after the freeze (outside CI, about four minutes for the loader) |
+
+`.ci/run` installs what it needs and calls `make test`. At 3780ee3 it
+took 54 minutes on five cores beside a detailed route, against 65 minutes
+at 591f9b8 with the targets one after another. Synthesis of the full
+design takes 14 of them and placement most of the rest, so CI stays well
+above its 20-minute aim.
 
 `build/` holds every result and is never committed; `make` rebuilds it
 from the committed files.
