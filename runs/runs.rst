@@ -405,7 +405,39 @@ the banks.
      - not routed
      - 27,270
    * - ``flow_i``
-     - detailed route and fill; the ECO stage of 79bbff8 started on it
+     - detailed route and fill; the ECO stage of 79bbff8 started on it; the folder was lost with the machine during the ECO stage's second round
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``flow_j``, 591f9b8
+     - placement from an empty build folder, twelve threads
+     - -1.2
+     - -2
+     - -1.9
+     - 0.0996
+     - not routed
+     - 25,635
+   * - ``flow_j``
+     - clock tree
+     - +0.04
+     - 0
+     - -4.4
+     -
+     - not routed
+     - 27,060
+   * - ``flow_j``
+     - global route
+     - -2.3
+     - -16
+     - +7.2
+     - 0
+     - not routed
+     - 27,270
+   * - ``flow_j``
+     - detailed route and fill, equal to ``flow_i``'s
      -
      -
      -
