@@ -50,16 +50,22 @@ and has one now. With the rows as committed, `signoff run signoff/mpc.toml
 OPEN, every miss under its row. `runs/flow_h_signoff.txt` holds the verdict lines and
 `runs/signoff.csv` the figures, as the command wrote
 it. Commits after b2a52d6 change the bench (640266a, a test added), the
-scan stitch (9a0b5ee), the ECO stage (79bbff8) and records; they have not
+scan stitch (9a0b5ee), the ECO stage (79bbff8), `make test` (3780ee3)
+and records; they have not
 been through a full run. Run `flow_i`, the same command from an empty
 folder at 7c31921 to its routed database and at 79bbff8 from the ECO
-stage on, was in its ECO stage when these figures were written: with
-the scan stitch by clock net its clock tree and global route stages
-needed 5,693 hold buffers against `flow_h`'s 12,783, and its global route
-read setup -2.3 ps on 20 endpoints and hold +7.2 ps. After the first ECO
-round, extracted, the flow read setup -1.0 ps, hold +4.1 ps, 3 slew pins
-and no register clock pin over 50 ps at SS, where `flow_h`'s single
-round had left hold -7.1 ps and 7 slew pins (`runs/backend.rst`).
+stage on, was lost with its machine during its second ECO round. After
+its first round, extracted, the flow read setup -1.0 ps, hold +4.1 ps, 3
+slew pins and no register clock pin over 50 ps at SS, where `flow_h`'s
+single round had left hold -7.1 ps and 7 slew pins. Run `flow_j`, the
+same command at 591f9b8 from an empty folder on twelve threads, repeated
+`flow_i`'s figures exactly up to its routed database (with the scan stitch
+by clock net, 5,693 hold buffers at the clock tree and global route
+against `flow_h`'s 12,783; global route setup -2.3 ps on 20 endpoints,
+hold +7.2 ps; 0 routing violations) and was in its ECO stage when these
+figures were written (`runs/backend.rst`). A full run of the current
+flow takes about six hours of stages on twelve threads and 1 hour 40
+minutes of sign-off.
 
 | target | specification | measured (`flow_h`, final) | state |
 |---|---|---|---|
