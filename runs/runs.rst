@@ -444,6 +444,14 @@ the banks.
      -
      - 0
      -
+   * - ``flow_j``
+     - ECO stage in two rounds and final views on OpenRCX parasitics (the flow's view)
+     - +0.78
+     - 0
+     - +4.8
+     -
+     - 0
+     -
 
 Records
 -------

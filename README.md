@@ -62,8 +62,10 @@ same command at 591f9b8 from an empty folder on twelve threads, repeated
 `flow_i`'s figures exactly up to its routed database (with the scan stitch
 by clock net, 5,693 hold buffers at the clock tree and global route
 against `flow_h`'s 12,783; global route setup -2.3 ps on 20 endpoints,
-hold +7.2 ps; 0 routing violations) and was in its ECO stage when these
-figures were written (`runs/backend.rst`). A full run of the current
+hold +7.2 ps; 0 routing violations). Its two ECO rounds routed clean, and
+its final views read setup +0.78 ps and hold +4.8 ps in the flow's own
+view, against `flow_h`'s -3.6 ps and -7.1 ps there. Its sign-off command
+was running when these figures were written (`runs/backend.rst`). A full run of the current
 flow takes about six hours of stages on twelve threads and 1 hour 40
 minutes of sign-off.
 
