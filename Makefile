@@ -41,11 +41,12 @@ $(TECH)/dont_use.txt: $(STAMPS)/tech.hash
 	TECH_DIR=$(TECH) ASAP7_USE_VT="$(ASAP7_USE_VT)" openroad -no_init -exit scripts/techsetup.tcl
 
 # synthesis
+# the kit makefile names the netlist and its constraints as two targets of one recipe, so under -j it ran yosys twice at once
 # synthesis reads only the clock periods from the constraints, so exceptions and port budgets don't rerun it
 HASH_INPUTS_synth = $(VERILOG_FILES) flow/config.mk $(TECH)/dont_use.txt
 HASH_VARS_synth = LANES=$(LANES) $(shell grep '^create_clock' $(SDC))
 $(STAMPS)/synth.hash: $(HASH_INPUTS_synth)
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
 	NUM_CORES=$(NUM_CORES) LANES=$(LANES) DONT_USE_CELLS="$$(tr '\n' ' ' < $(TECH)/dont_use.txt)"
 synth: $(OUT)/1_synth.v
 $(OUT)/1_synth.v: $(STAMPS)/synth.hash | $(TECH)/dont_use.txt

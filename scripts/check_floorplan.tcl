@@ -167,9 +167,16 @@ judge routing_layers [expr {"$bottom-$top" eq $signal_layers && $top eq "M7"}] "
 proc clock_of {inst} {
   return [lsort -unique [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]]
 }
+# a library lookup per sink took six minutes over the chains, so the answer is kept per master
+set buffer_masters {}
 proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-  return [expr {[llength $cell] && ([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])}]
+  global buffer_masters
+  set master [[$inst getMaster] getName]
+  if {![dict exists $buffer_masters $master]} {
+    set cell [get_lib_cells -quiet */$master]
+    dict set buffer_masters $master [expr {[llength $cell] && ([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])}]
+  }
+  return [dict get $buffer_masters $master]
 }
 
 # the SI pins and ports that a net reaches, through repair buffers
