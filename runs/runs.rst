@@ -452,6 +452,14 @@ the banks.
      -
      - 0
      -
+   * - ``flow_j``
+     - full sign-off run on those final views, both modes, every corner, twelve threads
+     - +0.78 (SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (drc passes)
+     - 27,143
 
 Records
 -------
