@@ -460,6 +460,14 @@ the banks.
      - 0
      - 0 (drc passes)
      - 27,143
+   * - ``flow_j``
+     - the sign-off command again on the same views at e6c8872, stale pending rows removed: open on size alone
+     - +0.78 (SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (drc passes)
+     - 27,143
 
 Records
 -------

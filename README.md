@@ -44,9 +44,10 @@ hours 7 minutes on twelve. The design is not signed off. The verdict was
 electrical; open: size`. Slack, clocks and electrical failed only on
 the pending rows left by `flow_h`'s misses, with nothing under them:
 setup, hold, slew, capacitance and clock-pin slew are met at every
-corner in both modes. Those rows are removed (e6c8872), and a second run of the command on
-the same views, with the rows as committed, was running when these
-figures were written.
+corner in both modes. Those rows are removed (e6c8872). A second run of
+the command on the same views at e6c8872, with the rows as committed,
+gave `SIGNOFF OPEN mpc (not signed off): 27 passed; open: size`, with
+every other item passing (1 hour 29 minutes on ten threads).
 `runs/flow_j_signoff.txt` holds the verdict lines and `runs/signoff.csv`
 the figures, as the command wrote it. Commits after 591f9b8 change
 `make test` (3780ee3), run the kit's synthesis makefile serially and
@@ -94,7 +95,8 @@ no violations, an ECO stage on the routed database, fill, extraction, final
 views and GDS, the hand-off views (`make views`) and the integration notes.
 `make signoff` has reached a full verdict in both modes at every corner
 from an empty build folder (`flow_j`), and before that on `flow_h`,
-`flow_f` and twice on `flow_g`. On `flow_j` setup and hold are met at
+`flow_f` and twice on `flow_g`. With the pending rows as committed, the
+sign-off command reads `flow_j` as open on size alone. On `flow_j` setup and hold are met at
 every corner, and slew, capacitance and clock-pin slew are within their
 limits; DRC, LVS, IR drop, power, grid, routing, equivalence, crossings,
 gate-level simulation, structure, the RTL registers and the constraint
