@@ -166,9 +166,9 @@ the others fail no check.
   handshake, so a copy taken on the same edge could mix the old snapshot
   and 0 in silicon. Simulation can't show it, and the crossings check
   passes on the structure. A fix changes the frozen RTL and is not made.
-- CI takes about 32 minutes against an aim of 20, 13 of them in the
-  synthesis of the full design and 8 in its global placement (see
-  Building).
+- CI takes 23 minutes on the idle machine against an aim of 20 (32 on
+  five cores), 9 of them in the synthesis of the full design and 5.5 in
+  its global placement (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
@@ -195,12 +195,14 @@ for the rest.
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `scripts/rtl_equiv/run.sh REV FILE TOP [WIRE...]` | proves one module of the working tree equal to its form at a git revision with yosys, every register and output matched by name; used for RTL changes after the freeze (outside CI, about four minutes for the loader) |
 
-`.ci/run` installs what it needs and calls `make test`. At e6c8872 it
-took 32 minutes on five cores beside a sign-off run: synthesis 13
-minutes, floorplan and grid 4, global placement with scan 8, and then the
-floorplan check, its test on a broken database and `signoff run --early`
-side by side, about 6.5 each. The function checks (lock to mutants, 7
-minutes) run beside synthesis. At 3780ee3 it had taken 54 minutes, since
+`.ci/run` installs what it needs and calls `make test`. At c5e2ae1, on
+this machine's fifteen cores with nothing else running, it took 23
+minutes: synthesis 9, floorplan and grid 3.5, global placement with scan
+5.5, and then the floorplan check, its test on a broken database and
+`signoff run --early` side by side, about 5 each. The function checks
+(lock to mutants, 4 minutes) run beside synthesis. At e6c8872, on five
+cores beside a sign-off run, it took 32 minutes (synthesis 13). At
+3780ee3 it had taken 54 minutes, since
 under `make -j` the kit's synthesis makefile ran yosys twice at once and
 the floorplan check spent six minutes looking up library cells while
 tracing the chains (9b9c2c7). Synthesis of the full design alone keeps
