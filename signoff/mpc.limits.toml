@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# twice the planned 190,000 cells at LANES 4, the size that synthesis of the full function gives
+cells = 380000
 
 [limits]
 ir_drop_pct = 3
@@ -72,3 +73,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 820
+
+# outline fixed at RTL freeze: die 252.50 x 252.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 63800
+max = 63825
