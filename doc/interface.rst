@@ -362,13 +362,14 @@ Counters are 32 bits and wrap. A core counter is cleared by a core or ring
 reset, a pixel counter by a pixel or ring reset. The ring node refreshes
 its copy of every counter through a snapshot handshake that runs without
 pause, so a read returns a value taken at most 16 ``clk_ring`` cycles
-before the payload passes. A core or pixel reset clears that domain's side
-of the handshake with its counters. While the domain is held in reset, a
-read of one of its counters returns either a snapshot taken before the
-reset or 0, the cleared count. Which of the two depends on where the
-handshake stood when the reset began, and once a read of a counter has
-returned 0, reads of it return 0 until the release. From 16 ``clk_ring``
-cycles after the release, reads follow the restarted count. ``ISSUED`` and
+before the payload passes. The holding register on the counting side
+changes only when it answers a request, and never in reset. While the core
+or pixel domain is held in reset, a read of one of its counters therefore
+returns the last snapshot taken before the reset, whatever the handshake
+was doing when the reset began. From 16 ``clk_ring`` cycles after the
+release, reads follow the restarted count. After a ring reset every copy
+reads 0 until the first snapshot of the restarted counters arrives.
+``ISSUED`` and
 ``BUSY`` give the throughput:
 ``1000 * dISSUED / dBUSY`` pixels per 1,000 core cycles over a window.
 

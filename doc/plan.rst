@@ -5,8 +5,8 @@ Sandanskia-MPC warps four depth planes of premultiplied RGBA8, each by its
 own homography, and composites them front to back (plane 0 nearest) into
 RGB10 pixel pairs for one eye of a 2560x2560, 120 Hz varifocal panel. The
 block is one hardened level, ``mpc``, on ASAP7, closed at 1.0 GHz at SS
-(0.63 V, 100 C) with eight ``fakeram_256x128`` banks. The chip carries two
-instances, one per eye.
+(0.63 V, 100 C) with eight ``fakeram_256x128`` banks and about 190,000
+cells. The chip carries two instances, one per eye.
 
 Ports and registers are specified in :doc:`interface`. This document gives
 the data formats, the arithmetic that the reference model follows bit for
@@ -68,13 +68,61 @@ Data flow
      - any
      - Wrappers of the synchroniser, reset synchroniser and clock gate.
 
-``LANES`` (4 or 5, default 4) is the one sizing parameter. It is set to 4,
-the value nearest the planned 50,000 instances: the first synthesis gives
-195,228 cells at LANES 4 and 231,373 at LANES 5 (``runs/synth_lanes.rst``).
-Both are about four times the plan. Most of the difference lies in the
-arithmetic that the function needs: twelve multipliers in each lane's filter
-and over operator, and two projection multiplies for every pixel in the
-coordinate unit. A pixel group is
+``LANES`` (4 or 5, default 4) is the one sizing parameter, and it is set
+to 4.
+
+The planned size is about 190,000 cells at LANES 4, the size that
+synthesis of the full function gives. The first estimate was 50,000
+instances, which left out most of the arithmetic that the function needs:
+twelve multipliers in each lane's filter and over operator, and two
+projection multiplies for every pixel in the coordinate unit. The
+synthesised netlist of the current RTL holds 186,254 cells, made up as
+follows (speed mapping, cells of each unit without those of the units
+inside it; the run record "Synthesis size at LANES 4 and 5" gives the
+first counts and the LANES 5 comparison).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - unit
+     - instances
+     - cells, all instances
+   * - lane (``mpc_lane``)
+     - 4
+     - 50,147
+   * - coordinate unit (``mpc_coord``) and its reciprocal (``mpc_recip``)
+     - 1
+     - 49,904
+   * - write queues (``mpc_write_queue``)
+     - 8
+     - 25,376
+   * - fill loader (``mpc_fill_loader``)
+     - 1
+     - 20,005
+   * - crossbar (``mpc_xbar``)
+     - 1
+     - 18,043
+   * - output FIFO (``mpc_out_fifo``)
+     - 1
+     - 9,513
+   * - gather (``mpc_gather``)
+     - 1
+     - 5,924
+   * - ring node with its snapshots and transfers
+     - 1
+     - 4,796
+   * - pack (``mpc_pack``)
+     - 1
+     - 2,134
+   * - bank wrappers, synchronisers, clock gates, top
+     - various
+     - 412
+
+The limits allow twice the planned size, 380,000 cells, in the
+synthesised netlist.
+
+A pixel group is
 ``LANES`` horizontally adjacent output pixels, one per lane. A group-plane
 is one plane of one group: it needs ``4*LANES`` texels. Two groups, A and B,
 form a group pair and interleave: A owns the even issue slots and B the odd
@@ -485,6 +533,18 @@ domain's synchronised reset synchronously, so it maps onto a scan flop.
        drops every pair.
      - 4 ``clk_pix`` cycles (9.8 ns)
 
+The counter snapshot handshakes take neither the core nor the pixel
+reset. Their source side is reset by ``rst_ring_n`` alone, through a reset
+synchroniser of its own in each source domain, so a core or pixel reset
+leaves the handshake running. While its domain is in reset the source side
+answers every request without loading its holding register, and the ring
+node keeps copying the last snapshot taken before the reset. The holding
+register has no reset and changes only when it answers, so a reset can
+never change it under the ring node's capture. The first answer after a
+ring reset loads it even while the domain is still held in reset, with the
+cleared counters, so the ring node never copies an unset register. The
+ring side resets its copy to 0 and starts with a request outstanding.
+
 Every reset asserts in all the domains that it affects at once, through
 the asynchronous assertion of each reset synchroniser, so the two FIFO
 pointers are never seen out of step. Release takes three cycles of the
@@ -509,7 +569,7 @@ Crossings
        side, captured when the synchronised request toggles
    * - counter snapshots, core and pixel to ring
      - request and acknowledge handshake; holding registers on the source
-       side
+       side, loaded only when the source answers a request
    * - resets
      - ``mpc_reset_sync`` in each receiving domain
 
@@ -584,18 +644,35 @@ Each clock has one tree of chosen LVT buffers and inverters and the kit's
 clock gates. The bank clock pins are a separate early branch of
 ``clk_core`` ahead of the register tree, to give the banks' 50 ps input hold
 and the read path more room. The advance is sized at FF: at least 48 ps
-there.
+there. A buffer delay at FF is about 0.6 of its SS value, so the same
+branch gives about 80 ps at SS, and setup into the banks is checked at SS
+with that advance.
 
 The branch leaves the ``clk_core`` port through a root buffer, runs in
 repeaters every 60 um to a trunk buffer under the middle of the bank row,
-and ends in one leaf buffer under each pair's channel. The bank clock pins
-sit at the top of the banks, so each leaf drives about 85 um of wire and
-two 25 fF pins, and the branch alone arrives later than the registers.
-The register tree is therefore padded at its root with buffers until the
-advance at FF reaches 48 ps. A buffer delay at FF is about 0.6 of its SS
-value while the branch's wire delay changes less, so the same padding gives
-an advance of about 150 ps at SS (155 ps in run ``flow_d``). Setup into the
-banks is checked at SS with that advance.
+and feeds one leaf buffer at the mouth of each pair's channel. The bank
+clock pins sit at the top of the banks, 84 um above the mouth, so each leaf
+drives the wire up the channel to two pin buffers, one beside each pin in a
+pocket of four rows at the top of the channel. A pin buffer drives its own
+pin over a few micrometres. The pockets are cut into the channel's
+keep-out at the floorplan and held under a placement blockage until the
+clock tree stage places the pin buffers. The branch alone must arrive at
+least 48 ps ahead of the registers' mean at FF, and the register tree is
+never padded to make room for it, since padding adds insertion delay to
+every register. Where the branch is faster than needed, buffers are added
+at its root until the advance at FF is within 4 ps of the minimum.
+
+Clock transition is limited to 150 ps on every clock path, at every corner
+and in both modes (``set_max_transition -clock_path``). The banks' timing
+view characterises the clock pin from 9 to 227 ps and gives 227 ps as its
+default limit, so a bank clock pin above it is timed by extrapolation. The
+register tree itself reaches about 117 ps at SS at the inputs of its leaf
+buffers, where a long wire sets the transition (run ``flow_j``), and its
+register clock pins stay under 40 ps at TT. The limit keeps the bank pins
+77 ps inside the characterised range and leaves the register tree about
+30 ps of room. The tree is built to meet it at SS, and it is measured on
+the final layout at every pin of every clock tree, at each corner and in
+each mode.
 
 Hold buffers on bank inputs are budgeted at 14 a bank, placed in a band of
 20 um under the bank row. A bank has 138 data, address and control inputs,

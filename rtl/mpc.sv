@@ -43,6 +43,8 @@ module mpc #(
   logic pix_rst_n;
   logic fifo_wr_rst_n;
   logic fifo_rd_rst_n;
+  logic core_handshake_rst_n;
+  logic pix_handshake_rst_n;
 
   mpc_reset_sync u_ring_reset (
     .clk(clk_ring),
@@ -63,6 +65,21 @@ module mpc #(
     .rst_in_n(rst_pix_n & rst_ring_n),
     .scan_mode(scan_mode),
     .rst_out_n(pix_rst_n)
+  );
+
+  // the counter snapshot handshakes stop only for a ring reset
+  mpc_reset_sync u_core_handshake_reset (
+    .clk(clk_core),
+    .rst_in_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(core_handshake_rst_n)
+  );
+
+  mpc_reset_sync u_pix_handshake_reset (
+    .clk(clk_pix),
+    .rst_in_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(pix_handshake_rst_n)
   );
 
   mpc_reset_sync u_fifo_wr_reset (
@@ -405,6 +422,7 @@ module mpc #(
     .ring_node_id(ring_node_id),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
+    .core_handshake_rst_n(core_handshake_rst_n),
     .core_enable(core_enable),
     .count_outside(count_outside),
     .count_replay(count_replay),
@@ -414,6 +432,7 @@ module mpc #(
     .count_busy(count_busy),
     .clk_pix(clk_pix),
     .pix_rst_n(pix_rst_n),
+    .pix_handshake_rst_n(pix_handshake_rst_n),
     .pix_configured(pix_configured),
     .pairs_per_row(pairs_per_row),
     .rows_per_frame(rows_per_frame),

@@ -8,6 +8,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
   input  logic [3:0] ring_node_id,
   input  logic clk_core,
   input  logic core_rst_n,
+  input  logic core_handshake_rst_n,
   output logic core_enable,
   input  logic [2:0] count_outside,
   input  logic count_replay,
@@ -17,6 +18,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
   input  logic count_busy,
   input  logic clk_pix,
   input  logic pix_rst_n,
+  input  logic pix_handshake_rst_n,
   output logic pix_configured,
   output logic [10:0] pairs_per_row,
   output logic [11:0] rows_per_frame,
@@ -84,6 +86,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
   mpc_counter_snapshot #(.WIDTH(192)) core_counters (
     .clk_source(clk_core),
     .rst_source_n(core_rst_n),
+    .rst_handshake_n(core_handshake_rst_n),
     .source_value({busy, issued, strips, fill_errors, replays, outside}),
     .clk_ring(clk_ring),
     .rst_ring_n(rst_ring_n),
@@ -93,6 +96,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
   mpc_counter_snapshot #(.WIDTH(64)) pix_counters (
     .clk_source(clk_pix),
     .rst_source_n(pix_rst_n),
+    .rst_handshake_n(pix_handshake_rst_n),
     .source_value({dropped, underruns}),
     .clk_ring(clk_ring),
     .rst_ring_n(rst_ring_n),

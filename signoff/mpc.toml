@@ -48,13 +48,13 @@ reason = "FIFO words are read only below the synchronised write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring*hold*"]
-reason = "holding registers of the configuration handshakes, captured when the synchronised request toggles, and of the counter handshakes, captured when the synchronised acknowledge answers the request; a reset of the counter's own domain clears its holding register outside that qualification, a hazard listed in the README"
+reason = "holding registers of the configuration handshakes, captured when the synchronised request toggles, and of the counter handshakes, loaded only when the source answers a synchronised request; neither has a reset, so no reset changes one under the other side's capture"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_pix_n", "rst_ring_n"]
 modes = ["func"]
-reason = "each domain releases its reset through mpc_reset_sync"
+reason = "each domain releases its reset through mpc_reset_sync, and the counter handshakes' source sides release the ring reset through their own"
 
 [[crossing]]
 scheme = "other"
