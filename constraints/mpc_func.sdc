@@ -10,6 +10,10 @@ set_clock_uncertainty -setup 80 [get_clocks clk_pix]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock transition
+# the banks' timing view characterises the clock pin only up to 227 ps; the limit is derived in the specification
+set_max_transition -clock_path 150 [all_clocks]
+
 # test controls
 # functional mode: reset synchronisers in use, clock gates under their enables, scan muxes on the functional path
 set_case_analysis 0 [get_ports scan_mode]

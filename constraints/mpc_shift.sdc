@@ -8,6 +8,10 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock transition
+# the banks' timing view characterises the clock pin only up to 227 ps; the limit is derived in the specification
+set_max_transition -clock_path 150 [all_clocks]
+
 # test controls
 # test mode: reset synchronisers pass their inputs straight through and every clock gate is open
 set_case_analysis 1 [get_ports scan_mode]

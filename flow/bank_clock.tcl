@@ -74,6 +74,26 @@ set trunk_net [odb::dbNet_create $block bank_clock_trunk_net]
 $trunk_net setSigType CLOCK
 [$trunk findITerm Y] connect $trunk_net
 
+# the pockets at the tops of the channels open for the pin buffers
+set pockets {}
+foreach row [$block getRows] {
+  if {[string match bank_clock_pocket_* [$row getName]]} {
+    lappend pockets [$row getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach pocket $pockets {
+    if {[$box xMin] <= [$pocket xMin] && [$box xMax] >= [$pocket xMax] && [$box yMin] <= [$pocket yMin] && [$box yMax] >= [$pocket yMax]} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+}
+
+# a leaf under each pair's channel, and a buffer beside each bank clock pin in the top pocket row
+# the pin buffers keep the pins' transition inside the banks' characterised range, which one leaf over the channel's 85 um did not
+set pin_buffer_width [expr {[[[ord::get_db] findMaster $bank_clock_pin_buffer] getWidth] / double($dbu)}]
 set sorted_pins [lsort -real -index 0 [lmap iterm $bank_pins {list [lindex [pin_centre $iterm] 0] $iterm}]]
 for {set pair 0} {$pair < [llength $sorted_pins] / 2} {incr pair} {
   set first [lindex $sorted_pins [expr {2 * $pair}]]
@@ -84,47 +104,38 @@ for {set pair 0} {$pair < [llength $sorted_pins] / 2} {incr pair} {
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $trunk_net
   [$leaf findITerm Y] connect $leaf_net
-  [lindex $first 1] connect $leaf_net
-  [lindex $second 1] connect $leaf_net
+
+  set pocket_top 0
+  foreach pocket $pockets {
+    if {[$pocket xMin] / double($dbu) < $x && [$pocket xMax] / double($dbu) > $x && [$pocket yMax] > $pocket_top} {
+      set pocket_top [$pocket yMax]
+      set top_row $pocket
+    }
+  }
+  if {!$pocket_top} {
+    error "bank clock: no pocket row in the channel at x $x"
+  }
+  set row_y [expr {[$top_row yMin] / double($dbu)}]
+  foreach side {0 1} entry [list $first $second] {
+    set pin_x [expr {$side ? [$top_row xMax] / double($dbu) - $pin_buffer_width : [$top_row xMin] / double($dbu)}]
+    set pin_buffer [place_new_cell $block $bank_clock_pin_buffer bank_clock_pin_${pair}_$side $pin_x $row_y]
+    set pin_net [odb::dbNet_create $block bank_clock_pin_net_${pair}_$side]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $leaf_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    [lindex $entry 1] connect $pin_net
+  }
 }
 detailed_placement -max_displacement $legalise_displacement
 
-# the branch's wires alone can leave the banks later than the registers, so the register tree is padded at its root first
-# and the branch after it, both at the port, until the advance at FF is just above the specified minimum
+# the branch must arrive ahead of the register tree on its own; padding the register tree would delay every register
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_padding 0
-proc add_register_pad {} {
-  global block bank_clock_padding_buffer port_x port_y bank_clock_row_step clock_net register_padding
-  set pad [place_new_cell $block $bank_clock_padding_buffer register_clock_pad_$register_padding \
-    [expr {$port_x + 2.0}] [expr {$port_y + (2 + $register_padding) * $bank_clock_row_step}]]
-  set pad_net [odb::dbNet_create $block register_clock_pad_net_$register_padding]
-  $pad_net setSigType CLOCK
-  foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] getName] ne "bank_clock_root"} {
-      $iterm disconnect
-      $iterm connect $pad_net
-    }
-  }
-  [$pad findITerm A] connect $clock_net
-  [$pad findITerm Y] connect $pad_net
-  incr register_padding
-}
-
-# one pad measures the step, then the rest go in together
 set advance [lindex [bank_advance $bank_pins ff] 0]
-set step ""
-while {$advance < $bank_advance_min} {
-  set count [expr {$step eq "" ? 1 : max(1, int(ceil(($bank_advance_min - $advance) / $step)))}]
-  for {set pad 0} {$pad < $count} {incr pad} {
-    add_register_pad
-  }
-  detailed_placement -max_displacement $legalise_displacement
-  estimate_parasitics -placement
-  set previous_advance $advance
-  set advance [lindex [bank_advance $bank_pins ff] 0]
-  set step [expr {max(1.0, ($advance - $previous_advance) / $count)}]
-  puts [format "bank clock: %d register tree padding buffers, advance at ff %.1f ps" $register_padding $advance]
+puts [format "bank clock: branch built, advance at ff %.1f ps" $advance]
+if {$advance < $bank_advance_min} {
+  report_bank_advance
+  error [format "bank clock: the branch leaves the banks %.1f ps ahead of the registers at ff, %.0f ps needed" $advance $bank_advance_min]
 }
 
 # each branch pad goes in at the port, ahead of the one before

@@ -6,8 +6,9 @@ read_flow_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the platform estimates clock wires at 51 ohm/um, nearly three times the layer that the tree is routed on
-set_wire_rc -clock -layer $clock_wire_layer
+# the platform estimates clock wires at 51 ohm/um, nearly three times the layers that the tree is routed on, so the
+# fitted table's clock values stand in
+load_fitted_rc
 
 # bank clock pins leave the register tree
 # they get their own early branch once the tree is built
@@ -32,14 +33,14 @@ estimate_parasitics -placement
 report_bank_advance
 
 repair_design
-repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin [dict get $stage_setup_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 # hold repair keeps setup: allowed to break it, flow_f's put a buffer on the fill_tuser[2] port net that left a 40 ps setup miss at sign-off
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin [dict get $stage_setup_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 

@@ -12,6 +12,7 @@ set eco_prefix [string map {5_4_ {}} $::env(MPC_ECO_TAG)]
 
 read_db $eco_in
 set_design_rules
+load_fitted_rc
 set ::clock_tree_built 1
 read_flow_constraints
 

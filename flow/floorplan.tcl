@@ -72,7 +72,33 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # rows and taps
 # the horizontal keep-out is half the channel, so the channels and the gaps between pairs carry no rows
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
 cut_rows -halo_width_x [lindex $bank_row_halo 0] -halo_width_y [lindex $bank_row_halo 1]
+
+# clock pockets
+# a short stack of rows at the top of each channel, where the bank clock pins are, under a blockage until the clock tree stage
+set site_master [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site_master getWidth]
+set row_dbu [$site_master getHeight]
+set gap_dbu [expr {round($bank_clock_pocket_gap * $dbu)}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left [[$block findInst [lindex $bank_names [expr {2 * $pair}]]] getBBox]
+  set right [[$block findInst [lindex $bank_names [expr {2 * $pair + 1}]]] getBBox]
+  set core_x [[$block getCoreArea] xMin]
+  set x_low [expr {$core_x + int(ceil(double([$left xMax] + $gap_dbu - $core_x) / $site_dbu)) * $site_dbu}]
+  set sites [expr {([$right xMin] - $gap_dbu - $x_low) / $site_dbu}]
+  set core_y [[$block getCoreArea] yMin]
+  set y_top [expr {$core_y + ([$left yMax] - $core_y) / $row_dbu * $row_dbu}]
+  for {set index 1} {$index <= $bank_clock_pocket_rows} {incr index} {
+    set y [expr {$y_top - $index * $row_dbu}]
+    odb::dbRow_create $block bank_clock_pocket_${pair}_$index $site_master $x_low $y [dict get $row_orients $y] HORIZONTAL $sites $site_dbu
+  }
+  odb::dbBlockage_create $block $x_low [expr {$y_top - $bank_clock_pocket_rows * $row_dbu}] [expr {$x_low + $sites * $site_dbu}] $y_top
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out_dir/4_1_global_place.odb
+set block [ord::get_db_block]
 set_design_rules
+load_fitted_rc
 read_constraints
 
 # every port meets a buffer
@@ -19,10 +21,15 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 
-# setup repair at ss
+# setup repair at ss, to the stage's margin
 # hold waits for the clock tree
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set_clock_latency -$bank_advance_ss_plan [get_pins [$inst getName]/clk]
+  }
+}
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin [dict get $stage_setup_margin place] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 

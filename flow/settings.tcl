@@ -12,6 +12,9 @@ set bank_master fakeram_256x128
 set bank_channel 12.0
 set pair_gap 3.0
 set bank_row_halo {6.0 2.16}
+# rows at the top of each channel, held empty until the bank clock buffers go in beside the pins
+set bank_clock_pocket_rows 4
+set bank_clock_pocket_gap 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set side_pin_layer M4
@@ -44,6 +47,10 @@ set plain_flop DFFHQN
 # placement repair
 # setup repair is capped, since paths that miss by most of a cycle are not closed by sizing and buffering
 set setup_repair_iterations 400
+# setup margin that each stage closes to, for what the later stages lose on its endpoints
+set stage_setup_margin {place 60 cts 35 global_route 15}
+# with ideal clocks the banks' pins are set ahead by the advance that the early branch is planned to give at ss
+set bank_advance_ss_plan 80
 
 # clock tree
 set clock_wire_layer M5
@@ -52,6 +59,7 @@ set hold_margin 5
 
 # bank clock branch
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_pin_buffer BUFx8_ASAP7_75t_L
 set bank_clock_padding_buffer BUFx4_ASAP7_75t_L
 set bank_clock_row_step 0.27
 set bank_advance_min 48

@@ -13,10 +13,13 @@ close $file
 source $platform_dir/liberty_suppressions.tcl
 
 # timing views
-# slow corner for setup, slow and fast for hold; the banks ship one typical view, used at both
-define_corners ss ff
+# slow corner for setup, slow and fast for hold; the banks ship one typical view, used at every corner
+# a check may ask for the typical corner as well
+set flow_corners [expr {[info exists ::env(MPC_CORNERS)] ? $::env(MPC_CORNERS) : {ss ff}}]
+define_corners {*}$flow_corners
 foreach vt {L R SL} {
-  foreach {corner tag} {ss SS ff FF} {
+  foreach corner $flow_corners {
+    set tag [string toupper $corner]
     read_liberty -corner $corner $library_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $library_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $library_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
@@ -24,8 +27,9 @@ foreach vt {L R SL} {
     read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
 }
-read_liberty -corner ss $library_dir/fakeram_256x128.lib
-read_liberty -corner ff $library_dir/fakeram_256x128.lib
+foreach corner $flow_corners {
+  read_liberty -corner $corner $library_dir/fakeram_256x128.lib
+}
 
 proc read_kit_lefs {} {
   global platform_dir
@@ -90,6 +94,13 @@ proc set_design_rules {} {
     set_dont_use [get_lib_cells -quiet $pattern]
   }
   close $file
+}
+
+# fitted layer rc for the estimates before routing
+# the table replaces the platform's layer and wire values that setRC.tcl gives, clock wires included
+proc load_fitted_rc {} {
+  global flow_dir
+  source $flow_dir/rc_fit.tcl
 }
 
 # worst and total negative slack of each clock, and the worst paths, into one report

@@ -102,7 +102,15 @@ for {set index 0} {$index < [llength $banks]} {incr index} {
 judge bank_row [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "eight banks in one row on the north edge, MY/R0 pairs around [format %.1f $bank_channel] um channels"}]
 
 # keep-outs
-# no standard cell within the halo of a bank, which also covers the channels
+# no standard cell within the halo of a bank, which also covers the channels, except in the clock pockets at their tops
+set pockets {}
+foreach row [$block getRows] {
+  if {[string match bank_clock_pocket_* [$row getName]]} {
+    lappend pockets [$row getBBox]
+  }
+}
+judge clock_pockets [expr {[llength $pockets] == 4 * $bank_clock_pocket_rows}] \
+  "[llength $pockets] pocket rows at the top of the channels, [expr {4 * $bank_clock_pocket_rows}] expected"
 set intruders {}
 set halo_x [expr {round([lindex $bank_row_halo 0] * $dbu)}]
 set halo_y [expr {round([lindex $bank_row_halo 1] * $dbu)}]
@@ -111,6 +119,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set pocketed 0
+  foreach pocket $pockets {
+    if {[$box xMin] >= [$pocket xMin] && [$box xMax] <= [$pocket xMax] && [$box yMin] >= [$pocket yMin] && [$box yMax] <= [$pocket yMax]} {
+      set pocketed 1
+    }
+  }
+  if {$pocketed} {
+    continue
+  }
   foreach bank $banks {
     set keep [$bank getBBox]
     if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&

@@ -5,6 +5,7 @@ set mode $::env(MPC_TARGETS_MODE)
 read_db $::env(MPC_TARGETS_ODB)
 set_design_rules
 read_spef -corner ss $::env(MPC_TARGETS_SPEF)
+read_spef -corner tt $::env(MPC_TARGETS_SPEF)
 read_spef -corner ff $::env(MPC_TARGETS_SPEF_FF)
 
 # clock transition limits from the sdc
@@ -76,7 +77,7 @@ foreach clock [all_clocks] {
   }
   set figures {}
   set over 0
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set scene [sta::find_scene $corner]
     set worst 0.0
     set worst_pin ""

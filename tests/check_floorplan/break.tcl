@@ -33,4 +33,12 @@ foreach iterm [[[$first findITerm QN] getNet] getITerms] {
   }
 }
 
+# one clock pocket row gone
+foreach row [$block getRows] {
+  if {[string match bank_clock_pocket_* [$row getName]]} {
+    odb::dbRow_destroy $row
+    break
+  }
+}
+
 write_db $::env(BROKEN_ODB)

@@ -17,7 +17,7 @@ if MPC_CHECK_ODB=$work/broken.odb MPC_CHECK_LEGALISE=1 MPC_SDC=$work/broken.sdc 
   echo "check_floorplan passed a broken database"
   exit 1
 fi
-for name in constraints check_setup bank_row supply_pins chain_domains; do
+for name in constraints check_setup bank_row supply_pins chain_domains clock_pockets; do
   if ! grep -q "^FAIL  $name:" "$work/check.log"; then
     echo "check_floorplan did not report $name"
     grep -E "^(pass|FAIL)" "$work/check.log"
