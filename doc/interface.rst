@@ -363,12 +363,18 @@ reset, a pixel counter by a pixel or ring reset. The ring node refreshes
 its copy of every counter through a snapshot handshake that runs without
 pause, so a read returns a value taken at most 16 ``clk_ring`` cycles
 before the payload passes. The holding register on the counting side
-changes only when it answers a request, and never in reset. While the core
-or pixel domain is held in reset, a read of one of its counters therefore
-returns the last snapshot taken before the reset, whatever the handshake
-was doing when the reset began. From 16 ``clk_ring`` cycles after the
-release, reads follow the restarted count. After a ring reset every copy
-reads 0 until the first snapshot of the restarted counters arrives.
+changes only when it answers a request, and never in reset. A core or pixel
+reset leaves the handshake running, so while the domain is held in reset
+the ring node's copy settles on the last snapshot taken before the reset.
+A read of one of the domain's counters during its reset returns that
+snapshot from 16 ``clk_ring`` cycles after the reset begins. Before that,
+as for any read, it returns a snapshot taken at most 16 ``clk_ring``
+cycles before the payload passes, which is never later than the reset.
+Each counter follows its own domain's reset, ``rst_core_n`` or
+``rst_pix_n`` (and ``rst_ring_n`` for both). From 16 ``clk_ring`` cycles
+after the release, reads follow the restarted count. After a ring reset
+every copy reads 0 until the first snapshot of the restarted counters
+arrives.
 ``ISSUED`` and
 ``BUSY`` give the throughput:
 ``1000 * dISSUED / dBUSY`` pixels per 1,000 core cycles over a window.

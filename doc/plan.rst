@@ -538,7 +538,10 @@ reset. Their source side is reset by ``rst_ring_n`` alone, through a reset
 synchroniser of its own in each source domain, so a core or pixel reset
 leaves the handshake running. While its domain is in reset the source side
 answers every request without loading its holding register, and the ring
-node keeps copying the last snapshot taken before the reset. The holding
+node keeps copying the last snapshot taken before the reset. The domain
+reset asserts asynchronously, so the counters and the load decision follow
+a copy of it taken through an ``mpc_sync`` in the domain: both change on
+the same clock edges, and no reset can load part of a holding register. The holding
 register has no reset and changes only when it answers, so a reset can
 never change it under the ring node's capture. The first answer after a
 ring reset loads it even while the domain is still held in reset, with the

@@ -39,6 +39,26 @@ module mpc_ring_node #(parameter int LANES = 4) (
   localparam logic [5:0] ISSUED = 6'h0A;
   localparam logic [5:0] BUSY = 6'h0B;
 
+  // counting flags
+  // the domain reset asserts asynchronously, so the counters and the snapshot loads follow a synchronised copy of it;
+  // a load enable that changed between clock edges could load part of a holding register and keep it for the whole reset
+  logic core_counting;
+  logic pix_counting;
+
+  mpc_sync core_reset_seen (
+    .clk(clk_core),
+    .rst_n(core_handshake_rst_n),
+    .d(core_rst_n),
+    .q(core_counting)
+  );
+
+  mpc_sync pix_reset_seen (
+    .clk(clk_pix),
+    .rst_n(pix_handshake_rst_n),
+    .d(pix_rst_n),
+    .q(pix_counting)
+  );
+
   // core counters
   logic [31:0] outside;
   logic [31:0] replays;
@@ -48,7 +68,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
   logic [31:0] busy;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_counting) begin
       outside <= 32'd0;
       replays <= 32'd0;
       fill_errors <= 32'd0;
@@ -70,7 +90,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
   logic [31:0] dropped;
 
   always_ff @(posedge clk_pix) begin
-    if (!pix_rst_n) begin
+    if (!pix_counting) begin
       underruns <= 32'd0;
       dropped <= 32'd0;
     end else begin
@@ -85,7 +105,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
 
   mpc_counter_snapshot #(.WIDTH(192)) core_counters (
     .clk_source(clk_core),
-    .rst_source_n(core_rst_n),
+    .rst_source_n(core_counting),
     .rst_handshake_n(core_handshake_rst_n),
     .source_value({busy, issued, strips, fill_errors, replays, outside}),
     .clk_ring(clk_ring),
@@ -95,7 +115,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
 
   mpc_counter_snapshot #(.WIDTH(64)) pix_counters (
     .clk_source(clk_pix),
-    .rst_source_n(pix_rst_n),
+    .rst_source_n(pix_counting),
     .rst_handshake_n(pix_handshake_rst_n),
     .source_value({dropped, underruns}),
     .clk_ring(clk_ring),
