@@ -164,3 +164,198 @@ Second round
      - Each group has its own operand registers; pack restores pixel order
        within a pair.
      - ``replays``; ``gather`` model
+
+Third round
+-----------
+
+This round reviewed the early bank clock branch with its pin buffers and the
+counter snapshot handshake against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Nothing shows that the unpadded register tree arrives 48 ps after
+       the bank branch at FF, and the rule has no remedy for a branch that
+       is too slow. The branch has at least six buffers (root, two
+       repeaters, trunk, leaf, pin buffer) and about 310 um of wire from
+       the south clock pin to the pockets, and run ``flow_d`` reached
+       52.6 ps only with the register tree padded. At 30 ps the 1,104 bank
+       inputs each miss hold by about 17 ps, about 2,200 hold buffers
+       against the 112 budgeted.
+     - high
+     - The clock tree stage fails when the advance at FF is short instead
+       of leaving it to hold repair. The specification derives the branch
+       latency at FF from the floorplan against the register tree latency
+       of ``flow_j``, and names the remedy for a short branch: delay only
+       the leaf buffers of the registers that launch into the banks, with
+       hold into them at FF and setup from them into the banks at SS
+       checked.
+     - Clock tree stage report (advance at FF at each bank pin), hold at
+       FF on bank inputs in sign-off, and the ``make targets`` count of
+       hold buffers on bank inputs against 14 a bank
+   * - T2
+     - The 48 ps minimum is taken against the mean of all register clock
+       pins. Hold at a bank input depends on the register that launches it
+       in the band under the banks and on that bank's pin, and the outer
+       leaves are about 45 um farther from the trunk than the inner ones.
+       With the band 10 ps ahead of the mean at FF, a branch that meets
+       48 ps on the mean gives 38 ps on these paths, and each of the 138
+       inputs of a bank misses hold by about 9 ps against a budget of 14
+       hold buffers a bank.
+     - medium
+     - The advance is measured at each bank pin against the earliest clock
+       arrival among the registers that launch into that bank. The minimum
+       over the eight banks must be at least 48 ps at FF.
+     - Clock tree stage report (advance per bank at FF and SS) and hold at
+       FF on bank inputs in sign-off
+   * - T3
+     - A branch that is too fast is slowed by whole buffers at its root
+       until the advance at FF is within 4 ps of the minimum, but a clock
+       buffer of the chosen set adds several picoseconds at FF. With the
+       advance at 55 ps and a step of 8 ps, one more buffer gives 47 ps,
+       below the minimum, and without it the advance stays outside the
+       window.
+     - low
+     - The branch is trimmed by sizing the buffers at its root within the
+       chosen set, stopping at the last step that keeps 48 ps. The window
+       is stated as 48 ps up to one such step.
+     - Clock tree stage report (advance at FF, cells and sizes at the
+       branch root)
+   * - T4
+     - The specification expects about 80 ps at SS from a ratio of 0.6
+       between buffer delays at FF and SS. Run ``flow_d`` gave 52.6 ps at
+       FF and 155.3 ps at SS, a ratio of 0.34. A branch trimmed to 48 ps
+       at FF then leads by about 140 ps at SS, and a setup budget into the
+       banks built on 80 ps is about 60 ps optimistic.
+     - low
+     - The specification gives the advance at SS as measured after the
+       clock tree stage. With 155 ps, setup into a bank leaves
+       1,000 - 155 - 30 - 50 = 765 ps for clock to output, derate and wire
+       from the band, which the address and write paths fit. The read path
+       gains the same amount.
+     - Clock tree stage report (advance at FF and SS) and setup at SS on
+       bank input pins in sign-off
+   * - T5
+     - A pocket is four rows high (1.08 um) and as wide as the channel
+       (12 um). Its M1 and M2 rails end at the banks on both sides and
+       reach the M8/M9 mesh only where a strap happens to cross that area,
+       which the floorplan does not provide for, so a pin buffer can sit on
+       floating rails. The pockets are empty until the clock tree stage,
+       so the supply check at global placement does not see this.
+     - medium
+     - The pocket rows are made at the floorplan, before the power grid, so
+       they get their rails and taps from the grid and tap stages like any
+       row. The grid stage's connectivity check reads every shape of VDD
+       and VSS connected with the pockets in place.
+     - Power grid and static IR drop checks in sign-off, and a supply
+       check of the pin buffers in the clock tree stage report
+   * - T6
+     - The placement blockage is lifted when the clock tree stage places
+       the pin buffers. The rest of the pocket is then the nearest free
+       space to the upper bank pins, so hold repair and the ECO stage can
+       legalise bank input hold buffers into it, and a later detailed
+       placement can move a pin buffer that is not fixed out to the
+       channel mouth, 84 um from its pin. The keep-out check in CI runs at
+       global placement and sees neither.
+     - medium
+     - Pin buffers are fixed once they are legalised. The rest of a pocket
+       stays open to later repair, whose cells there are legal. On the
+       final layout the targets check that every bank clock pin is driven
+       by a buffer of its own within 5 um.
+     - ``make targets`` (``bank_clock_buffers``) on the final database
+   * - T7
+     - The 150 ps limit bounds the bank clock pins from above only. A pin
+       buffer a few micrometres from its pin drives the lightest load of
+       the tree, and at FF its edge can fall below 9 ps, the bottom of the
+       range in the banks' timing view, where their clock to output and
+       hold are extrapolated.
+     - low
+     - The pin buffer is sized so that the bank pin transition stays
+       between 9 and 150 ps at FF and at SS.
+     - Clock slew measurement on the final layout, extended with the
+       minimum at the bank pins at FF
+   * - T8
+     - The domain reset asserts asynchronously and reaches the holding
+       register's load enable as data. If ``rst_core_n`` asserts inside
+       the setup and hold window of the core edge on which the source
+       answers, part of the holding register loads and part keeps its
+       value (``REPLAYS`` held as 0x0000FFFF and counted as 0x00010002 can
+       be captured as 0x0001FFFF). The acknowledge goes out regardless,
+       and the ring node returns the torn value for the whole reset.
+       ``rst_pix_n`` does the same on the pixel side.
+     - medium
+     - Adopted. The load decision and the counters' clear take the domain
+       reset through one ``mpc_sync`` in the source domain, so both change
+       on the same edge and the holding register loads whole or not at
+       all. The counters clear two cycles after the assertion and restart
+       two cycles after the release.
+     - Crossings check in sign-off, which must find the load enable fed
+       from a synchroniser and not from a reset synchroniser's output. An
+       RTL bench cannot show the tear, and ``reset_core`` and
+       ``reset_pix`` with the assertion in the answer cycle cover the
+       changed logic.
+   * - T9
+     - A snapshot loaded just before a core reset is still crossing to the
+       ring node when the reset begins. For the two or three ``clk_ring``
+       cycles that its acknowledge takes, a read returns the snapshot
+       before it, while the Registers section of :doc:`interface` promises
+       the last one taken before the reset. A testbench held to that text
+       fails on a correct design.
+     - low
+     - The Registers section of :doc:`interface` states that a read
+       returns the last snapshot taken before the reset from 16
+       ``clk_ring`` cycles after the reset begins, and before that, as any
+       read, a snapshot taken at most 16 ``clk_ring`` cycles earlier.
+     - ``reset_core`` and ``reset_pix`` with the assertion in each cycle
+       of the handshake and reads through the first ring cycles of the
+       reset
+   * - T10
+     - The load condition names the source's domain without naming its
+       reset. A core reset also resets the FIFO read side on ``clk_pix``,
+       where pops still count as underruns, about 4,100 in a 10 us core
+       reset. A pixel source that takes the read side's reset as its
+       domain's freezes ``UNDERRUNS`` through the reset although the pixel
+       domain is running. The core counters face the same choice while a
+       pixel reset holds the FIFO write side.
+     - low
+     - As built: the core source loads unless ``rst_core_n`` or
+       ``rst_ring_n`` holds the core domain, and the pixel source unless
+       ``rst_pix_n`` or ``rst_ring_n`` holds the pixel domain. The FIFO
+       side resets do not block a load. The Registers section names each
+       counter's reset.
+     - ``reset_core`` with reads of ``UNDERRUNS`` rising during a long
+       core reset, and ``reset_pix`` with reads of ``ISSUED`` and ``BUSY``
+       during a pixel reset
+   * - T11
+     - ``rst_ring_n`` reaches each source domain through two reset
+       synchronisers, the domain's and the handshake's, whose outputs meet
+       at the load decision. After a ring reset they can release one cycle
+       apart. Either order still gives a correct first snapshot, but a
+       crossings check reports one reset synchronised twice into a domain
+       and reconverging.
+     - low
+     - Not adopted, since either order of release gives a correct first
+       snapshot. The crossings check of the next sign-off run decides
+       whether the structure needs the shared synchroniser.
+     - Crossings check in sign-off, ``reset_ring`` and ``reset_mixed``
+
+Also checked and found sound for the clock branch: skew between the two
+banks of a pair (one leaf wire, pins 12 um apart) and across pairs (a few
+picoseconds from the longer spine to the outer leaves), hold at the bank
+inputs at SS, the read path at SS (it gains the advance), the transition at
+the leaf and pin buffer inputs at SS (about 10 fF of wire on the longest
+leg), routing through the channels beside the pockets, and shift mode (the
+branch has no gate or multiplexer, and the banks are outside the chains).
+Also sound for the snapshot handshake: a core or pixel reset with a request
+or an acknowledge in flight, a ring capture on the first source edge of a
+reset, resets at their minimum lengths and held long, a ring reset during a
+core reset and the reverse, power-up with the core reset released after the
+ring reset, reads within 16 ``clk_ring`` cycles of a release, and scan mode
+with the reset synchronisers bypassed.

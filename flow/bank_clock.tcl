@@ -95,6 +95,7 @@ foreach blockage [$block getBlockages] {
 # the pin buffers keep the pins' transition inside the banks' characterised range, which one leaf over the channel's 85 um did not
 set pin_buffer_width [expr {[[[ord::get_db] findMaster $bank_clock_pin_buffer] getWidth] / double($dbu)}]
 set sorted_pins [lsort -real -index 0 [lmap iterm $bank_pins {list [lindex [pin_centre $iterm] 0] $iterm}]]
+set pin_buffers {}
 for {set pair 0} {$pair < [llength $sorted_pins] / 2} {incr pair} {
   set first [lindex $sorted_pins [expr {2 * $pair}]]
   set second [lindex $sorted_pins [expr {2 * $pair + 1}]]
@@ -124,9 +125,15 @@ for {set pair 0} {$pair < [llength $sorted_pins] / 2} {incr pair} {
     [$pin_buffer findITerm A] connect $leaf_net
     [$pin_buffer findITerm Y] connect $pin_net
     [lindex $entry 1] connect $pin_net
+    lappend pin_buffers $pin_buffer
   }
 }
 detailed_placement -max_displacement $legalise_displacement
+
+# later legalisation would otherwise be free to move a pin buffer away from its pin
+foreach pin_buffer $pin_buffers {
+  $pin_buffer setPlacementStatus FIRM
+}
 
 # the branch must arrive ahead of the register tree on its own; padding the register tree would delay every register
 set_propagated_clock [all_clocks]

@@ -1,3 +1,5 @@
+# every corner, the typical one too
+set ::env(MPC_CORNERS) "ss tt ff"
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
 set mode $::env(MPC_TARGETS_MODE)

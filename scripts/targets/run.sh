@@ -24,8 +24,8 @@ step check_floorplan env MPC_CHECK_ODB="$MPC_TARGETS_ODB" MPC_SDC="$FUNC_SDC" op
 step targets env MPC_SDC="$FUNC_SDC" openroad -no_init -exit scripts/targets/targets.tcl
 
 # clock transition per mode
-step clock_slew_func env MPC_CORNERS="ss tt ff" MPC_SDC="$FUNC_SDC" MPC_TARGETS_MODE=func openroad -no_init -exit scripts/targets/clock_slew.tcl
-step clock_slew_shift env MPC_CORNERS="ss tt ff" MPC_SDC="$SHIFT_SDC" MPC_TARGETS_MODE=shift openroad -no_init -exit scripts/targets/clock_slew.tcl
+step clock_slew_func env MPC_SDC="$FUNC_SDC" MPC_TARGETS_MODE=func openroad -no_init -exit scripts/targets/clock_slew.tcl
+step clock_slew_shift env MPC_SDC="$SHIFT_SDC" MPC_TARGETS_MODE=shift openroad -no_init -exit scripts/targets/clock_slew.tcl
 
 if [ $status -ne 0 ]; then
   echo "targets: failed, logs in $logs"

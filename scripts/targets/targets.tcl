@@ -194,6 +194,32 @@ if {[llength $banks] != 8} {
       [expr {[llength $outside] ? " ([join [lrange $outside 0 4] {, }])" : ""}] $chained]
 }
 
+# bank clock pin buffers
+# each bank clock pin is driven by a buffer of its own within a few micrometres
+set far {}
+set distances {}
+foreach bank $banks {
+  set clock_pin [$bank findITerm clk]
+  set net [$clock_pin getNet]
+  set drivers [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]}]
+  set sinks [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - [llength $drivers]}]
+  if {[llength $drivers] != 1 || ![is_buffer [lindex $drivers 0]] || $sinks != 1} {
+    lappend far "[$bank getName]/clk ([llength $drivers] drivers, $sinks sinks)"
+    continue
+  }
+  set pin_box [$clock_pin getBBox]
+  set driver_box [[lindex $drivers 0] getBBox]
+  set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) - ([$driver_box xMin] + [$driver_box xMax])) \
+    + abs(([$pin_box yMin] + [$pin_box yMax]) - ([$driver_box yMin] + [$driver_box yMax]))) / 2.0 / $dbu}]
+  lappend distances $distance
+  if {$distance > $::env(MPC_PIN_BUFFER_UM)} {
+    lappend far [format "%s/clk %.1f um from %s" [$bank getName] $distance [[lindex $drivers 0] getName]]
+  }
+}
+judge bank_clock_buffers [expr {[llength $banks] == 8 && ![llength $far]}] \
+  [expr {[llength $far] ? "[llength $far] bank clock pins without a buffer of their own within $::env(MPC_PIN_BUFFER_UM) um: [join [lrange $far 0 3] {; }]" : \
+    [format "every bank clock pin driven by its own buffer, at most %.1f um away (limit %s um)" [tcl::mathfunc::max {*}$distances] $::env(MPC_PIN_BUFFER_UM)]}]
+
 if {[llength $failures]} {
   puts "targets: [llength $failures] failed: $failures"
   exit 1

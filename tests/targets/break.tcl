@@ -30,4 +30,15 @@ $encoder addPoint [expr {[$core xMin] + 10 * $dbu}] [$core yMin]
 $encoder addPoint [expr {[$core xMin] + 30 * $dbu}] [$core yMin]
 $encoder end
 
+# a bank clock pin moved onto its neighbour's pin buffer
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend clock_pins [$inst findITerm clk]
+  }
+}
+set shared [[lindex $clock_pins 1] getNet]
+[lindex $clock_pins 0] disconnect
+[lindex $clock_pins 0] connect $shared
+
 write_db $::env(BROKEN_ODB)

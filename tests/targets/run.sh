@@ -24,7 +24,7 @@ if [ $status -eq 0 ]; then
   echo "clock_slew passed a 5 ps clock transition limit"
   exit 1
 fi
-for name in utilisation hold_buffers routing_layers; do
+for name in utilisation hold_buffers routing_layers bank_clock_buffers; do
   if ! grep -q "^FAIL  $name:" "$work/targets.log"; then
     echo "targets did not report $name"
     grep -E "^(pass|FAIL)" "$work/targets.log" || tail -n 5 "$work/targets.log"
