@@ -310,9 +310,9 @@ counter snapshot handshake against the requirements and the plan.
        fails on a correct design.
      - low
      - The Registers section of :doc:`interface` states that a read
-       returns the last snapshot taken before the reset from 16
-       ``clk_ring`` cycles after the reset begins, and before that, as any
-       read, a snapshot taken at most 16 ``clk_ring`` cycles earlier.
+       during the reset returns a snapshot taken before it and at most 16
+       ``clk_ring`` cycles before it began, and from 16 ``clk_ring``
+       cycles after it began always the last snapshot taken before it.
      - ``reset_core`` and ``reset_pix`` with the assertion in each cycle
        of the handshake and reads through the first ring cycles of the
        reset

@@ -366,10 +366,11 @@ before the payload passes. The holding register on the counting side
 changes only when it answers a request, and never in reset. A core or pixel
 reset leaves the handshake running, so while the domain is held in reset
 the ring node's copy settles on the last snapshot taken before the reset.
-A read of one of the domain's counters during its reset returns that
-snapshot from 16 ``clk_ring`` cycles after the reset begins. Before that,
-as for any read, it returns a snapshot taken at most 16 ``clk_ring``
-cycles before the payload passes, which is never later than the reset.
+A read of one of the domain's counters during its reset returns a
+snapshot taken before the reset and at most 16 ``clk_ring`` cycles before
+the reset began. From 16 ``clk_ring`` cycles after the reset begins until
+the release, every such read returns the same value, the last snapshot
+taken before the reset.
 Each counter follows its own domain's reset, ``rst_core_n`` or
 ``rst_pix_n`` (and ``rst_ring_n`` for both). From 16 ``clk_ring`` cycles
 after the release, reads follow the restarted count. After a ring reset

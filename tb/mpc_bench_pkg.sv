@@ -18,6 +18,13 @@ package mpc_bench_pkg;
   localparam int ERROR_LIMIT = 20;
   localparam int HELD_EDGES = 24;
   localparam int COUNT_CARRY = 1 << 15;
+  localparam int HELD_SWEEP = 8;
+  // The interface gives no latency from an event to its counter. The bench allows a pop two pixel
+  // cycles to reach UNDERRUNS, and a restarted BUSY the three release cycles and two more.
+  localparam int POP_COUNT_LAG = 2;
+  localparam int BUSY_RESTART_LAG = 5;
+  localparam real EDGE_MARGIN = 0.01;
+  localparam longint UNBOUNDED = 64'sd1 << 40;
 
   typedef struct {
     bit [59:0] data;
@@ -44,6 +51,18 @@ package mpc_bench_pkg;
     bit [31:0] mask;
     int tag;
   } ring_expect_t;
+
+  // BUSY counts every idle core cycle and UNDERRUNS every blank pop, so the bench knows them over time
+  typedef enum int {TRACK_FIXED, TRACK_CYCLES, TRACK_POPS} track_e;
+
+  typedef struct {
+    string name;
+    logic [7:0] address;
+    track_e track;
+    longint fixed;
+    longint offset_low;
+    longint offset_high;
+  } counter_track_t;
 
   class mpc_bench_c;
 
@@ -167,6 +186,38 @@ package mpc_bench_pkg;
     real reset_release;
     bit reset_held;
 
+    // counter watch
+
+    longint core_edges;
+    longint ring_edges;
+    real last_core_edge;
+    real last_ring_edge;
+    real pop_time[$];
+    longint pop_count[$];
+    counter_track_t watched[3];
+    counter_track_t restarted[3];
+    int watch_count;
+    bit watch_ring;
+    bit watch_reading;
+    real watch_open;
+    longint watch_last[3];
+    bit watch_settled[3];
+    longint watch_held[3];
+    bit watch_restarted[3];
+    int watch_tags[$];
+    int watch_index[$];
+    int watch_next;
+    int watch_reads[3];
+    int watch_settled_reads[3];
+    int watch_held_reads[3];
+    int watch_restart_reads[3];
+    bit aim_wanted;
+    real aim_capture;
+    longint aim_edge;
+    int aim_tag;
+    longint busy_offset_low;
+    longint busy_offset_high;
+
     // reporting
 
     function real time_ns();
@@ -191,6 +242,8 @@ package mpc_bench_pkg;
     task run_fetch();
       forever begin
         @(posedge vif.clk_core);
+        core_edges++;
+        last_core_edge = time_ns();
         fetch_edge();
       end
     endtask
@@ -323,6 +376,8 @@ package mpc_bench_pkg;
       else begin
         expect_underruns++;
         total_underruns++;
+        pop_time.push_back(last_pix_edge);
+        pop_count.push_back(expect_underruns);
         blank_since_delivery = 1'b1;
         credit_check = 1'b0;
       end
@@ -395,6 +450,8 @@ package mpc_bench_pkg;
 
       observed_valid = vif.ring_out_valid;
       observed_data = vif.ring_out_data;
+      ring_edges++;
+      last_ring_edge = time_ns();
 
       if (!vif.rst_ring_n)
         ring_release_edges = 0;
@@ -532,13 +589,6 @@ package mpc_bench_pkg;
 
     task ring_read(logic [7:0] address, output bit [31:0] value);
       ring_packet(1'b0, vif.ring_node_id, 1'b0, address, 32'(rng.next()), rng.below(3) == 0 ? rng.below(3) : 0, value);
-    endtask
-
-    task ring_read_timed(logic [7:0] address, output bit [31:0] value, output real passed);
-      int tag;
-      ring_issue(1'b0, vif.ring_node_id, 1'b0, address, 32'(rng.next()), 0, tag);
-      ring_wait(tag, value);
-      passed = ring_last_pass;
     endtask
 
     task ring_read_register(logic [7:0] address);
@@ -834,6 +884,8 @@ package mpc_bench_pkg;
       pixel_counting = 1'b0;
       display_position = 0;
       expect_underruns = 0;
+      pop_time.push_back(time_ns());
+      pop_count.push_back(0);
       expect_dropped = 0;
       dropped_uncertain = 0;
       credit_check = 1'b0;
@@ -1340,95 +1392,382 @@ package mpc_bench_pkg;
       read_counter(REG_ISSUED, "ISSUED", 0);
     endtask
 
-    // The counters are quiet before the reset, so the snapshot that it may leave is known. BUSY
-    // counts every idle core cycle, so its reads are bounded by the time instead.
-    task held_reset(bit core, real length);
-      logic [7:0] address[2];
-      string name[2];
-      string domain;
-      longint prior[2];
-      longint cycles;
+    // counter watch
+
+    function longint core_edges_by(real t);
+      return core_edges + longint'($floor((t - last_core_edge) / core_period));
+    endfunction
+
+    function longint pops_by(real t);
+      for (int i = pop_time.size() - 1; i >= 0; i--)
+        if (pop_time[i] <= t)
+          return pop_count[i];
+      return 0;
+    endfunction
+
+    function longint count_low(counter_track_t counter, real t);
+      longint n;
+      case (counter.track)
+        TRACK_FIXED: n = counter.fixed;
+        TRACK_CYCLES: n = counter.offset_low + core_edges_by(t - EDGE_MARGIN);
+        default: n = pops_by(t - POP_COUNT_LAG * pix_period);
+      endcase
+      return n < 0 ? 0 : n;
+    endfunction
+
+    function longint count_high(counter_track_t counter, real t);
+      longint n;
+      case (counter.track)
+        TRACK_FIXED: n = counter.fixed;
+        TRACK_CYCLES: n = counter.offset_high + core_edges_by(t + EDGE_MARGIN);
+        default: n = pops_by(t);
+      endcase
+      return n < 0 ? 0 : n;
+    endfunction
+
+    // a read of a count of every core cycle narrows where that count stands against the core edges
+    function void calibrate(int k, real passed, longint value);
       longint low;
       longint high;
-      bit cleared[2];
-      bit reading;
+      low = value - core_edges_by(passed + EDGE_MARGIN);
+      high = value - core_edges_by(passed - SNAPSHOT_CYCLES * RING_PERIOD - EDGE_MARGIN);
+      if (low > watched[k].offset_low)
+        watched[k].offset_low = low;
+      if (high < watched[k].offset_high)
+        watched[k].offset_high = high;
+    endfunction
+
+    function void restart_from(real released);
+      foreach (restarted[k])
+        if (restarted[k].track == TRACK_CYCLES) begin
+          restarted[k].offset_high = -core_edges_by(released);
+          restarted[k].offset_low = restarted[k].offset_high - BUSY_RESTART_LAG;
+        end
+    endfunction
+
+    function void judge_read(int k, real passed, longint value);
+      real window;
+      real cycles;
+      longint low;
+      longint high;
+      string name;
+      string domain;
+
+      window = SNAPSHOT_CYCLES * RING_PERIOD;
+      name = watched[k].name;
+      domain = "core";
+      if (watched[k].track == TRACK_POPS || watched[k].address == REG_DROPPED)
+        domain = "pixel";
+      cycles = (passed - reset_start) / RING_PERIOD;
+
+      // the other domain's counter goes on through the reset
+      if (k == 2) begin
+        low = count_low(watched[k], passed - window);
+        high = count_high(watched[k], passed);
+        if (value < low || value > high || value < watch_last[k]) begin
+          fail($sformatf("%s reads %0d %0.1f ring cycles from the start of a reset of the other domain, expected its running count, %0d to %0d, and at least the %0d read before",
+                         name, value, cycles, low, high, watch_last[k]));
+          return;
+        end
+        if (passed > reset_start && (reset_held || passed < reset_release))
+          watch_held_reads[k]++;
+        if (watched[k].track == TRACK_CYCLES)
+          calibrate(k, passed, value);
+        watch_last[k] = value;
+        return;
+      end
+
+      // before the reset
+      if (!(reset_start > watch_open) || passed < reset_start) begin
+        low = count_low(watched[k], passed - window);
+        high = count_high(watched[k], passed);
+        if (value < low || value > high || value < watch_last[k]) begin
+          fail($sformatf("%s reads %0d before a %s reset, expected %0d to %0d and at least the %0d read before",
+                         name, value, domain, low, high, watch_last[k]));
+          return;
+        end
+        if (watched[k].track == TRACK_CYCLES)
+          calibrate(k, passed, value);
+        watch_last[k] = value;
+        return;
+      end
+
+      // held in reset
+      if (reset_held || passed < reset_release) begin
+        watch_held_reads[k]++;
+        if (watch_ring) begin
+          if (value != 0)
+            fail($sformatf("%s reads %0d %0.1f ring cycles into a %s reset held past the ring reset, expected 0, the cleared count",
+                           name, value, cycles, domain));
+          return;
+        end
+        if (passed >= reset_start + window)
+          watch_settled_reads[k]++;
+        low = count_low(watched[k], reset_start - window);
+        high = count_high(watched[k], reset_start - EDGE_MARGIN);
+        if (value < low || value > high || value < watch_last[k]) begin
+          fail($sformatf("%s reads %0d %0.1f ring cycles into a held %s reset, expected a snapshot from before the reset, %0d to %0d, and at least the %0d read before",
+                         name, value, cycles, domain, low, high, watch_last[k]));
+          return;
+        end
+        if (watch_settled[k]) begin
+          if (value != watch_held[k]) begin
+            fail($sformatf("%s reads %0d %0.1f ring cycles into a held %s reset, after it read %0d, the last snapshot before the reset",
+                           name, value, cycles, domain, watch_held[k]));
+            return;
+          end
+        end else if (passed >= reset_start + window || value < count_low(watched[k], passed - window)) begin
+          // no snapshot is taken in reset, so only the last one before it may be older than the window
+          watch_settled[k] = 1'b1;
+          watch_held[k] = value;
+        end
+        watch_last[k] = value;
+        return;
+      end
+
+      // released
+      restart_from(reset_release);
+      cycles = (passed - reset_release) / RING_PERIOD;
+      if (passed >= reset_release + window)
+        watch_restart_reads[k]++;
+      low = passed >= reset_release + window ? count_low(restarted[k], passed - window) : 0;
+      high = count_high(restarted[k], passed);
+      if (value >= low && value <= high && !(watch_restarted[k] && value < watch_last[k])) begin
+        watch_restarted[k] = 1'b1;
+        watch_last[k] = value;
+        return;
+      end
+
+      // the copy may keep the snapshot from before the reset until the window has passed
+      if (!watch_ring && !watch_restarted[k] && passed < reset_release + window
+          && (watch_settled[k] ? value == watch_held[k] : value >= watch_last[k]
+              && value <= count_high(watched[k], reset_start - EDGE_MARGIN)))
+        return;
+      if (watch_ring)
+        domain = {"ring and ", domain};
+      fail($sformatf("%s reads %0d %0.1f ring cycles after the release of a %s reset, expected the restarted count, %0d to %0d",
+                     name, value, cycles, domain, low, high));
+    endfunction
+
+    // keeps two read packets ahead of the node, so each counter is read every four or six ring cycles
+    task watch_producer();
+      int tag;
+      int queued;
+      while (watch_reading) begin
+        @(posedge vif.clk_ring);
+        #(RING_HALF / 2.0);
+        if (!watch_reading || !vif.rst_ring_n || ring_release_edges == 0 || ring_tx.size() > 1)
+          continue;
+        if (watch_ring && !(reset_start > watch_open))
+          continue;
+        queued = ring_tx.size();
+        ring_issue(1'b0, vif.ring_node_id, 1'b0, watched[watch_next].address, 32'(rng.next()), 0, tag);
+        watch_tags.push_back(tag);
+        watch_index.push_back(watch_next);
+        if (aim_wanted) begin
+          aim_wanted = 1'b0;
+          aim_tag = tag;
+          aim_capture = last_ring_edge + (queued + 3) * RING_PERIOD;
+          aim_edge = ring_edges + queued + 3;
+        end
+        watch_next = (watch_next + 1) % watch_count;
+      end
+    endtask
+
+    task watch_consumer();
       bit [31:0] value;
-      real passed;
-      real prior_pass;
-      int tag[2];
+      int tag;
       int k;
+      while (watch_reading || watch_tags.size() > 0) begin
+        if (watch_tags.size() == 0) begin
+          @(posedge vif.clk_ring);
+          continue;
+        end
+        tag = watch_tags.pop_front();
+        k = watch_index.pop_front();
+        ring_wait(tag, value);
+        if (tag == aim_tag && (ring_last_pass < aim_capture - EDGE_MARGIN || ring_last_pass > aim_capture + EDGE_MARGIN))
+          fail($sformatf("bench: aimed read passed the node at %0.3f ns, predicted %0.3f ns", ring_last_pass,
+                         aim_capture));
+        watch_reads[k]++;
+        judge_read(k, ring_last_pass, longint'(value));
+      end
+    endtask
+
+    function void open_watch(bit ring, int count);
+      watch_open = time_ns();
+      watch_ring = ring;
+      watch_count = count;
+      watch_reading = 1'b1;
+      watch_last = '{default: 0};
+      watch_settled = '{default: 1'b0};
+      watch_restarted = '{default: 1'b0};
+      watch_reads = '{default: 0};
+      watch_settled_reads = '{default: 0};
+      watch_held_reads = '{default: 0};
+      watch_restart_reads = '{default: 0};
+      watch_next = 0;
+      aim_tag = 0;
+      aim_wanted = 1'b0;
+    endfunction
+
+    function void watch_core_counters(longint busy_low, longint busy_high);
+      watched[0] = '{"ISSUED", REG_ISSUED, TRACK_FIXED, expect_issued, 0, 0};
+      watched[1] = '{"BUSY", REG_BUSY, TRACK_CYCLES, 0, busy_low, busy_high};
+      watched[2] = '{"UNDERRUNS", REG_UNDERRUNS, TRACK_POPS, 0, 0, 0};
+      restarted[0] = '{"ISSUED", REG_ISSUED, TRACK_FIXED, 0, 0, 0};
+      restarted[1] = watched[1];
+      restarted[2] = watched[2];
+    endfunction
+
+    function void watch_pixel_counters(longint dropped);
+      watched[0] = '{"UNDERRUNS", REG_UNDERRUNS, TRACK_POPS, 0, 0, 0};
+      watched[1] = '{"DROPPED", REG_DROPPED, TRACK_FIXED, dropped, 0, 0};
+      watched[2] = '{"BUSY", REG_BUSY, TRACK_CYCLES, 0, -UNBOUNDED, UNBOUNDED};
+      restarted[0] = watched[0];
+      restarted[1] = '{"DROPPED", REG_DROPPED, TRACK_FIXED, 0, 0, 0};
+      restarted[2] = watched[2];
+    endfunction
+
+    // blank pops keep UNDERRUNS moving through the reset
+    task resume_blank_pops();
+      if (!pixel_counting) begin
+        wait_ns(CONFIG_SETTLE);
+        wait_configured(1'b0, 1'b1);
+        frame_pairs = geometry_pairs * geometry_rows;
+        display_position = 0;
+        pixel_counting = 1'b1;
+      end
+      pop_hold = 1'b0;
+      pop_mode = POP_ALWAYS;
+      wait_ns(20.0 * pix_period);
+    endtask
+
+    // The reset's first source clock edge is placed at a chosen offset from the node's capture of
+    // one read. Only a ring reset restarts the snapshot handshake, so its period of three ring
+    // cycles keeps its place against the ring edges. The steps take every offset of the sweep, no
+    // more than a source cycle apart, at each capture edge number modulo 3, so some reset meets
+    // each source cycle of the handshake.
+    // A chained step follows the previous release with no traffic, so BUSY is known from that
+    // release to within the restart lag. Blank pops run throughout, and the other domain's counter
+    // is read beside.
+    task held_reset(bit core, int step, int sweep, bit chained);
+      bit [31:0] dropped;
+      string domain;
+      string clock;
+      real length;
+      real offset;
+      real period;
+      real first_edge;
+      real tolerance;
+      int attempts;
 
       if (core) begin
         domain = "core";
-        address = '{REG_ISSUED, REG_BUSY};
-        name = '{"ISSUED", "BUSY"};
+        clock = "clk_core";
+        period = core_period;
+        watch_core_counters(chained ? busy_offset_low : -UNBOUNDED, chained ? busy_offset_high : UNBOUNDED);
       end else begin
         domain = "pixel";
-        address = '{REG_UNDERRUNS, REG_DROPPED};
-        name = '{"UNDERRUNS", "DROPPED"};
-
-        // blank pops for a nonzero UNDERRUNS
-        pop_hold = 1'b0;
-        pop_mode = POP_ALWAYS;
-        wait_ns(40.0 * pix_period);
-        pop_mode = POP_OFF;
-        wait_ns(SNAPSHOT_SETTLE);
+        clock = "clk_pix";
+        period = pix_period;
+        ring_read(REG_DROPPED, dropped);
+        watch_pixel_counters(longint'(dropped));
       end
-      for (k = 0; k < 2; k++) begin
-        ring_read_timed(address[k], value, prior_pass);
-        prior[k] = longint'(value);
-      end
-      if (prior[0] == 0)
-        fail($sformatf("bench: %s is 0 before a held reset", name[0]));
+      resume_blank_pops();
+      length = HELD_RESET + rng.uniform(0.0, 60.0);
+      offset = (step / 3 - sweep / 2) * RING_PERIOD / sweep;
+      // clk_pix edges move by about 0.5 ns against the reads from one packet to the next, so a few
+      // reads find one within 0.25 ns of the aim; clk_core keeps its offset
+      tolerance = 0.25;
 
-      cleared = '{1'b0, 1'b0};
-      reading = 1'b1;
+      open_watch(1'b0, 3);
       fork
+        watch_producer();
+        watch_consumer();
         begin
-          // the first reads pass the node before it can have taken the cleared count
-          repeat (2)
-            @(posedge vif.clk_ring);
-          pulse_resets(core, !core, 1'b0, length, length, 0.0);
-          wait_ns((SNAPSHOT_CYCLES + 12) * RING_PERIOD);
-          reading = 1'b0;
-        end
-        while (reading) begin
-          for (k = 0; k < 2; k++)
-            ring_issue(1'b0, vif.ring_node_id, 1'b0, address[k], 32'(rng.next()), 0, tag[k]);
-          for (k = 0; k < 2; k++) begin
-            ring_wait(tag[k], value);
-            passed = ring_last_pass;
-
-            // held in reset
-            if (passed > reset_start && (reset_held || passed < reset_release)) begin
-              high = prior[k];
-              if (core && k == 1)
-                high += longint'((reset_start - prior_pass + SNAPSHOT_CYCLES * RING_PERIOD) / core_period) + 2;
-              if (value != 0 && cleared[k])
-                fail($sformatf("%s reads %0d in a held %s reset after it read 0", name[k], value, domain));
-              else if (value != 0 && (longint'(value) < prior[k] || longint'(value) > high))
-                fail($sformatf("%s reads %0d in a held %s reset, expected 0 or its snapshot from before the reset, %0d to %0d",
-                               name[k], value, domain, prior[k], high));
-              if (value == 0)
-                cleared[k] = 1'b1;
+          wait_ns((SNAPSHOT_CYCLES + 4) * RING_PERIOD);
+          attempts = 0;
+          do begin
+            aim_wanted = 1'b1;
+            while (aim_wanted)
+              @(posedge vif.clk_ring);
+            first_edge = core ? last_core_edge : last_pix_edge;
+            first_edge += $floor((aim_capture + offset - first_edge) / period + 0.5) * period;
+            attempts++;
+          end while (attempts < 20 && (aim_edge % 3 != step % 3 || attempts < 15
+                     && (first_edge - aim_capture - offset > tolerance || aim_capture + offset - first_edge > tolerance)));
+          if (aim_edge % 3 != step % 3)
+            fail($sformatf("bench: no read to aim held %s reset %0d at", domain, step));
+          wait_ns(first_edge - 0.5 * period - time_ns());
+          fork
+            pulse_resets(core, !core, 1'b0, length, length, 0.0);
+            begin
+              #(0.5 * period);
+              if (!(reset_start > first_edge - period && reset_start < first_edge))
+                fail($sformatf("bench: reset asserted at %0.4f ns, not in the %s cycle before %0.4f ns", reset_start,
+                               clock, first_edge));
             end
-
-            // restarted count
-            if (!reset_held && passed >= reset_release + SNAPSHOT_CYCLES * RING_PERIOD) begin
-              low = 0;
-              high = 0;
-              if (core && k == 1) begin
-                cycles = longint'((passed - reset_release) / core_period);
-                high = cycles;
-                low = cycles - longint'(SNAPSHOT_CYCLES * RING_PERIOD / core_period) - 8;
-              end
-              if (longint'(value) < low || longint'(value) > high)
-                fail($sformatf("%s reads %0d %0.1f ring cycles after a %s reset, expected the restarted count, %0d to %0d",
-                               name[k], value, (passed - reset_release) / RING_PERIOD, domain, low, high));
-            end
-          end
+          join
+          $display("held %s reset %0d: first %s edge %0.3f ns after the capture at ring edge %0d (modulo 3: %0d), %0.1f ns long",
+                   domain, step, clock, first_edge - aim_capture, aim_edge, aim_edge % 3, length);
+          wait_ns(2 * SNAPSHOT_CYCLES * RING_PERIOD);
+          watch_reading = 1'b0;
         end
       join
+
+      for (int k = 0; k < 2; k++)
+        if (watch_settled_reads[k] < 2 || watch_restart_reads[k] < 2)
+          fail($sformatf("bench: %s read %0d times late in the held reset and %0d times on the restarted count, wanted 2 each",
+                         watched[k].name, watch_settled_reads[k], watch_restart_reads[k]));
+      if (watch_held_reads[2] < 4)
+        fail($sformatf("bench: %s read %0d times in the held %s reset, wanted 4", watched[2].name, watch_held_reads[2],
+                       domain));
+      busy_offset_high = -core_edges_by(reset_release);
+      busy_offset_low = busy_offset_high - BUSY_RESTART_LAG;
+      pop_mode = POP_OFF;
+    endtask
+
+    // Reads start once the ring reset has released. A domain held past that release must read 0,
+    // the cleared count that the first snapshot after the ring reset carries.
+    task ring_reset_watched(bit core, bit pixel, real domain_length);
+      if (pixel)
+        watch_pixel_counters(0);
+      else
+        watch_core_counters(-UNBOUNDED, UNBOUNDED);
+      open_watch(1'b1, 2);
+      fork
+        watch_producer();
+        watch_consumer();
+        begin
+          pulse_resets(core, pixel, 1'b1, domain_length, domain_length, RING_RESET_MIN);
+          wait_ns((SNAPSHOT_CYCLES + 8) * RING_PERIOD);
+          watch_reading = 1'b0;
+        end
+      join
+      for (int k = 0; k < 2; k++)
+        if (watch_held_reads[k] < 2 || watch_restart_reads[k] < 2)
+          fail($sformatf("bench: %s read %0d times in the held reset and %0d times on the restarted count, wanted 2 each",
+                         watched[k].name, watch_held_reads[k], watch_restart_reads[k]));
+    endtask
+
+    // watches the core counters after a ring reset that other code applies
+    task watch_after_ring_reset();
+      watch_core_counters(-UNBOUNDED, UNBOUNDED);
+      open_watch(1'b1, 2);
+      fork
+        watch_producer();
+        watch_consumer();
+        begin
+          while (!(reset_start > watch_open && !reset_held))
+            @(posedge vif.clk_ring);
+          wait_ns((SNAPSHOT_CYCLES + 8) * RING_PERIOD);
+          watch_reading = 1'b0;
+        end
+      join
+      for (int k = 0; k < 2; k++)
+        if (watch_reads[k] < 4)
+          fail($sformatf("bench: %s read %0d times after the ring reset", watched[k].name, watch_reads[k]));
     endtask
 
     task start_traffic(int variant);
@@ -1440,6 +1779,7 @@ package mpc_bench_pkg;
 
     task test_reset_core();
       real offset;
+      int sweep;
       int accepted;
       start_block(28, 2);
       for (int i = 0; i < 12; i++) begin
@@ -1471,9 +1811,11 @@ package mpc_bench_pkg;
         end
         recover_and_check(1'b1, 1'b0, 1'b0, i);
       end
-      for (int i = 12; i < 14; i++) begin
-        held_reset(1'b1, HELD_RESET + rng.uniform(0.0, 100.0));
-        recover_and_check(1'b1, 1'b0, 1'b0, i);
+      sweep = core_period < RING_PERIOD / HELD_SWEEP ? int'($ceil(RING_PERIOD / core_period)) : HELD_SWEEP;
+      for (int step = 0; step < 3 * sweep; step++) begin
+        held_reset(1'b1, step, sweep, step % 6 != 0);
+        if (step % 6 == 5)
+          recover_and_check(1'b1, 1'b0, 1'b0, 12 + step);
       end
       finish_run();
     endtask
@@ -1481,6 +1823,7 @@ package mpc_bench_pkg;
     task test_reset_pix();
       warp_t warp[PLANES];
       real offset;
+      int sweep;
       int rows;
       start_block(20, 2);
       for (int i = 0; i < 12; i++) begin
@@ -1512,31 +1855,51 @@ package mpc_bench_pkg;
         end
         recover_and_check(1'b0, 1'b1, 1'b0, i);
       end
-      for (int i = 12; i < 14; i++) begin
-        held_reset(1'b0, HELD_RESET + rng.uniform(0.0, 100.0));
-        recover_and_check(1'b0, 1'b1, 1'b0, i);
+      sweep = pix_period < RING_PERIOD / HELD_SWEEP ? int'($ceil(RING_PERIOD / pix_period)) : HELD_SWEEP;
+      for (int step = 0; step < 3 * sweep; step++) begin
+        held_reset(1'b0, step, sweep, step % 6 != 0);
+        if (step % 6 == 5)
+          recover_and_check(1'b0, 1'b1, 1'b0, 12 + step);
       end
       finish_run();
     endtask
 
     task test_reset_ring();
       start_block(28, 2);
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (i == 7) begin
+          // blank pops for a nonzero UNDERRUNS
+          pop_hold = 1'b0;
+          pop_mode = POP_ALWAYS;
+          wait_ns(40.0 * pix_period);
+          pop_mode = POP_OFF;
+          wait_ns(SNAPSHOT_SETTLE);
+          read_counter(REG_UNDERRUNS, "UNDERRUNS", expect_underruns);
+          if (expect_underruns == 0)
+            fail("bench: no blank pops before the pixel reset held past the ring reset");
+        end
         start_traffic(i);
         wait_ns(rng.uniform(10.0, 150.0));
-        if (i % 2 == 1) begin
+        if (i >= 6)
+          ring_reset_watched(i == 6, i == 7, RING_RESET_MIN + (SNAPSHOT_CYCLES + 8) * RING_PERIOD);
+        else begin
           fork
-            ring_write_register(REG_GEOMETRY, geometry_word(geometry_pairs, geometry_rows));
-            begin
-              @(ring_payload_taken);
-              #(3.1 * i);
-              pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN + (i == 5 ? 25.0 : 0.0));
-            end
+            watch_after_ring_reset();
+            if (i % 2 == 1) begin
+              fork
+                ring_write_register(REG_GEOMETRY, geometry_word(geometry_pairs, geometry_rows));
+                begin
+                  @(ring_payload_taken);
+                  #(3.1 * i);
+                  pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN + (i == 5 ? 25.0 : 0.0));
+                end
+              join
+            end else if (i == 4)
+              scan_mode_ring_reset();
+            else
+              pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN);
           join
-        end else if (i == 4)
-          scan_mode_ring_reset();
-        else
-          pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RING_RESET_MIN);
+        end
         recover_and_check(1'b1, 1'b1, 1'b1, i);
       end
       finish_run();
@@ -2015,6 +2378,14 @@ package mpc_bench_pkg;
       reset_start = 0.0;
       reset_release = 0.0;
       reset_held = 1'b0;
+      pop_time.delete();
+      pop_count.delete();
+      watch_reading = 1'b0;
+      watch_tags.delete();
+      watch_index.delete();
+      aim_wanted = 1'b0;
+      busy_offset_low = -UNBOUNDED;
+      busy_offset_high = UNBOUNDED;
       first_read_tag = 0;
       ctrl_value = '0;
       geometry_value = GEOMETRY_RESET;
