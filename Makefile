@@ -16,6 +16,9 @@ VERILOG_FILES := rtl/pkg/mpc_pkg.sv $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mpc_func.sdc
 FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC) $(TECH)/dont_use.txt
 
+# stage logs from placement on carry the wall-clock time of each line, for the run records
+STAMP_LOG = gawk '{ print strftime("%T"), $$0; fflush() }'
+
 OPENROAD = MPC_OUT=$(OUT) TECH_DIR=$(TECH) MPC_SDC=$(SDC) NUM_THREADS=$(NUM_CORES) openroad -no_init -exit
 
 TESTS :=
@@ -90,28 +93,28 @@ HASH_INPUTS_place = $(OUT)/4_1_global_place.odb flow/place.tcl flow/rc_fit.tcl $
 $(STAMPS)/place.hash: $(HASH_INPUTS_place)
 place: check-floorplan
 $(OUT)/4_place.odb: $(STAMPS)/place.hash
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/place.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # clock trees
 HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl flow/rc_fit.tcl $(FLOW_SETUP)
 $(STAMPS)/cts.hash: $(HASH_INPUTS_cts)
 cts: $(OUT)/5_1_cts.odb
 $(OUT)/5_1_cts.odb: $(STAMPS)/cts.hash
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/cts.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # global route
 HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl flow/rc_fit.tcl $(FLOW_SETUP)
 $(STAMPS)/grt.hash: $(HASH_INPUTS_grt)
 grt: $(OUT)/5_2_global_route.odb
 $(OUT)/5_2_global_route.odb: $(STAMPS)/grt.hash
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(OUT)/5_2_global_route.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/global_route.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_2_global_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # detailed route and fill
 HASH_INPUTS_route = $(OUT)/5_2_global_route.odb flow/route.tcl $(FLOW_SETUP)
 $(STAMPS)/route.hash: $(HASH_INPUTS_route)
 route: $(OUT)/5_3_route.odb
 $(OUT)/5_3_route.odb: $(STAMPS)/route.hash
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/5_3_route.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/route.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_3_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # eco on the routed database, in two rounds
 # each round extracts its input, repairs, and routes what it changed; the second finds what the first left on the wires
@@ -122,7 +125,7 @@ define eco_round
 	MPC_EXTRACT_ODB=$(OUT)/$(1) MPC_EXTRACT_SPEF=$(OUT)/$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/$(4)_extract.log; test $${PIPESTATUS[0]} -eq 0
 	rm -f $(OUT)/$(4)_access.txt $(OUT)/$(4).log $(OUT)/$(3)
 	for attempt in 1 2 3 4; do \
-	  MPC_ECO_IN=$(1) MPC_ECO_SPEF=$(2) MPC_ECO_OUT=$(3) MPC_ECO_TAG=$(4) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(OUT)/$(4).log; \
+	  MPC_ECO_IN=$(1) MPC_ECO_SPEF=$(2) MPC_ECO_OUT=$(3) MPC_ECO_TAG=$(4) $(OPENROAD) flow/eco.tcl 2>&1 | $(STAMP_LOG) | tee -a $(OUT)/$(4).log; \
 	  status=$${PIPESTATUS[0]}; test $$status -eq 3 || exit $$status; \
 	done; \
 	echo "eco: detailed route stopped on DRT-1231 in every attempt of $(4)"; exit 1
@@ -141,7 +144,7 @@ HASH_INPUTS_final = $(OUT)/5_4_eco.odb flow/finish.tcl $(FLOW_SETUP)
 $(STAMPS)/final.hash: $(HASH_INPUTS_final)
 final: $(OUT)/6_final.odb
 $(OUT)/6_final.odb: $(STAMPS)/final.hash
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/finish.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # gds
 # klayout reads the lefs named in the technology file relative to the def's folder

@@ -84,7 +84,7 @@ foreach row [$block getRows] {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach pocket $pockets {
-    if {[$box xMin] <= [$pocket xMin] && [$box xMax] >= [$pocket xMax] && [$box yMin] <= [$pocket yMin] && [$box yMax] >= [$pocket yMax]} {
+    if {[$box xMin] < [$pocket xMax] && [$box xMax] > [$pocket xMin] && [$box yMin] < [$pocket yMax] && [$box yMax] > [$pocket yMin]} {
       odb::dbBlockage_destroy $blockage
       break
     }

@@ -79,7 +79,7 @@ foreach row [$block getRows] {
 cut_rows -halo_width_x [lindex $bank_row_halo 0] -halo_width_y [lindex $bank_row_halo 1]
 
 # clock pockets
-# a short stack of rows at the top of each channel, where the bank clock pins are, under a blockage until the clock tree stage
+# a short stack of rows at the top of each channel, where the bank clock pins are, held under a blockage until the clock tree stage
 set site_master [[lindex [$block getRows] 0] getSite]
 set site_dbu [$site_master getWidth]
 set row_dbu [$site_master getHeight]
@@ -96,10 +96,18 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set y [expr {$y_top - $index * $row_dbu}]
     odb::dbRow_create $block bank_clock_pocket_${pair}_$index $site_master $x_low $y [dict get $row_orients $y] HORIZONTAL $sites $site_dbu
   }
-  odb::dbBlockage_create $block $x_low [expr {$y_top - $bank_clock_pocket_rows * $row_dbu}] [expr {$x_low + $sites * $site_dbu}] $y_top
 }
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# the blockage leaves the pockets' end caps out, since a fixed cell under a blockage fails the placement check
+set cap_dbu [[[ord::get_db] findMaster $tap_cell] getWidth]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set boxes [lmap row [$block getRows] {expr {[string match bank_clock_pocket_${pair}_* [$row getName]] ? [$row getBBox] : [continue]}}]
+  odb::dbBlockage_create $block [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]] + $cap_dbu}] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]] - $cap_dbu}] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+}
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
