@@ -95,9 +95,19 @@ $(STAGE_OUT)/route.csv: $(ROUTE_ODB)
 stage-margins: $(STAGES:%=$(STAGE_OUT)/%.csv)
 	python3 scripts/stage_margins/margins.py $(STAGE_OUT)/final.csv $(foreach stage,$(STAGES),$(stage)=$(STAGE_OUT)/$(stage).csv) --table $(STAGE_TABLE)
 
+# the routed database with the extraction that the ECO stage read, on the final endpoints
+$(STAGE_OUT)/before_eco.csv: $(STAGE_OUT)/final.csv FORCE
+	MPC_STAGE=final MPC_STAGE_ODB=$(ROUTE_ODB) MPC_STAGE_SPEF=$(REPORT_DB)/5_4_eco_before.spef MPC_STAGE_SPEF_FF=$(REPORT_DB)/5_4_eco_before.spef \
+		MPC_STAGE_ENDPOINTS=$(STAGE_OUT)/endpoints.txt MPC_STAGE_SLACK=$@ \
+		$(REPORT_OPENROAD) scripts/stage_margins/stage_slack.tcl > $(STAGE_OUT)/before_eco.log 2>&1 || { tail -n 5 $(STAGE_OUT)/before_eco.log; exit 1; }
+	@tail -n 1 $(STAGE_OUT)/before_eco.log
+
 # the table is committed, so it is written only on request
-stage-margins-table: $(STAGES:%=$(STAGE_OUT)/%.csv)
-	python3 scripts/stage_margins/margins.py $(STAGE_OUT)/final.csv $(foreach stage,$(STAGES),$(stage)=$(STAGE_OUT)/$(stage).csv) --table $(STAGE_TABLE) --write
+# a margin is the stage's largest excess over the routed database ahead of the ECO stage, with an allowance for that stage
+STAGE_ECO_ALLOWANCE ?= 5
+stage-margins-table: $(STAGES:%=$(STAGE_OUT)/%.csv) $(STAGE_OUT)/before_eco.csv
+	python3 scripts/stage_margins/margins.py $(STAGE_OUT)/final.csv $(foreach stage,$(STAGES),$(stage)=$(STAGE_OUT)/$(stage).csv) --table $(STAGE_TABLE) \
+		--write --before-eco $(STAGE_OUT)/before_eco.csv --eco-allowance $(STAGE_ECO_ALLOWANCE)
 
 # passes within the margins, fails beyond one and on a missing endpoint
 test-stage-margins:
