@@ -89,21 +89,21 @@ $(OUT)/4_1_global_place.odb: $(STAMPS)/gpl.hash
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(OUT)/4_1_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # placement
-HASH_INPUTS_place = $(OUT)/4_1_global_place.odb flow/place.tcl flow/rc_fit.tcl $(FLOW_SETUP)
+HASH_INPUTS_place = $(OUT)/4_1_global_place.odb flow/place.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/place.hash: $(HASH_INPUTS_place)
 place: check-floorplan
 $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # clock trees
-HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl flow/rc_fit.tcl $(FLOW_SETUP)
+HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/cts.hash: $(HASH_INPUTS_cts)
 cts: $(OUT)/5_1_cts.odb
 $(OUT)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # global route
-HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl flow/rc_fit.tcl $(FLOW_SETUP)
+HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/grt.hash: $(HASH_INPUTS_grt)
 grt: $(OUT)/5_2_global_route.odb
 $(OUT)/5_2_global_route.odb: $(STAMPS)/grt.hash

@@ -12,22 +12,60 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# clock pins of the registers that launch into each bank's data, address and control inputs
+proc launch_clock_pins {bank_pins} {
+  set launch {}
+  foreach iterm $bank_pins {
+    set bank [[$iterm getInst] getName]
+    set inputs [lsearch -all -inline -not -exact [get_pins $bank/* -filter "direction == input"] [get_pins $bank/clk]]
+    set pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_name [get_cells -of_objects $start]]/CLK]
+      if {[llength $clock_pin]} {
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+    dict set launch $bank [dict values $pins]
+  }
+  return $launch
+}
+
+proc clock_arrival_ps {pin corner} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk_core $corner]]
+}
+
+# the advance of a bank is its clock's lead on the mean clock arrival of the registers that launch into it,
+# since those set the hold of its inputs; the least over the banks counts
 proc bank_advance {bank_pins corner} {
   sta::worst_slack_cmd max
-  set registers [mean_clock_arrival clk_core $corner]
-  set latest 0.0
-  foreach iterm $bank_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set latest [expr {max($latest, [sta::time_sta_ui [dict get $arrival clk_core $corner]])}]
+  if {![info exists ::launch_pins]} {
+    set ::launch_pins [launch_clock_pins $bank_pins]
   }
-  return [list [expr {$registers - $latest}] $registers $latest]
+  set least ""
+  foreach iterm $bank_pins {
+    set bank [[$iterm getInst] getName]
+    set total 0.0
+    foreach pin [dict get $::launch_pins $bank] {
+      set total [expr {$total + [clock_arrival_ps $pin $corner]}]
+    }
+    set launch [expr {$total / [llength [dict get $::launch_pins $bank]]}]
+    set arrival [clock_arrival_ps [get_pins $bank/clk] $corner]
+    if {$least eq "" || $launch - $arrival < [lindex $least 0]} {
+      set least [list [expr {$launch - $arrival}] $launch $arrival $bank]
+    }
+  }
+  return $least
 }
 
 proc report_bank_advance {} {
   foreach corner {ss ff} {
-    lassign [bank_advance $::bank_pins $corner] advance registers latest
-    puts [format "bank clock at %s: registers %.1f ps mean, latest bank %.1f ps, advance %.1f ps" $corner $registers $latest $advance]
+    lassign [bank_advance $::bank_pins $corner] advance registers latest bank
+    puts [format "bank clock at %s: least advance %.1f ps at %s, launch registers %.1f ps mean, bank %.1f ps, register tree %.1f ps mean" \
+      $corner $advance $bank $registers $latest [mean_clock_arrival clk_core $corner]]
   }
 }
 
@@ -135,14 +173,35 @@ foreach pin_buffer $pin_buffers {
   $pin_buffer setPlacementStatus FIRM
 }
 
-# the branch must arrive ahead of the register tree on its own; padding the register tree would delay every register
+# the branch is as fast as its wires allow, so a short advance is made up at the registers that launch into the
+# banks, one buffer on their clock pins at a time; padding the whole register tree would delay every register
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set advance [lindex [bank_advance $bank_pins ff] 0]
-puts [format "bank clock: branch built, advance at ff %.1f ps" $advance]
+puts [format "bank clock: branch built, least advance at ff %.1f ps" $advance]
+set bank_launch_buffer BUFx4_ASAP7_75t_L
+set launch_delay 0
+while {$advance < $bank_advance_min && $launch_delay < 2} {
+  set nets {}
+  foreach pin [lsort -unique [concat {*}[dict values $::launch_pins]]] {
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net pins} $nets {
+    set name bank_launch_delay_${launch_delay}_$count
+    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $bank_launch_buffer -buffer_name $name -net_name ${name}_net
+    [$block findNet ${name}_net] setSigType CLOCK
+    incr count
+  }
+  detailed_placement -max_displacement $legalise_displacement
+  estimate_parasitics -placement
+  incr launch_delay
+  set advance [lindex [bank_advance $bank_pins ff] 0]
+  puts [format "bank clock: %d launch register delay buffers on %d clock nets, least advance at ff %.1f ps" $launch_delay $count $advance]
+}
 if {$advance < $bank_advance_min} {
   report_bank_advance
-  error [format "bank clock: the branch leaves the banks %.1f ps ahead of the registers at ff, %.0f ps needed" $advance $bank_advance_min]
+  error [format "bank clock: the banks lead their launch registers by %.1f ps at ff, %.0f ps needed" $advance $bank_advance_min]
 }
 
 # each branch pad goes in at the port, ahead of the one before

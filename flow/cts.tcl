@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/stage_margin.tcl
 
 read_db $out_dir/4_place.odb
 set_design_rules
@@ -33,14 +34,14 @@ estimate_parasitics -placement
 report_bank_advance
 
 repair_design
-repair_timing -setup -setup_margin [dict get $stage_setup_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin [stage_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 # hold repair keeps setup: allowed to break it, flow_f's put a buffer on the fill_tuser[2] port net that left a 40 ps setup miss at sign-off
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [dict get $stage_setup_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin [stage_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 

@@ -30,26 +30,35 @@ report_clock_slack ${eco_tag}_before.rpt
 # sign-off takes the port budgets' reference pin at each corner on its own, nearest that corner's mean clock arrival, while
 # this session, with both corners loaded, counts from one pin at both; on flow_g's final views the inputs of clk_core counted
 # from a register 10.2 ps after the mean at FF, so sign-off read fill_tdata[194] into u_loader/stage_data[194] at -2.0 ps
-# where these views read +7.5 ps; registers fed from input ports are repaired by that lead over the mean at FF on top
-set reference_lead 0.0
+# where these views read +7.5 ps; registers fed from input ports are repaired by their own clock's lead over the mean at FF
+# on top (flow_j took clk_pix's 13.1 ps for every port, and a hold buffer on fill_tuser[5] cost its setup paths 35 ps)
+set reference_leads [dict create]
 foreach clock_name [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]] {
   lassign [::clock_arrival::measure $clock_name] name pins means
   foreach key [array names ::clock_arrival::chosen $clock_name,*] {
     set pin_times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
     set lead [sta::time_sta_ui [expr {[dict get $pin_times $clock_name ff] - [dict get $means ff]}]]
     puts [format "eco: %s counts from %s, %.1f ps after the mean at FF" $clock_name [lindex [split $key ,] 1] $lead]
-    set reference_lead [expr {max($reference_lead, $lead)}]
+    if {![dict exists $reference_leads $clock_name] || $lead > [dict get $reference_leads $clock_name]} {
+      dict set reference_leads $clock_name $lead
+    }
   }
 }
-set port_hold_margin [expr {$hold_margin + $reference_lead}]
+set port_hold_margin [expr {$hold_margin + max(0.0, [tcl::mathfunc::max 0.0 {*}[dict values $reference_leads]])}]
 
-proc port_hold_ends {margin} {
-  set ends {}
+# endpoints fed from input ports below their clock's hold margin, each with that margin
+proc port_hold_ends {} {
+  global hold_margin reference_leads port_hold_margin
+  set ends [dict create]
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $margin] {
-    lappend ends [get_property $path endpoint]
+      -slack_max $port_hold_margin] {
+    set clock [get_name [get_property $path startpoint_clock]]
+    set margin [expr {$hold_margin + max(0.0, [dict exists $reference_leads $clock] ? [dict get $reference_leads $clock] : 0.0)}]
+    if {[get_property $path slack] < $margin} {
+      dict set ends [get_full_name [get_property $path endpoint]] [list [get_property $path endpoint] $margin]
+    }
   }
-  return [lsort -unique $ends]
+  return [dict values $ends]
 }
 
 # sign-off holds every register's clock pin to 60 ps of slew at the typical corner, which this flow doesn't load; at SS
@@ -79,12 +88,12 @@ proc slow_clock_pins {limit} {
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set port_count [llength [port_hold_ends $port_hold_margin]]
+set port_count [llength [port_hold_ends]]
 set slew_count [sta::max_slew_violation_count]
 set clock_pins [slow_clock_pins $clock_pin_slew_limit]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d endpoints fed from input ports below %.1f ps of hold, %d pins over their slew limit,\
-  %d register clock pins above %.0f ps before repair" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $port_count \
-  $port_hold_margin $slew_count [llength $clock_pins] $clock_pin_slew_limit]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d endpoints fed from input ports below their clock's hold margin, %d pins over\
+  their slew limit, %d register clock pins above %.0f ps before repair" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] \
+  $port_count $slew_count [llength $clock_pins] $clock_pin_slew_limit]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $port_count == 0 && $slew_count == 0 && [llength $clock_pins] == 0} {
   puts "eco: nothing to repair"
   file copy -force $eco_in $eco_out
@@ -240,11 +249,11 @@ foreach end_name $skew_ends {
 repair_timing -hold -hold_margin $hold_margin
 
 # registers fed from input ports
-foreach pin [port_hold_ends $port_hold_margin] {
-  rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $port_hold_margin] 0 0.2 10000
+foreach end [port_hold_ends] {
+  lassign $end pin margin
+  rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10000
 }
-puts [format "eco: %d endpoints fed from input ports below %.1f ps of hold after repair" [llength [port_hold_ends $port_hold_margin]] \
-  $port_hold_margin]
+puts [format "eco: %d endpoints fed from input ports below their clock's hold margin after repair" [llength [port_hold_ends]]]
 
 # only new and resized cells move in legalisation
 set locked {}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/stage_margin.tcl
 
 read_db $out_dir/4_1_global_place.odb
 set block [ord::get_db_block]
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [dict get $stage_setup_margin place] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin [stage_margin place] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 
