@@ -684,6 +684,72 @@ and the advance should leave nearly all of them without a hold buffer.
 Vt: LVT by default, SLVT on critical paths up to 35% of instances, RVT for
 leakage recovery.
 
+Stage margins
+-------------
+
+Each stage from placement on closes setup at SS to its margin, so that the
+routed, extracted design meets timing without relying on later repair. On
+the 500 endpoints with the least routed, extracted slack, no stage's slack
+may exceed the routed, extracted slack by more than its margin. A stage's
+margin is its largest excess on the previous full run, taken against the
+routed database extracted ahead of the ECO stage, plus 5 ps for the ECO
+stage, rounded up to 1 ps. The ECO stage may take at most 5 ps of setup
+slack from any of these endpoints, so it repairs the hold of registers fed
+from an input port only to the margin of that port's own clock.
+
+The causes differ by stage. At placement the clocks are ideal. Nearly every
+one of the 500 endpoints is a fill-port path whose input delay counts from
+a reference register that launches with the late derate, while the
+capturing register captures with the early one, and no pessimism is
+removed between them. The tree therefore costs such a path about a tenth
+of its 480 to 550 ps of insertion delay, plus the skew from the reference
+register. The banks' early branch is set on their clock pins as an ideal
+latency of 80 ps at placement, so that paths into the banks see it. The
+placement estimate of data wires is low by 12 ps in the median and 30 ps at
+the 95th percentile. The later stages read the tree slightly slow and the
+data wires low, by 17 ps (clock tree stage) and 9 ps (global route) in the
+median. The table below gives the split on run ``flow_j``, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics, clocks
+     - clock part (median, 95th, largest)
+     - data part (median, 95th, largest)
+     - largest excess ahead of the ECO stage
+     - margin
+   * - placement
+     - placement estimate, ideal
+     - +68.6, +75.5, +128.0
+     - -51.8, -21.2, +24.0
+     - +92.3
+     - 98
+   * - clock tree
+     - placement estimate, propagated
+     - -5.2, -3.3, +20.1
+     - +6.6, +20.4, +43.0
+     - +20.8
+     - 26
+   * - global route
+     - global-route estimate, propagated
+     - -12.2, -10.1, +11.6
+     - +10.5, +18.8, +48.4
+     - +10.0
+     - 15
+   * - routed, on its global routes
+     - global-route estimate, propagated
+     - -12.3, -10.2, +11.6
+     - +10.6, +18.9, +48.5
+     - +11.7
+     - 17
+
+The margins are measured again on the first run whose stages close to them.
+Later stages then repair less, so the placement excess is expected to rise
+toward its clock part plus its wire error, about 110 ps at most. The
+record of the stage margins of ``flow_j`` gives the path behind the largest
+excess on that run, a hold buffer that its ECO stage put on a fill port.
+
 Unit boundaries
 ---------------
 
