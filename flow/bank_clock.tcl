@@ -190,7 +190,7 @@ while {$advance < $bank_advance_min && $launch_delay < 2} {
   dict for {net pins} $nets {
     set name bank_launch_delay_${launch_delay}_$count
     insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $bank_launch_buffer -buffer_name $name -net_name ${name}_net
-    [$block findNet ${name}_net] setSigType CLOCK
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
     incr count
   }
   detailed_placement -max_displacement $legalise_displacement
