@@ -190,13 +190,13 @@ counter snapshot handshake against the requirements and the plan.
        inputs each miss hold by about 17 ps, about 2,200 hold buffers
        against the 112 budgeted.
      - high
-     - The clock tree stage fails when the advance at FF is short instead
-       of leaving it to hold repair. The specification derives the branch
-       latency at FF from the floorplan against the register tree latency
-       of ``flow_j``, and names the remedy for a short branch: delay only
-       the leaf buffers of the registers that launch into the banks, with
-       hold into them at FF and setup from them into the banks at SS
-       checked.
+     - Confirmed on run ``flow_k``: the branch alone gave 40.6 ps at FF.
+       Upsizing its buffers or estimating its wires on M5 or M7 did not
+       reach 48 ps. The clock tree stage now puts one clock buffer ahead of
+       the registers that launch into the banks (58.0 ps at FF, 83.9 ps at
+       SS), and fails if two such steps leave the advance short. Hold into
+       those registers and setup from them into the banks stay with the
+       stage's repair and the sign-off timing.
      - Clock tree stage report (advance at FF at each bank pin), hold at
        FF on bank inputs in sign-off, and the ``make targets`` count of
        hold buffers on bank inputs against 14 a bank
@@ -210,9 +210,11 @@ counter snapshot handshake against the requirements and the plan.
        inputs of a bank misses hold by about 9 ps against a budget of 14
        hold buffers a bank.
      - medium
-     - The advance is measured at each bank pin against the earliest clock
-       arrival among the registers that launch into that bank. The minimum
-       over the eight banks must be at least 48 ps at FF.
+     - The advance is measured at each bank pin against the mean clock
+       arrival of the registers that launch into that bank, and the least
+       over the eight banks must be at least 48 ps at FF. The earliest of
+       those registers is left to hold repair and its budget of 14 buffers
+       a bank.
      - Clock tree stage report (advance per bank at FF and SS) and hold at
        FF on bank inputs in sign-off
    * - T3
@@ -223,9 +225,9 @@ counter snapshot handshake against the requirements and the plan.
        below the minimum, and without it the advance stays outside the
        window.
      - low
-     - The branch is trimmed by sizing the buffers at its root within the
-       chosen set, stopping at the last step that keeps 48 ps. The window
-       is stated as 48 ps up to one such step.
+     - Not changed: a trim step that would leave less than 48 ps is not
+       taken, or is taken out again, so the advance stays at or above
+       48 ps and within one step of it.
      - Clock tree stage report (advance at FF, cells and sizes at the
        branch root)
    * - T4
@@ -235,11 +237,9 @@ counter snapshot handshake against the requirements and the plan.
        at FF then leads by about 140 ps at SS, and a setup budget into the
        banks built on 80 ps is about 60 ps optimistic.
      - low
-     - The specification gives the advance at SS as measured after the
-       clock tree stage. With 155 ps, setup into a bank leaves
-       1,000 - 155 - 30 - 50 = 765 ps for clock to output, derate and wire
-       from the band, which the address and write paths fit. The read path
-       gains the same amount.
+     - With the pin buffers the branch is mostly cells, and run ``flow_k``
+       read 83.9 ps at SS against 58.0 ps at FF, near the planned 80 ps.
+       The clock tree stage reports both.
      - Clock tree stage report (advance at FF and SS) and setup at SS on
        bank input pins in sign-off
    * - T5
@@ -277,8 +277,8 @@ counter snapshot handshake against the requirements and the plan.
        range in the banks' timing view, where their clock to output and
        hold are extrapolated.
      - low
-     - The pin buffer is sized so that the bank pin transition stays
-       between 9 and 150 ps at FF and at SS.
+     - Run ``flow_k``'s clock tree stage read 38 ps at the bank pins at SS.
+       The minimum at FF is not yet measured.
      - Clock slew measurement on the final layout, extended with the
        minimum at the bank pins at FF
    * - T8

@@ -659,11 +659,24 @@ drives the wire up the channel to two pin buffers, one beside each pin in a
 pocket of four rows at the top of the channel. A pin buffer drives its own
 pin over a few micrometres. The pockets are cut into the channel's
 keep-out at the floorplan and held under a placement blockage until the
-clock tree stage places the pin buffers. The branch alone must arrive at
-least 48 ps ahead of the registers' mean at FF, and the register tree is
-never padded to make room for it, since padding adds insertion delay to
-every register. Where the branch is faster than needed, buffers are added
-at its root until the advance at FF is within 4 ps of the minimum.
+clock tree stage places the pin buffers.
+
+The advance of a bank is the lead of its clock pin on the mean clock
+arrival of the registers that launch into its data, address and control
+inputs, since those set the hold of its inputs. The least advance over the
+eight banks must be at least 48 ps at FF. The register tree is never padded
+at its root to make room for the branch, since that adds insertion delay to
+every register. The branch is as fast as its wires allow: with the fitted
+clock wire values it reaches the outer banks about 260 ps after the port at
+FF, against a register tree mean of about 300 ps, and the outer pairs lag
+the inner ones by 15 ps over the trunk's longer legs. Upsizing its buffers
+or estimating its wires on M5 or M7 left the least advance between 27 and
+45 ps (run ``flow_k``). A short advance is therefore made up at the
+registers that launch into the banks (284 for each bank): each of their
+leaf nets gets one clock buffer ahead of them, which delays them by about
+17 ps at FF (234 leaf nets in run ``flow_k``). Where the branch is faster than needed,
+buffers are added at its root until the advance at FF is within 4 ps of the
+minimum.
 
 Clock transition is limited to 150 ps on every clock path, at every corner
 and in both modes (``set_max_transition -clock_path``). The banks' timing

@@ -1,0 +1,122 @@
+Run flow_k
+==========
+
+The first run of the RTL with the counter snapshot handshake on its own
+ring reset, the bank clock branch with a buffer beside each bank clock
+pin, the fitted RC table loaded at every stage before routing, and stages
+that close setup to the margins of the stage-margin table. It started from
+an empty build folder with ``make place NUM_CORES=10`` and went on stage by
+stage with ``make cts`` and ``make grt`` at ten threads. The commits named
+below are those whose stage inputs each stage ran with.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis of 01cfc7a gave 186,254 cells (185,923 on ``flow_j``), the
+difference being the two reset synchronisers of the snapshot handshakes,
+the two synchronisers of the domain resets and the reset of the ring
+node's 256 copy bits. The floorplan adds a pocket of four rows at the top
+of each channel, 7.9 um wide after the tap stage cut it back from the
+banks, under a placement blockage. The power grid stage put the M1 and M2
+rails on the pocket rows and read every VDD and VSS shape connected.
+
+The first placement stopped in its final placement check on the 32 end
+caps of the pocket rows, which lay under the blockage::
+
+   [WARNING DPL-0004] Placed in rows check failed (32).
+    PHY_EDGE_bank_clock_pocket_0_1_2_Left_7
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The blockage now leaves the end caps out (d342a66), and the floorplan was
+run again.
+
+Placement
+---------
+
+Placement closes setup at SS to the stage's margin with the banks' clock
+pins set 80 ps early as an ideal latency. With the margin at 60 ps
+(60d83d0) repair left +43.1 ps; with the table's 98 ps (9d8fec8) it left
++45.5 ps, with 1,156 endpoints under the margin when its iteration cap
+stopped it. Repair resized 1,759 cells, most of them to a faster
+threshold. The floorplan check of the first placement passed every item,
+with 27.6% of the cells SLVT against the 35% cap and 60.0% utilisation.
+
+Bank clock branch
+-----------------
+
+With the pin buffers the branch reached the banks at SS and FF as follows
+on its first build (placement estimate, fitted clock wire values), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - SS
+     - FF
+   * - root buffer input, at the port
+     - 17.6
+     - 8.5
+   * - trunk input, after four repeaters
+     - 200.1
+     - 136.9
+   * - outer leaf input (pairs 0 and 3)
+     - 260.3
+     - 183.7
+   * - inner leaf input (pairs 1 and 2)
+     - 246.8
+     - 170.1
+   * - pin buffer input, outer pairs
+     - 317.1
+     - 225.5
+   * - bank clock pin, outer pairs
+     - 376.2
+     - 259.9
+   * - bank clock pin, inner pairs
+     - 359.9
+     - 244.7
+
+The bank clock pins read 38 ps of transition at SS, against 291.4 ps on
+``flow_j``, whose leaf drove 85 um of wire and two pins. The register tree,
+with no padding, read 431.9 ps at SS and 300.5 ps at FF on the mean, so the
+branch led by only 40.6 ps at FF and the stage stopped::
+
+   bank clock at ff: registers 300.5 ps mean, latest bank 259.9 ps, advance 40.6 ps
+   Error: cts.tcl, 27 bank clock: the branch leaves the banks 40.6 ps ahead of the registers at ff, 48 ps needed
+
+The branch is wire-bound. On the same database, with the branch rebuilt
+each time, the least advance at FF was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - least advance at FF (ps)
+   * - as built, BUFx8 pin buffers
+     - 40.6
+   * - BUFx4 pin buffers
+     - 35.0
+   * - BUFx16f leaves, BUFx12f pin buffers
+     - 38.8
+   * - BUFx16f root, repeaters, trunk and leaves
+     - 27.0
+   * - clock wires estimated on M5 (registers 264.7, banks 220.3)
+     - 44.4
+   * - clock wires estimated on M7 (registers 243.6, banks 198.1)
+     - 45.5
+
+Estimating the clock wires on an upper layer speeds the register tree as
+much as the branch. The registers that launch into the banks were no later
+than the rest: against their own mean the least advance was 40.5 ps, at
+the outer pairs. The stage now takes the advance of each bank against the
+registers that launch into it, and puts one BUFx4 clock buffer ahead of
+those registers on each of their leaf nets when the branch is short
+(9d8fec8, a remedy that the third design review round names). One step on
+234 leaf nets gave::
+
+   bank clock: 1 launch register delay buffers on 234 clock nets, least advance at ff 58.0 ps
+   bank clock at ss: least advance 83.9 ps at g_bank\[7\].u_bank/ram, launch registers 459.6 ps mean, bank 375.7 ps, register tree 433.8 ps mean
+   bank clock at ff: least advance 58.0 ps at g_bank\[7\].u_bank/ram, launch registers 317.5 ps mean, bank 259.5 ps, register tree 301.6 ps mean
+
+Against ``flow_j``, which padded the register tree with four buffers, the
+register tree mean is 301.6 ps at FF against 338.4 ps, and 433.8 ps at SS
+against 532.5 ps.

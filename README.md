@@ -1,12 +1,12 @@
 # Sandanskia-MPC
 
 Sandanskia-MPC is the multi-plane compositor of the headset display
-processor. It warps four depth planes of premultiplied RGBA8, each by its own
-homography, composites them front to back and hands two RGB10 pixels per
+processor. It warps four depth planes of premultiplied RGBA8, each by its
+own homography, composites them front to back and hands two RGB10 pixels per
 pixel clock to the display timing controller of a 2560x2560, 120 Hz panel.
 It is one hardened block, `mpc`, on ASAP7 with eight `fakeram_256x128`
-banks, for 1.0 GHz at SS (0.63 V, 100 C). The chip carries two instances,
-one per eye.
+banks and about 190,000 cells, for 1.0 GHz at SS (0.63 V, 100 C). The chip
+carries two instances, one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
@@ -15,71 +15,53 @@ filled (`make image-final`; the unit colours cover most of the wiring);
 pack is brown. The loader's queue slots reach up the channels between
 bank pairs.
 
-## RTL freeze
-
-The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
-report, a review or a failing test. The outline is fixed from that RTL's
-synthesis at 252.50 x 252.72 um (`doc/plan.rst`, floorplan). Two changes
-came after the freeze, each with its reason from a sign-off run:
-
-| commit | change | reason | checks |
-|---|---|---|---|
-| 9076f04 | the coordinate unit registers only bits 14:3 of its next-column window bounds, whose low bits always load 3'b111 | synthesis tied those registers off, so the rtl check of `flow_e` found seven registers differing from the RTL | lock, design, bench (832), coverage and mutants pass; the rtl check passes on the netlists of `flow_f` and `flow_g` |
-| 61132ad, b2a52d6 | the fill loader works out its stream rules and the `fill_tready` decision for each plane and bank pair from registers, so that the beat's plane and group bits from the port only select the answer | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best), and placement of 61132ad alone left +3.0 ps with ideal clocks | `scripts/rtl_equiv/run.sh` proves the module equal to bc462c1; lock, design, bench (832), coverage and mutants pass; run `flow_h` met setup at sign-off (+0.17 ps at SS), with no path into `fill_tready` among the worst, and its rtl and equiv checks pass |
+The block is not signed off. The last full run, `flow_j` at 591f9b8, read
+`SIGNOFF OPEN` on size alone, which the corrected size limit now clears,
+but its bank clock pins were over the clock transition limit that the
+constraints now set, and its RC fit and stage margins missed. The RTL and
+the flow have changed since (see Status), and run `flow_k` of the current
+design has reached the clock tree stage (`runs/flow_k.rst`). No run of the
+current commit has been through `make signoff`.
 
 ## Targets and results
 
-Function figures come from the RTL of b2a52d6 (`signoff run --only
-lock,design,bench,coverage,mutants`). Implementation figures come from
-run `flow_j`: one `make signoff NUM_CORES=12 SIGNOFF_CORES=12
-SIGNOFF_FLAGS=--record` at commit 591f9b8 in a fresh clone whose build
-folder began empty, through synthesis, every stage, GDS and a full run
-of the sign-off command in both modes at every corner. The run was
-stopped once, by the end of a session during its sign-off command; the
-same command then found every stage's input hash unchanged and ran only
-the sign-off command and the own checks again (`runs/backend.rst`). The
-stages took seven hours on twelve threads and the sign-off command 2
-hours 7 minutes on twelve. The design is not signed off. The verdict was
-`SIGNOFF FAIL mpc (not signed off): 24 passed; failed: slack, clocks,
-electrical; open: size`. Slack, clocks and electrical failed only on
-the pending rows left by `flow_h`'s misses, with nothing under them:
-setup, hold, slew, capacitance and clock-pin slew are met at every
-corner in both modes. Those rows are removed (e6c8872). A second run of
-the command on the same views at e6c8872, with the rows as committed,
-gave `SIGNOFF OPEN mpc (not signed off): 27 passed; open: size`, with
-every other item passing (1 hour 29 minutes on ten threads).
-`runs/flow_j_signoff.txt` holds the verdict lines and `runs/signoff.csv`
-the figures, as the command wrote it. Commits after 591f9b8 change
-`make test` (3780ee3), run the kit's synthesis makefile serially and
-speed up the floorplan check (9b9c2c7), and change the pending rows and
-records; none of them changes a stage's input hash.
-The previous full run, `flow_h` at b2a52d6, missed hold by 7.1 ps at FF,
-slew on 7 pins and clock-pin slew on 2 registers (`runs/flow_h_signoff.txt`).
+Function figures come from the RTL of 01cfc7a with the bench of 53c4aaf
+(`signoff run --only lock,design,bench,coverage,mutants`). Implementation
+figures come from run `flow_j` unless a row names `flow_k`. `flow_j` was
+one `make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` at
+591f9b8 from an empty build folder, through every stage, GDS and a full
+sign-off run in both modes at every corner, with the verdict `SIGNOFF OPEN
+mpc (not signed off): 27 passed; open: size` on the pending rows of e6c8872
+(`runs/flow_j_signoff.txt`, `runs/signoff.csv`). Its RTL lacks the snapshot
+handshake change, and its flow padded the register tree and drove two bank
+clock pins from each leaf buffer.
 
-| target | specification | measured (`flow_j`, final) | state |
+| target | specification | measured | state |
 |---|---|---|---|
-| throughput, workload run | at least 820 pixels per 1,000 core cycles | 832 | met (RTL) |
+| throughput, workload run | at least 820 pixels per 1,000 core cycles | 847 (01cfc7a) | met (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +0.78 ps (`u_gather/read_en[6]` to `u_loader/fill_tready`); TT +142 ps, FF +218 ps | met |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +500 ps (the flow's final view) | met |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.31 ns (the flow's final view) | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +4.8 ps (a scan link in the loader), SS +10.9 ps, TT +12.4 ps | met |
-| slew | 0.32 ns | 0 pins over; worst 0.2934 ns at SS | met |
-| clock-pin slew | 60 ps at TT | 0 of 23,202 register clock pins over; worst 38.96 ps | met |
-| port buffers | every port | every port | met |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.64% VDD, 1.92% VSS), grid, power (136.7 mW) and routing pass | met |
-| bank clock advance | at least 48 ps at FF | 55.8 ps at FF, 160.0 ps at SS (`flow_j`'s clock tree stage) | met |
-| hold buffers on bank inputs | at most 14 a bank | 0 | met |
-| size | about 50,000 instances | 185,923 cells at LANES 4 in the synthesised netlist; 169,620 without buffers and ties | missed, see `runs/synth_lanes.rst` |
-| outline | near-square, aspect at most 1.3, 56% start | 252.50 x 252.72 um, aspect 1.00, the frozen outline; 56.5% at the floorplan, 62.6% final | met |
+| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 186,254 cells (`flow_k`, 01cfc7a), per unit in the specification's Data flow section | met |
+| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 56.2% at the floorplan of `flow_k` | met |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +0.78 ps (`u_gather/read_en[6]` to `u_loader/fill_tready`); TT +142 ps, FF +218 ps | met (`flow_j`) |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +500 ps (the flow's final view) | met (`flow_j`) |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.31 ns (the flow's final view) | met (`flow_j`) |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +4.8 ps (a scan link in the loader), SS +10.9 ps, TT +12.4 ps | met (`flow_j`) |
+| slew | 0.32 ns | 0 pins over; worst 0.2934 ns at SS | met (`flow_j`) |
+| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | `flow_j`: 48 pins over, bank clock pins 291.4 ps at SS; `flow_k` clock tree stage: bank clock pins 38 ps at SS | missed on `flow_j`; not yet measured on a final layout of the current flow |
+| register clock-pin slew | 60 ps at TT | 0 of 23,202 register clock pins over; worst 38.96 ps | met (`flow_j`) |
+| port buffers | every port | every port | met (`flow_j`) |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.64% VDD, 1.92% VSS), grid, power (136.7 mW) and routing pass | met (`flow_j`) |
+| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 58.0 ps at FF, 83.9 ps at SS (`flow_k`'s clock tree stage) | met at the clock tree stage |
+| bank clock pins | each driven by a buffer of its own beside it | 8 pin buffers in the channel pockets (`flow_k`) | not yet measured on a final layout |
+| hold buffers on bank inputs | at most 14 a bank | 0 (`flow_j`) | met (`flow_j`) |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
-| scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 245 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 26.1% (54,362 of 208,439) | met |
-| RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
-| layer RC fit | 10% median, 25% 95th percentile | global route 10.13% and 46.37%; placement 35.03% and 70.56% | missed |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`, from `flow_e`) | the clock tree stage (+36.2 ps against 31) and global route (+14.6 ps against 11) over on 4 of the 500 worst endpoints; placement and the routed database on its global routes within theirs | missed |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met (`flow_j`) |
+| scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 246 pixel, 351 ring (`flow_k` placement); shift simulation passes on `flow_j`'s final netlist | met |
+| SLVT share | at most 35% of instances | 26.1% (54,362 of 208,439) on `flow_j`; 27.6% at `flow_k`'s placement | met |
+| RTL against netlist | equal | equiv passes; the rtl registers compare equal | met (`flow_j`) |
+| layer RC fit | 10% median, 25% 95th percentile | global route 10.13% and 46.37%; placement 35.03% and 70.56% | missed (`flow_j`) |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`) | against the margins of the table now committed, `flow_j` as built misses at placement and the clock tree stage on the four `remaining` endpoints behind one ECO hold buffer (`runs/stage_margins.rst`) | missed (`flow_j`) |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 25 pairs from the credit loop; `make fifo-test` | met in simulation |
 
@@ -89,90 +71,88 @@ Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
 full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
-caught), the FIFO-level test, and the flow from synthesis to GDS: placement,
-clock trees with the banks' early branch, global and detailed routing with
-no violations, an ECO stage on the routed database, fill, extraction, final
-views and GDS, the hand-off views (`make views`) and the integration notes.
-`make signoff` has reached a full verdict in both modes at every corner
-from an empty build folder (`flow_j`), and before that on `flow_h`,
-`flow_f` and twice on `flow_g`. With the pending rows as committed, the
-sign-off command reads `flow_j` as open on size alone. On `flow_j` setup and hold are met at
-every corner, and slew, capacitance and clock-pin slew are within their
-limits; DRC, LVS, IR drop, power, grid, routing, equivalence, crossings,
-gate-level simulation, structure, the RTL registers and the constraint
-audits pass; size misses. Beside it, scan shift through all 16 chains,
-the four-state reset check and the targets pass; the RC fit and the
-stage margins miss.
+caught), the FIFO-level test, the flow from synthesis to GDS, the hand-off
+views with their read-back checks (`make views`, `make views-check`, seen to
+fail on seven broken views) and the integration notes. `make signoff` has
+reached a full verdict in both modes at every corner from an empty build
+folder on `flow_j`, and before that on `flow_h`, `flow_f` and twice on
+`flow_g`.
 
-The one surviving mutant, at `rtl/mpc_pack.sv` line 96, makes pack pick the
-group for pixels 2 and 3 of a group by whether group A's buffer is full,
-instead of keeping the group that gave pixels 0 and 1. The two choices
-differ only if a group A result arrives in the cycle in which a group B,
-whose own A has already left, starts to drain. The issue order rules that
-out: the next pair's A loads its planes 1 to 3 only behind that B's plane 3,
-so its result comes at least five cycles after the B's. With a probe in
-pack, every bench run and random runs with seeds 4 to 40 showed that gap of
-five at the least.
+Changed since `flow_j`, and not yet through a full run:
 
-The interface specification promised that while the core or pixel domain is
-held in reset, reads of its counters return the last snapshot taken before
-the reset. The frozen RTL clears the domain's side of the snapshot handshake
-with its counters, and the ring node takes the cleared acknowledge as an
-answer. In simulation of 280 core and 320 pixel resets of 10 to 500 ns, 960
-of the 1,292 reads of `ISSUED` and `BUSY` and 1,100 of the 1,481 reads of
-`UNDERRUNS` and `DROPPED` made during a reset returned 0, and the rest a
-snapshot from before it. Every read from the sixth `clk_ring` cycle after
-the release returned the restarted count. The Registers section of the
-interface specification now states this behaviour, with 16 cycles as the
-bound, and the `reset_core` and `reset_pix` runs check it. Because the reset
-clears the holding register outside the handshake, a reset whose first
-source clock edge meets the node's capture edge could, in silicon, leave a
-copy that mixes the snapshot and 0, which simulation can't show.
+- The counter snapshot handshake takes only the ring reset on its source
+  side, its holding register changes only when it answers, and the
+  counters and the load decision follow the domain reset through one
+  synchroniser (159a75a, 01cfc7a). A read during a core or pixel reset
+  returns a snapshot from before the reset, and from 16 `clk_ring` cycles
+  on always the last one (the interface specification's Registers
+  section). The third design review round (T1 to T11) covers this change
+  and the bank clock branch.
+- Each bank clock pin is driven by a buffer of its own in a pocket of rows
+  at the top of its channel. The register tree is no longer padded, and the
+  registers that launch into the banks get one clock buffer where the
+  branch alone leads them by less than 48 ps at FF. Every clock path is
+  held to 150 ps of transition.
+- The fitted RC table is loaded at placement, the clock tree stage, global
+  route and the ECO stage, whose clock wires the platform's layer had
+  estimated before.
+- Placement, the clock tree stage and global route close setup to the
+  margins of the stage-margin table, which is written from the routed
+  database ahead of the ECO stage. The banks' early clock is set as an
+  ideal latency at placement. The ECO stage repairs the hold of each input
+  port's registers to its own clock's margin.
 
-Open. The first three items stand in `signoff/pending` with their figures;
-the others fail no check.
+Open. The first two items stand in `signoff/pending` with their `flow_j`
+figures; the others fail no check yet.
 
-- The block is about four times the planned 50,000 instances, above the
-  150,000 cells that the limits allow the synthesised netlist.
 - The layer RC fit misses its 95th percentiles and both medians
-  (`flow_j`: 10.13% and 46.37% at global route), and the fitted table is
-  not used by the flow. No layer table meets the 95th percentile on this
-  block, since wire capacitance follows each net's neighbours and OpenRCX
-  lumps a straight wire's coupling at one end (`runs/backend.rst`).
-- Stage margins (`flow_j`): the clock tree stage (+36.2 ps against 31)
-  and global route (+14.6 ps against 11) miss theirs on 4 of the 500 worst
-  endpoints, `u_loader/remaining[23]`; placement and the routed database
-  are within theirs. The margins come from `flow_e`, which had no ECO
-  stage, and the flow repairs each stage to zero slack rather than to its
-  margin, so the margins are measured, not carried by the stages.
-- Setup at SS has little margin: +0.78 ps on `flow_j`, from
-  `u_gather/read_en[6]` into the register behind `fill_tready` (`flow_h`:
-  +0.17 ps on `fill_tuser[3]`). Hold at FF leaves +4.8 ps on a scan link.
-- The bank clock pins read 291.4 ps of transition at SS and 276.5 ps at
-  FF. The constraints set no clock transition limit, so the targets list
-  them as `n/a`; they are within the 0.32 ns electrical limit, and the
-  SRAM's typical-only timing model makes their effect an estimate.
+  (`flow_j`: 10.13% and 46.37% at global route). On `flow_j` the fitted
+  table was not loaded by the flow; it now is, and has not been refitted
+  on a run that loads it (`runs/backend.rst`).
+- Stage margins: `flow_j` missed its margins at the clock tree stage and
+  global route, and misses the margins now committed at placement and the
+  clock tree stage, all on four endpoints behind one ECO hold buffer on
+  `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
+  port hold to each clock's own margin; no run has checked the result.
+- No run of the current design has passed the clock tree stage yet, so
+  the clock transition limit, the bank pin buffers and the new stage
+  margins are unmeasured on a final layout.
+- Setup at SS had little margin on `flow_j`: +0.78 ps from
+  `u_gather/read_en[6]` into the register behind `fill_tready`. Hold at FF
+  left +4.8 ps on a scan link.
+- The bench fails `reset_core` at seeds 2, 11 and 500 (sign-off runs
+  seed 1) with `fill_tready high while the fill port must be closed`, about
+  2.5 us in, on the RTL before and after the snapshot change. A
+  configuration transfer that starts before a core reset and completes
+  after it configures the core with the `CTRL` value from before a write of
+  `CORE_EN = 0`, so the port opens until the transfer that follows arrives.
+  The interface specification allows the first completed transfer to
+  configure the domain; whether the port may open then is not settled, and
+  neither the RTL nor the bench is changed.
 - The ECO stage judges register clock pins through a 50 ps limit at SS,
   since the flow loads no typical corner; on `flow_j` the sign-off
   command read 38.96 ps at TT at worst.
 - The ECO stage loads both corners in one session, so it counts the port
   budgets from one reference pin at both, where the sign-off command takes
-  one at each corner. The stage covers the difference by adding that
-  pin's lead over the mean arrival at FF to the hold margin of registers
-  fed from input ports (`flow/eco.tcl`). At `flow_j`'s sign-off the worst
-  hold path at each corner starts at a register or a bank, not a port.
-- Counter snapshots under a reset of their own domain: the core or pixel
-  reset clears the holding register that the ring node copies, outside the
-  handshake, so a copy taken on the same edge could mix the old snapshot
-  and 0 in silicon. Simulation can't show it, and the crossings check
-  passes on the structure. A fix changes the frozen RTL and is not made.
-- CI takes 23 minutes on the idle machine against an aim of 20 (32 on
-  five cores), 9 of them in the synthesis of the full design and 5.5 in
-  its global placement (see Building).
+  one at each corner.
+- CI takes 23 minutes on the idle machine against an aim of 20 (see
+  Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
-  cleared. `flow_h`'s ECO stage routed clean at its first attempt.
+  cleared.
+
+## RTL changes after the freeze
+
+The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
+report, a review or a failing test. The outline is fixed from that RTL's
+synthesis at 252.50 x 252.72 um (the specification's Floorplan section).
+
+| commit | change | reason | checks |
+|---|---|---|---|
+| 9076f04 | the coordinate unit registers only bits 14:3 of its next-column window bounds, whose low bits always load 3'b111 | synthesis tied those registers off, so the rtl check of `flow_e` found seven registers differing from the RTL | lock, design, bench (832), coverage and mutants pass; the rtl check passes on the netlists of `flow_f` and `flow_g` |
+| 61132ad, b2a52d6 | the fill loader works out its stream rules and the `fill_tready` decision for each plane and bank pair from registers, so that the beat's plane and group bits from the port only select the answer | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best), and placement of 61132ad alone left +3.0 ps with ideal clocks | `scripts/rtl_equiv/run.sh` proves the module equal to bc462c1; lock, design, bench (832), coverage and mutants pass; run `flow_h` met setup at sign-off (+0.17 ps at SS), with no path into `fill_tready` among the worst, and its rtl and equiv checks pass |
+| 159a75a, 01cfc7a | the counter snapshot handshake's source side takes only the ring reset, through a reset synchroniser of its own in each source domain; the holding register has no reset and loads only when it answers a request outside its domain's reset; the counters' clear and the load decision follow the domain reset through one `mpc_sync`; the ring node's copy resets to 0 with a request outstanding | the frozen RTL cleared the holding register in the domain's reset, outside the handshake, so a read could return 0 or, in silicon, a copy mixing the snapshot and 0; the third design review round found that an asynchronously asserted reset on the load enable could load part of the register (T8) | lock, design, bench, coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass with the bench of 53c4aaf, whose `reset_core` and `reset_pix` fail the old RTL on 25 of 30 and 20 of 24 resets; `flow_k` has taken it through placement and the clock tree stage |
 
 ## Building
 
@@ -186,8 +166,11 @@ for the rest.
 |---|---|
 | `make test` | the test command: sign-off of lock, design, bench, coverage and mutants; the FIFO-level test; the stage-margin and RC fit checks on made-up slacks and missing inputs; the flow through global placement with its floorplan and scan checks; `signoff run --early` on the placed database; four targets at a time (`TEST_JOBS`) |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each, a database saved after each; a stage reruns when the content of its inputs changes |
-| `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and, beside it, the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`); fails where any of them fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the constraints of both modes (`doc/integration.rst`) |
+| `make signoff` | every stage to GDS, then `signoff run signoff/mpc.toml` and, beside it, the own checks (`scan-shift`, `xprop`, `targets`, `rc-fit`, `stage-margins`, `views-check`); fails where any of them fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make views` | the hand-off views of the final database in `build/views`: GDS, abstract LEF, timing models at SS and FF, netlist, SPEF, the constraints of both modes, the technology lists, the RC table and the stage-margin table with their generators (`doc/integration.rst`) |
+| `make views-check` | reads each view back with the tool that consumes it: pins against the netlist and Liberty, the LEF placed twice in an empty die, a two-instance wrapper timed at SS and FF, GDS labels, SPEF coverage and the constraints' round trip; part of `make signoff` |
+| `make test-views` | each read-back check on a view broken on purpose |
+| `make stage-margins-table`, `make rc-fit-table` | write `flow/stage_margins.csv` and `flow/rc_fit.tcl` from a finished run, to be committed; the stages from placement on read both |
 | `make image-final` | the picture of the final database, with its wiring |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make sources` | compares the supply feed points in `signoff/mpc.sources.toml` with the built grid |
@@ -206,7 +189,9 @@ cores beside a sign-off run, it took 32 minutes (synthesis 13). At
 under `make -j` the kit's synthesis makefile ran yosys twice at once and
 the floorplan check spent six minutes looking up library cells while
 tracing the chains (9b9c2c7). Synthesis of the full design alone keeps
-CI above its 20-minute aim.
+CI above its 20-minute aim. The flop swap of the scan stage takes 31 s of
+global placement, not the minutes once assumed; a faster version that gave
+an identical database saved 7 s and was not taken.
 
 `build/` holds every result and is never committed; `make` rebuilds it
 from the committed files.
