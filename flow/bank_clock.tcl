@@ -186,10 +186,21 @@ while {$advance < $bank_advance_min && $launch_delay < 2} {
   foreach pin [lsort -unique [concat {*}[dict values $::launch_pins]]] {
     dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
   }
+  # each buffer goes at the centre of its registers, since the tool's own choice left some 100 um from them
   set count 0
   dict for {net pins} $nets {
     set name bank_launch_delay_${launch_delay}_$count
-    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $bank_launch_buffer -buffer_name $name -net_name ${name}_net
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set centre [list [expr {[tcl::mathfunc::min {*}$xs] / 2.0 / $dbu + [tcl::mathfunc::max {*}$xs] / 2.0 / $dbu}] \
+      [expr {[tcl::mathfunc::min {*}$ys] / 2.0 / $dbu + [tcl::mathfunc::max {*}$ys] / 2.0 / $dbu}]]
+    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $bank_launch_buffer -buffer_name $name -net_name ${name}_net \
+      -location $centre
     [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
     incr count
   }

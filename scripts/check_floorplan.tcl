@@ -15,8 +15,9 @@ read_db $::env(MPC_CHECK_ODB)
 set_design_rules
 
 # a globally placed database is legalised in this session only, ahead of the keep-out and legality checks
+# as in the flow, cells that global placement leaves in a channel are fetched from beyond the default 100 rows
 if {[info exists ::env(MPC_CHECK_LEGALISE)]} {
-  detailed_placement
+  detailed_placement -max_displacement $legalise_displacement
 }
 
 judge constraints [expr {![catch read_constraints message]}] [expr {[info exists message] && $message ne "" ? $message : "$sdc_file read with no warnings"}]
