@@ -32,12 +32,21 @@ proc wire_caps {worst} {
 }
 set caps [dict create extracted [wire_caps $worst]]
 
+load_global_routes
 source $table_path
 
 set estimated {}
 foreach {source flag} {global_route -global_routing placement -placement} {
   estimate_parasitics $flag
   set ratios [delay_ratios $worst]
+  set unreached [unreached_nets $worst]
+  if {[llength $unreached]} {
+    puts [format "FAIL  %s_loads: %d of the %d nets have a load that the estimate does not reach, such as %s" \
+      $source [llength $unreached] $net_count [join [lmap net [lrange $unreached 0 4] {get_full_name $net}] ", "]]
+    incr failures
+  } else {
+    puts [format "pass  %s_loads: the estimate reaches every load of the %d nets" $source $net_count]
+  }
   dict set estimated $source $ratios
   dict set caps $source [wire_caps $worst]
   set errors [lmap ratio $ratios {expr {100.0 * abs($ratio - 1)}}]

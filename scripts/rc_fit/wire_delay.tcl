@@ -24,6 +24,38 @@ proc read_extracted {} {
   read_spef -corner ss $spef
 }
 
+# the detailed router's access points move the global router's pins off the gcells that the saved guides cover,
+# so the routes are loaded without them (flow_j: 406 of the 1000 worst nets had loads that the estimate missed)
+proc load_global_routes {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  if {![grt::have_routes]} {
+    error "rc_fit: $::env(MPC_RC_ODB) carries no global routes"
+  }
+}
+
+# estimated nets with a load that their parasitics do not reach, which sta gives no elmore delay
+proc unreached_nets {items} {
+  set unreached {}
+  foreach item $items {
+    lassign $item net db_net driver
+    foreach load [sta::net_load_pins $net] {
+      if {[sta::find_elmore $driver $load rise max] <= 0} {
+        lappend unreached $net
+        break
+      }
+    }
+  }
+  return $unreached
+}
+
 # nets with one driver and a load
 proc timed_nets {} {
   set nets {}

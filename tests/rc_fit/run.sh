@@ -28,3 +28,11 @@ for input in table database parasitics; do
   grep -q "rc_fit: cannot read $missing" "$work/$input.log" || { tail -n 5 "$work/$input.log"; echo "rc fit: the missing $input was not named"; exit 1; }
 done
 echo "rc fit: a missing table, database or parasitics file fails the check"
+
+# a net whose parasitics leave a load unconnected is named, and a connected one is not
+if ! openroad -no_init -exit tests/rc_fit/unreached.tcl > "$work/unreached.log" 2>&1; then
+  tail -n 5 "$work/unreached.log"
+  echo "rc fit: the unreached load was not found"
+  exit 1
+fi
+echo "rc fit: an estimate that misses a load is named"
