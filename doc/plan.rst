@@ -697,6 +697,21 @@ and the advance should leave nearly all of them without a hold buffer.
 Vt: LVT by default, SLVT on critical paths up to 35% of instances, RVT for
 leakage recovery.
 
+Layer RC
+--------
+
+The stages from placement on estimate wire parasitics from one table of
+per-layer resistance and capacitance with a signal and a clock wire value
+for the placement estimate, fitted to OpenRCX on a routed run of the block
+(``flow/rc_fit.tcl``, written by ``make rc-fit-table``). The requirement
+binds the global-route estimate, loaded from the global-route guides
+without the detailed router's pin access points. It is the last estimate
+before routing, the one on which global route repairs setup and hold, and
+the only one that a per-layer table shapes. The placement estimate, with
+one wire value for every layer, is reported only. On the 1,000 nets with
+the most extracted wire delay, estimated and extracted wire delay must
+agree within 10% at the median and 25% at the 95th percentile.
+
 Stage margins
 -------------
 

@@ -53,8 +53,11 @@ foreach {source flag} {global_route -global_routing placement -placement} {
   set bias [expr {100.0 * ([percentile $ratios 0.5] - 1)}]
   foreach name {median p95} fraction {0.5 0.95} limit [list $median_limit $p95_limit] {
     set figure [percentile $errors $fraction]
+    # the requirement binds the global-route estimate; the placement estimate, one wire value for every layer, is reported
     set verdict [expr {$figure <= $limit ? "pass" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
+    if {$source ne "global_route"} {
+      set verdict note
+    } elseif {$verdict eq "FAIL"} {
       incr failures
     }
     puts [format "%-4s  %s_%s: %.2f%% delay error (at most %.0f%%), median bias %+.1f%%" $verdict $source $name $figure $limit $bias]

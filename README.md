@@ -105,10 +105,15 @@ Changed since `flow_j`, and not yet through a full run:
 Open. The first two items stand in `signoff/pending` with their `flow_j`
 figures; the others fail no check yet.
 
-- The layer RC fit misses its 95th percentiles and both medians
-  (`flow_j`: 10.13% and 46.37% at global route). On `flow_j` the fitted
-  table was not loaded by the flow; it now is, and has not been refitted
-  on a run that loads it (`runs/backend.rst`).
+- The layer RC fit misses at global route, the estimate that the
+  requirement binds (`flow_j`: 10.13% and 46.37%; 10.73% and 35.66% with
+  a table written by the current generator and checked on the same
+  database). Four attempts at the cause leave long single-load M5 and M6
+  wires, whose coupling OpenRCX puts at the far node, against
+  resistance-bound scan-enable and clock nets, which no one value per
+  layer can serve together (`runs/rc_fit.rst`). The placement estimate is
+  reported only. On `flow_j` the fitted table was not loaded by the flow;
+  it now is, and has not been refitted on a run that loads it.
 - Stage margins: `flow_j` missed its margins at the clock tree stage and
   global route, and misses the margins now committed at placement and the
   clock tree stage, all on four endpoints behind one ECO hold buffer on
