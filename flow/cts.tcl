@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none
 detailed_placement -max_displacement $legalise_displacement
 
+# the tree builder left leaves up to 126 um from their parents on flow_k, whose transition the fitted clock wire values put
+# at 300 ps against the 150 ps limit, so every longer clock wire gets repeaters before the bank branch goes in
+set clock_wire_length 60
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
+detailed_placement -max_displacement $legalise_displacement
+
 source $flow_dir/bank_clock.tcl
 
 # port budgets count from the built tree
@@ -47,6 +54,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_bank_advance
+puts "clock tree: [sta::max_slew_violation_count] pins over their transition limit at the end of the stage"
 report_clock_slack $out_dir/5_1_cts.rpt
 report_design_area
 global_connect

@@ -120,3 +120,51 @@ those registers on each of their leaf nets when the branch is short
 Against ``flow_j``, which padded the register tree with four buffers, the
 register tree mean is 301.6 ps at FF against 338.4 ps, and 433.8 ps at SS
 against 532.5 ps.
+
+The first launch delay buffers were left where ``insert_buffer`` put them,
+one of them 100 um from its registers. Each now goes at the centre of its
+registers (8b1a770); the advance did not change (58.1 ps at FF, 84.0 ps at
+SS).
+
+Clock tree stage
+----------------
+
+The stage took 18 minutes at ten threads (38 on ``flow_j`` at twelve).
+Setup at SS closed to +22.5 ps against the stage's 26 ps margin. Hold
+repair found 5,128 endpoints under its 5 ps margin and inserted 4,878 hold
+buffers (``flow_j``: 4,286 and 2,962)::
+
+   [INFO RSZ-0046] Found 5128 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4878 hold buffers.
+   clk_core setup: wns 22.454483 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns -45.554367 ps, tns -1896.9 ps, 116 failing endpoints
+
+The stage ends with 116 hold misses at FF, as far as -45.6 ps. The worst
+run between loader queue slots in the strip of rows west of bank 0, whose
+leaf buffer ``clkbuf_leaf_345_clk_core_regs`` sits 126 um from its parent
+and reaches the capturing slot 139 ps after the launching one. That wire
+is estimated with the fitted clock value of 40 ohm/um. Global route
+repairs hold again on its own estimates; the leaf's long parent wire is
+left as it is in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flow_j``
+     - ``flow_k``
+   * - register tree mean at SS, FF (ps)
+     - 532.5, 338.4
+     - 433.8, 301.6
+   * - least bank advance at SS, FF (ps)
+     - 160.0, 55.8 (against the register mean)
+     - 84.0, 58.1 (against the launch registers)
+   * - bank clock pin transition at SS (ps)
+     - 291.4 (final)
+     - 38 (clock tree stage)
+   * - hold buffers of the stage
+     - 2,962
+     - 4,878
+   * - setup WNS at SS after the stage (ps)
+     - +0.04
+     - +22.5
