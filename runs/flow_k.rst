@@ -129,10 +129,10 @@ SS).
 Clock tree stage
 ----------------
 
-The stage took 18 minutes at ten threads (38 on ``flow_j`` at twelve).
-Setup at SS closed to +22.5 ps against the stage's 26 ps margin. Hold
-repair found 5,128 endpoints under its 5 ps margin and inserted 4,878 hold
-buffers (``flow_j``: 4,286 and 2,962)::
+The first tree took 18 minutes at ten threads (38 on ``flow_j`` at
+twelve). Setup at SS closed to +22.5 ps against the stage's 26 ps margin.
+Hold repair found 5,128 endpoints under its 5 ps margin and inserted 4,878
+hold buffers (``flow_j``: 4,286 and 2,962)::
 
    [INFO RSZ-0046] Found 5128 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 4878 hold buffers.
@@ -143,28 +143,62 @@ The stage ends with 116 hold misses at FF, as far as -45.6 ps. The worst
 run between loader queue slots in the strip of rows west of bank 0, whose
 leaf buffer ``clkbuf_leaf_345_clk_core_regs`` sits 126 um from its parent
 and reaches the capturing slot 139 ps after the launching one. That wire
-is estimated with the fitted clock value of 40 ohm/um. Global route
-repairs hold again on its own estimates; the leaf's long parent wire is
-left as it is in this run.
+is estimated with the fitted clock value of 40 ohm/um, which is about
+twice the M5 value that the clock tree stage of ``flow_j`` used.
+
+Timed on its own placement estimate with the fitted clock wire values, that
+tree had 152 pin transitions over the 150 ps limit at SS (one
+clock-slew count per pin and edge), the worst 302.3 ps at the input of that
+leaf, and six on ``clk_pix`` up to 147.2 ps at SS and 156.4 ps at FF.
+Clock wires longer than 60 um now get repeaters right after the tree is
+built, ahead of the bank branch (ec21243). The stage again::
+
+   [INFO RSZ-0047] Found 24 long wires.
+   [INFO RSZ-0048] Inserted 39 buffers in 24 nets.
+   bank clock: branch built, least advance at ff 38.4 ps
+   bank clock: 1 launch register delay buffers on 235 clock nets, least advance at ff 56.0 ps
+   bank clock at ss: least advance 101.3 ps at g_bank\[7\].u_bank/ram, launch registers 470.0 ps mean, bank 368.7 ps, register tree 443.3 ps mean
+   bank clock at ff: least advance 56.0 ps at g_bank\[7\].u_bank/ram, launch registers 312.9 ps mean, bank 257.0 ps, register tree 295.1 ps mean
+   [INFO RSZ-0046] Found 4644 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4478 hold buffers.
+   clock tree: 10 pins over their transition limit at the end of the stage
+   clk_core setup: wns 22.037594 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns -7.092465 ps, tns -74.9 ps, 15 failing endpoints
+
+The clock-slew target on that database, with the same estimate, read
+``clk_pix`` and ``clk_ring`` within the limit and 35 pin transitions of
+``clk_core`` over it, the worst 156.7 ps at SS and 166.7 ps at FF at the
+input of a leaf under the coordinate unit's ``launch_gclk`` gate. The next
+run shortens the longest clock wire to 50 um.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``flow_j``
-     - ``flow_k``
+     - ``flow_k``, first tree
+     - ``flow_k``, repeated long wires
    * - register tree mean at SS, FF (ps)
      - 532.5, 338.4
      - 433.8, 301.6
+     - 443.3, 295.1
    * - least bank advance at SS, FF (ps)
      - 160.0, 55.8 (against the register mean)
-     - 84.0, 58.1 (against the launch registers)
-   * - bank clock pin transition at SS (ps)
-     - 291.4 (final)
-     - 38 (clock tree stage)
+     - 84.0, 58.1
+     - 101.3, 56.0
    * - hold buffers of the stage
      - 2,962
      - 4,878
+     - 4,478
    * - setup WNS at SS after the stage (ps)
      - +0.04
      - +22.5
+     - +22.0
+   * - hold WNS at FF after the stage (ps)
+     - -4.4
+     - -45.6
+     - -7.1
+   * - stage time
+     - 38 min, twelve threads
+     - 18 min, ten threads
+     - 19 min, ten threads

@@ -468,6 +468,22 @@ the banks.
      - 0
      - 0 (drc passes)
      - 27,143
+   * - ``flow_k``, 01cfc7a to 9d8fec8
+     - placement of the snapshot RTL, pockets at the channel tops, setup closed to the table's 98 ps margin with the bank pins 80 ps early
+     - +45.5
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     -
+   * - ``flow_k``, 8b1a770
+     - clock tree stage with a pin buffer at each bank clock pin and the launch registers' clock buffer: 58.1 ps of advance at FF; 152 clock tree pins over 150 ps at SS
+     - +22.5
+     - 0
+     - -45.6
+     -
+     - not routed
+     - 27,294
 
 Records
 -------
@@ -478,3 +494,6 @@ Records
    place_lanes4
    place_flow
    backend
+   stage_margins
+   rc_fit
+   flow_k
