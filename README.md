@@ -20,7 +20,7 @@ The block is not signed off. The last full run, `flow_j` at 591f9b8, read
 but its bank clock pins were over the clock transition limit that the
 constraints now set, and its RC fit and stage margins missed. The RTL and
 the flow have changed since (see Status), and run `flow_k` of the current
-design has reached the clock tree stage (`runs/flow_k.rst`). No run of the
+design has passed the clock tree stage (`runs/flow_k.rst`). No run of the
 current commit has been through `make signoff`.
 
 ## Targets and results
@@ -48,11 +48,11 @@ clock pins from each leaf buffer.
 | clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.31 ns (the flow's final view) | met (`flow_j`) |
 | hold, 10 ps, SS, TT and FF, both modes | no violation | FF +4.8 ps (a scan link in the loader), SS +10.9 ps, TT +12.4 ps | met (`flow_j`) |
 | slew | 0.32 ns | 0 pins over; worst 0.2934 ns at SS | met (`flow_j`) |
-| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | `flow_j`: 48 pins over, bank clock pins 291.4 ps at SS; `flow_k` clock tree stage: bank clock pins 38 ps at SS | missed on `flow_j`; not yet measured on a final layout of the current flow |
+| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | `flow_j` final: 48 pin transitions over, bank clock pins 291.4 ps at SS; `flow_k` clock tree stage on its estimate: bank clock pins 38 ps, 35 `clk_core` pin transitions over, worst 156.7 ps at SS and 166.7 ps at FF at a leaf input | missed on both; not yet measured on a final layout of the current flow |
 | register clock-pin slew | 60 ps at TT | 0 of 23,202 register clock pins over; worst 38.96 ps | met (`flow_j`) |
 | port buffers | every port | every port | met (`flow_j`) |
 | DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.64% VDD, 1.92% VSS), grid, power (136.7 mW) and routing pass | met (`flow_j`) |
-| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 58.0 ps at FF, 83.9 ps at SS (`flow_k`'s clock tree stage) | met at the clock tree stage |
+| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 56.0 ps at FF, 101.3 ps at SS (`flow_k`'s clock tree stage) | met at the clock tree stage |
 | bank clock pins | each driven by a buffer of its own beside it | 8 pin buffers in the channel pockets (`flow_k`) | not yet measured on a final layout |
 | hold buffers on bank inputs | at most 14 a bank | 0 (`flow_j`) | met (`flow_j`) |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
@@ -119,9 +119,13 @@ figures; the others fail no check yet.
   clock tree stage, all on four endpoints behind one ECO hold buffer on
   `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
   port hold to each clock's own margin; no run has checked the result.
-- No run of the current design has passed the clock tree stage yet, so
-  the clock transition limit, the bank pin buffers and the new stage
-  margins are unmeasured on a final layout.
+- Run `flow_k` of the current design has passed the clock tree stage
+  only: its tree, on the stage's own estimate, still has 35 `clk_core`
+  pin transitions over the 150 ps limit (worst 156.7 ps at SS, at a leaf
+  input behind the coordinate unit's `launch_gclk` gate), and the stage
+  inserts 4,478 hold buffers against `flow_j`'s 2,962. The clock
+  transition limit, the bank pin buffers and the new stage margins are
+  unmeasured on a final layout.
 - Setup at SS had little margin on `flow_j`: +0.78 ps from
   `u_gather/read_en[6]` into the register behind `fill_tready`. Hold at FF
   left +4.8 ps on a scan link.
