@@ -27,7 +27,8 @@ detailed_placement -max_displacement $legalise_displacement
 
 # the tree builder left leaves up to 126 um from their parents on flow_k, whose transition the fitted clock wire values put
 # at 300 ps against the 150 ps limit, so every longer clock wire gets repeaters before the bank branch goes in
-set clock_wire_length 60
+# (at 60 um a leaf input behind a clock gate still read 156.7 ps at SS)
+set clock_wire_length 50
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement -max_displacement $legalise_displacement
@@ -43,7 +44,10 @@ report_bank_advance
 repair_design
 repair_timing -setup -setup_margin [stage_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
 # hold repair keeps setup: allowed to break it, flow_f's put a buffer on the fill_tuser[2] port net that left a 40 ps setup miss at sign-off
-repair_timing -hold -hold_margin $hold_margin
+# hold is repaired here to the margin that global route repairs to, since there each buffer costs about ten times as much
+# (flow_k: 4,644 endpoints in 3 minutes here, then 3,613 more between 5 and 10 ps in 39 minutes at global route)
+set cts_hold_margin 10
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass

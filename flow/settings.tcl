@@ -47,15 +47,11 @@ set plain_flop DFFHQN
 # placement repair
 # setup repair is capped, since paths that miss by most of a cycle are not closed by sizing and buffering
 set setup_repair_iterations 400
-# setup margin that each stage closes to, for what the later stages lose on its endpoints
-set stage_setup_margin {place 60 cts 35 global_route 15}
 # with ideal clocks the banks' pins are set ahead by the advance that the early branch is planned to give at ss
 set bank_advance_ss_plan 80
 
 # clock tree
-set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set hold_margin 5
 
 # bank clock branch
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
@@ -65,6 +61,7 @@ set bank_clock_row_step 0.27
 set bank_advance_min 48
 set bank_advance_margin 4
 set bank_padding_step_estimate 10
+set bank_clock_repeater_distance 60
 
 # global route
 set routing_adjustment 0.25
@@ -81,4 +78,4 @@ foreach vt {L R SL} {
 
 # eco
 set eco_setup_iterations 200
-set bank_clock_repeater_distance 60
+set hold_margin 5
