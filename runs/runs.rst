@@ -484,6 +484,22 @@ the banks.
      -
      - not routed
      - 27,294
+   * - ``flow_k``, ec21243
+     - clock tree stage again, clock wires over 60 um repeated: 56.0 ps of advance at FF, 4,478 hold buffers
+     - +22.0
+     - 0
+     - -7.1
+     -
+     - not routed
+     -
+   * - ``flow_k``, e29b9ca
+     - global route: 3,338 hold buffers in 39 minutes of hold repair
+     - +14.6
+     - 0
+     - +8.8
+     - 0
+     - not routed
+     - 27,495
 
 Records
 -------
