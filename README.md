@@ -20,7 +20,9 @@ The block is not signed off. The last full run, `flow_j` at 591f9b8, read
 but its bank clock pins were over the clock transition limit that the
 constraints now set, and its RC fit and stage margins missed. The RTL and
 the flow have changed since (see Status), and run `flow_k` of the current
-design has passed the clock tree stage (`runs/flow_k.rst`). No run of the
+design has passed global route with no overflow, setup +14.6 ps and
+hold +8.8 ps on its own estimates (`runs/flow_k.rst`); its detailed
+route was still running when this commit was made. No run of the
 current commit has been through `make signoff`.
 
 ## Targets and results
@@ -119,8 +121,8 @@ figures; the others fail no check yet.
   clock tree stage, all on four endpoints behind one ECO hold buffer on
   `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
   port hold to each clock's own margin; no run has checked the result.
-- Run `flow_k` of the current design has passed the clock tree stage
-  only: its tree, on the stage's own estimate, still has 35 `clk_core`
+- Run `flow_k` of the current design has passed global route only: its
+  tree, on the stage's own estimate, still has 35 `clk_core`
   pin transitions over the 150 ps limit (worst 156.7 ps at SS, at a leaf
   input behind the coordinate unit's `launch_gclk` gate), and the stage
   inserts 4,478 hold buffers against `flow_j`'s 2,962. The clock
@@ -144,6 +146,15 @@ figures; the others fail no check yet.
 - The ECO stage loads both corners in one session, so it counts the port
   budgets from one reference pin at both, where the sign-off command takes
   one at each corner.
+- Run time: `flow_j`'s `make signoff` took about seven hours of stages
+  and two of sign-off on twelve threads. `flow_k`'s stages through global
+  route took 1 hour 45 minutes at ten threads (synthesis 9 minutes,
+  floorplan and grid 5, global placement 6, placement 6, clock tree 19,
+  global route 48, of which 39 in hold repair), against about 2 hours 40
+  on `flow_j`. The clock tree stage now repairs hold to global route's
+  margin, which should take most of that hold repair off global route;
+  detailed route and the ECO stage are not yet timed on the current flow,
+  so a release run within six hours is not shown.
 - CI takes 23 minutes on the idle machine against an aim of 20 (see
   Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
