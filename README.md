@@ -73,7 +73,8 @@ Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
 full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
-caught), the FIFO-level test, the flow from synthesis to GDS, the hand-off
+caught), the FIFO-level test, the flow from synthesis to GDS (through
+every stage last on `flow_j`), the hand-off
 views with their read-back checks (`make views`, `make views-check`, seen to
 fail on seven broken views) and the integration notes. `make signoff` has
 reached a full verdict in both modes at every corner from an empty build
@@ -103,6 +104,9 @@ Changed since `flow_j`, and not yet through a full run:
   database ahead of the ECO stage. The banks' early clock is set as an
   ideal latency at placement. The ECO stage repairs the hold of each input
   port's registers to its own clock's margin.
+- The clock tree stage repeats clock wires over 50 um and repairs hold to
+  global route's 10 ps margin (324c365, after `flow_k`'s clock tree stage
+  and not yet run).
 
 Open. The first two items stand in `signoff/pending` with their `flow_j`
 figures; the others fail no check yet.
