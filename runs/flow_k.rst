@@ -225,3 +225,12 @@ route is left with what its own estimate changes. That change and the
 50 um limit on clock wires have not run yet. Detailed route, the ECO stage
 and the final views of this run were started at 22:01 with ``make gds
 NUM_CORES=12`` on e29b9ca's stage inputs.
+
+The targets script on the global-route database, ahead of routing, read
+every bank clock pin driven by its own buffer, at most 2.7 um away, and no
+hold buffer on a bank input (1,636 buffers of synthesis and electrical
+repair sit on those inputs). On a copy with ``g_bank[0]``'s clock pin moved
+onto its neighbour's pin buffer, the same script failed::
+
+   pass  bank_clock_buffers: every bank clock pin driven by its own buffer, at most 2.7 um away (limit 5 um)
+   FAIL  bank_clock_buffers: 2 bank clock pins without a buffer of their own within 5 um: g_bank\[0\].u_bank/ram/clk (1 drivers, 2 sinks); g_bank\[1\].u_bank/ram/clk (1 drivers, 2 sinks)
