@@ -55,8 +55,8 @@ clock pins from each leaf buffer.
 | port buffers | every port | every port | met (`flow_j`) |
 | DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.64% VDD, 1.92% VSS), grid, power (136.7 mW) and routing pass | met (`flow_j`) |
 | bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 56.0 ps at FF, 101.3 ps at SS (`flow_k`'s clock tree stage) | met at the clock tree stage |
-| bank clock pins | each driven by a buffer of its own beside it | 8 pin buffers in the channel pockets (`flow_k`) | not yet measured on a final layout |
-| hold buffers on bank inputs | at most 14 a bank | 0 (`flow_j`) | met (`flow_j`) |
+| bank clock pins | each driven by a buffer of its own beside it | every pin, at most 2.7 um from its buffer (`flow_k`'s global-route database) | met before routing; not yet measured on a final layout |
+| hold buffers on bank inputs | at most 14 a bank | 0 (`flow_j`; also 0 on `flow_k`'s global-route database) | met (`flow_j`) |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met (`flow_j`) |
 | scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 246 pixel, 351 ring (`flow_k` placement); shift simulation passes on `flow_j`'s final netlist | met |
@@ -212,8 +212,9 @@ cores beside a sign-off run, it took 32 minutes (synthesis 13). At
 3780ee3 it had taken 54 minutes, since
 under `make -j` the kit's synthesis makefile ran yosys twice at once and
 the floorplan check spent six minutes looking up library cells while
-tracing the chains (9b9c2c7). Synthesis of the full design alone keeps
-CI above its 20-minute aim. The flop swap of the scan stage takes 31 s of
+tracing the chains (9b9c2c7). At 6c31eb6, beside a detailed route on
+twelve threads, it took 23 minutes. Synthesis of the full design alone
+keeps CI above its 20-minute aim. The flop swap of the scan stage takes 31 s of
 global placement, not the minutes once assumed; a faster version that gave
 an identical database saved 7 s and was not taken.
 
