@@ -52,7 +52,8 @@ proc port_hold_ends {} {
   set ends [dict create]
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $port_hold_margin] {
-    set clock [get_name [get_property $path startpoint_clock]]
+    set start_clock [get_property $path startpoint_clock]
+    set clock [expr {$start_clock eq "" || $start_clock eq "NULL" ? "" : [get_name $start_clock]}]
     set margin [expr {$hold_margin + max(0.0, [dict exists $reference_leads $clock] ? [dict get $reference_leads $clock] : 0.0)}]
     if {[get_property $path slack] < $margin} {
       dict set ends [get_full_name [get_property $path endpoint]] [list [get_property $path endpoint] $margin]
