@@ -686,9 +686,11 @@ register tree itself reaches about 117 ps at SS at the inputs of its leaf
 buffers, where a long wire sets the transition (run ``flow_j``), and its
 register clock pins stay under 40 ps at TT. The limit keeps the bank pins
 77 ps inside the characterised range and leaves the register tree about
-30 ps of room. The tree is built to meet it at SS, and it is measured on
-the final layout at every pin of every clock tree, at each corner and in
-each mode.
+30 ps of room. The tree is built to meet it at SS: every clock wire longer
+than 50 um gets repeaters right after the tree is built, since on the
+fitted clock wire values a leaf 126 um from its parent read 302 ps. It is
+measured on the final layout at every pin of every clock tree, at each
+corner and in each mode.
 
 Hold buffers on bank inputs are budgeted at 14 a bank, placed in a band of
 20 um under the bank row. A bank has 138 data, address and control inputs,
