@@ -234,3 +234,28 @@ onto its neighbour's pin buffer, the same script failed::
 
    pass  bank_clock_buffers: every bank clock pin driven by its own buffer, at most 2.7 um away (limit 5 um)
    FAIL  bank_clock_buffers: 2 bank clock pins without a buffer of their own within 5 um: g_bank\[0\].u_bank/ram/clk (1 drivers, 2 sinks); g_bank\[1\].u_bank/ram/clk (1 drivers, 2 sinks)
+
+Clock tree stage of 324c365 on the same placement
+-------------------------------------------------
+
+The clock tree stage as committed after this run (clock wires over 50 um
+repeated, hold repaired to 10 ps) was run once by hand on ``flow_k``'s
+placed database, into a folder of its own at three threads, beside the
+detailed route. It took 27 minutes::
+
+   [INFO RSZ-0047] Found 36 long wires.
+   [INFO RSZ-0048] Inserted 62 buffers in 36 nets.
+   bank clock: 1 launch register delay buffers on 235 clock nets, least advance at ff 60.2 ps
+   bank clock at ss: least advance 111.5 ps at g_bank\[7\].u_bank/ram, launch registers 480.3 ps mean, bank 368.8 ps, register tree 449.8 ps mean
+   [INFO RSZ-0046] Found 7077 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   clock tree: 1 pins over their transition limit at the end of the stage
+   clk_core setup: wns 26.619595 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns -7.834677 ps, tns -16.7 ps, 5 failing endpoints
+
+Hold repair started from -129.6 ps at the scan input of a loader queue slot
+and ended with one endpoint at -12.7 ps. It reports 53 hold buffers while
+the cell area grew by 2.0%, against 4,478 buffers and 1.5% in the stage
+with the 5 ps margin; the count is the tool's, and the difference is not
+explained yet. This database was not taken further.
