@@ -258,4 +258,11 @@ Hold repair started from -129.6 ps at the scan input of a loader queue slot
 and ended with one endpoint at -12.7 ps. It reports 53 hold buffers while
 the cell area grew by 2.0%, against 4,478 buffers and 1.5% in the stage
 with the 5 ps margin; the count is the tool's, and the difference is not
-explained yet. This database was not taken further.
+explained yet. The clock-slew target on it, with the stage's estimate,
+read every clock tree pin within the limit at SS, TT and FF::
+
+   pass  clock_slew_func_clk_core: within 150 ps; 29414 tree pins, worst 106.6 ps at ss (clkbuf_4_14_0_u_xbar/g_bank[7].gclk/A), 104.7 ps at tt (clkbuf_4_14_0_u_xbar/g_bank[7].gclk/A), 109.6 ps at ff (clkbuf_4_14_0_u_xbar/g_bank[7].gclk/A)
+   pass  clock_slew_func_clk_pix: within 150 ps; 420 tree pins, worst 90.1 ps at ss (clkbuf_leaf_5_clk_pix/A), 90.1 ps at tt (clkbuf_leaf_5_clk_pix/A), 94.8 ps at ff (clkbuf_leaf_5_clk_pix/A)
+   pass  clock_slew_func_clk_ring: within 150 ps; 449 tree pins, worst 42.9 ps at ss (clkbuf_leaf_18_clk_ring/A), 34.1 ps at tt (clkbuf_leaf_18_clk_ring/A), 30.7 ps at ff (clkbuf_leaf_18_clk_ring/A)
+
+This database was not taken further.

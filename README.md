@@ -50,7 +50,7 @@ clock pins from each leaf buffer.
 | clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.31 ns (the flow's final view) | met (`flow_j`) |
 | hold, 10 ps, SS, TT and FF, both modes | no violation | FF +4.8 ps (a scan link in the loader), SS +10.9 ps, TT +12.4 ps | met (`flow_j`) |
 | slew | 0.32 ns | 0 pins over; worst 0.2934 ns at SS | met (`flow_j`) |
-| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | `flow_j` final: 48 pin transitions over, bank clock pins 291.4 ps at SS; `flow_k` clock tree stage on its estimate: bank clock pins 38 ps, 35 `clk_core` pin transitions over, worst 156.7 ps at SS and 166.7 ps at FF at a leaf input | missed on both; not yet measured on a final layout of the current flow |
+| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | `flow_j` final: 48 pin transitions over, bank clock pins 291.4 ps at SS; `flow_k` clock tree stage on its estimate: 35 `clk_core` pin transitions over, worst 156.7 ps; the committed clock tree stage run on `flow_k`'s placement, on its estimate: every pin within, worst 106.6 ps at SS and 109.6 ps at FF (func mode) | met on the clock tree stage's estimate; not yet measured on a final layout |
 | register clock-pin slew | 60 ps at TT | 0 of 23,202 register clock pins over; worst 38.96 ps | met (`flow_j`) |
 | port buffers | every port | every port | met (`flow_j`) |
 | DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.64% VDD, 1.92% VSS), grid, power (136.7 mW) and routing pass | met (`flow_j`) |
@@ -125,13 +125,15 @@ figures; the others fail no check yet.
   clock tree stage, all on four endpoints behind one ECO hold buffer on
   `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
   port hold to each clock's own margin; no run has checked the result.
-- Run `flow_k` of the current design has passed global route only: its
-  tree, on the stage's own estimate, still has 35 `clk_core`
-  pin transitions over the 150 ps limit (worst 156.7 ps at SS, at a leaf
-  input behind the coordinate unit's `launch_gclk` gate), and the stage
-  inserts 4,478 hold buffers against `flow_j`'s 2,962. The clock
-  transition limit, the bank pin buffers and the new stage margins are
-  unmeasured on a final layout.
+- Run `flow_k` of the current design has passed global route only, and
+  its tree still had 35 `clk_core` pin transitions over the 150 ps limit
+  on the clock tree stage's estimate. The committed clock tree stage,
+  run once by hand on the same placement, keeps every clock tree pin
+  within the limit on its estimate (worst 109.6 ps), but leaves hold at
+  -7.8 ps on 5 endpoints after starting from -129.6 ps at a loader queue
+  slot's scan input, and reports 53 hold buffers for 2.0% more area,
+  which is not explained. The clock transition limit, the bank pin
+  buffers and the new stage margins are unmeasured on a final layout.
 - Setup at SS had little margin on `flow_j`: +0.78 ps from
   `u_gather/read_en[6]` into the register behind `fill_tready`. Hold at FF
   left +4.8 ps on a scan link.
