@@ -137,12 +137,14 @@ figures; the others fail no check yet.
 - Setup at SS had little margin on `flow_j`: +0.78 ps from
   `u_gather/read_en[6]` into the register behind `fill_tready`. Hold at FF
   left +4.8 ps on a scan link.
-- The bench fails `reset_core` at seeds 2, 11 and 500 (sign-off runs
-  seed 1) with `fill_tready high while the fill port must be closed`, about
-  2.5 us in, on the RTL before and after the snapshot change. A
+- The bench fails `reset_core` at seeds 2, 11 and 500 (the sign-off
+  command runs its default seed) with `fill_tready high while the fill port must be closed`, about
+  2.5 us in, on the RTL before and after the snapshot change. The likely
+  cause, read from the RTL and not traced in a waveform, is a
   configuration transfer that starts before a core reset and completes
-  after it configures the core with the `CTRL` value from before a write of
-  `CORE_EN = 0`, so the port opens until the transfer that follows arrives.
+  after it, which configures the core with the `CTRL` value from before a
+  write of `CORE_EN = 0`, so the port opens until the transfer that
+  follows arrives.
   The interface specification allows the first completed transfer to
   configure the domain; whether the port may open then is not settled, and
   neither the RTL nor the bench is changed.
