@@ -266,3 +266,23 @@ read every clock tree pin within the limit at SS, TT and FF::
    pass  clock_slew_func_clk_ring: within 150 ps; 449 tree pins, worst 42.9 ps at ss (clkbuf_leaf_18_clk_ring/A), 34.1 ps at tt (clkbuf_leaf_18_clk_ring/A), 30.7 ps at ff (clkbuf_leaf_18_clk_ring/A)
 
 This database was not taken further.
+
+Detailed route and the ECO stage's input
+----------------------------------------
+
+Detailed route of the global-route database took 51 minutes at twelve
+threads (104 on ``flow_j``), the stage 61 minutes, and ended with no
+violation and no antenna violation::
+
+   23:01:25 [INFO DRT-0198] Complete detail routing.
+   23:01:26 [INFO DRT-0267] cpu time = 08:57:19, elapsed time = 00:50:39, memory = 26160.19 (MB), peak
+   23:01:57 [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage's first round read the routed database on its OpenRCX
+extraction with setup at +10.3 ps at SS (``flow_j``'s final views: +0.78
+ps) and hold at -1.1 ps on three endpoints::
+
+   eco: setup 10.3 ps, hold -1.1 ps, 13 endpoints fed from input ports below their clock's hold margin, 139 pins over their slew limit, 7 register clock pins above 50 ps before repair
+
+Its repair found 67 endpoints under the hold margin. The round's detailed
+route was running when this record was written.

@@ -20,9 +20,10 @@ The block is not signed off. The last full run, `flow_j` at 591f9b8, read
 but its bank clock pins were over the clock transition limit that the
 constraints now set, and its RC fit and stage margins missed. The RTL and
 the flow have changed since (see Status), and run `flow_k` of the current
-design has passed global route with no overflow, setup +14.6 ps and
-hold +8.8 ps on its own estimates (`runs/flow_k.rst`); its detailed
-route was still running when this commit was made. No run of the
+design has been routed with no violation. On its OpenRCX extraction
+ahead of the ECO stage it reads setup +10.3 ps at SS and hold -1.1 ps on
+three endpoints (`runs/flow_k.rst`); its ECO stage was still running when
+this commit was made. No run of the
 current commit has been through `make signoff`.
 
 ## Targets and results
@@ -125,7 +126,7 @@ figures; the others fail no check yet.
   clock tree stage, all on four endpoints behind one ECO hold buffer on
   `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
   port hold to each clock's own margin; no run has checked the result.
-- Run `flow_k` of the current design has passed global route only, and
+- Run `flow_k` of the current design has reached the ECO stage only, and
   its tree still had 35 `clk_core` pin transitions over the 150 ps limit
   on the clock tree stage's estimate. The committed clock tree stage,
   run once by hand on the same placement, keeps every clock tree pin
