@@ -19,9 +19,10 @@
     "data": [],
     "timescale": "1ns/100fs",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=replays",
-                 "+test=homography,held_beats", "+test=reset_core", "+test=reset_pix", "+test=reset_ring",
-                 "+test=reset_mixed", "+test=underrun +pix_period_ns=3.0", "+test=ring", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=replays,geometry_shrink",
+                 "+test=homography,held_beats", "+test=reset_core,ctrl_after_reset", "+test=reset_pix,pix_reset_credits",
+                 "+test=reset_ring", "+test=reset_mixed", "+test=underrun +pix_period_ns=3.0", "+test=ring,busy_credits",
+                 "+test=random +seed=3"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mpc_model_pkg.sv",

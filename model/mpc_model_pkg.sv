@@ -1,7 +1,7 @@
 package mpc_model_pkg;
 
   localparam int LANES = 4;
-  localparam int DEPTH = 25;
+  localparam int DEPTH = 27;
   localparam int PLANES = 4;
   localparam int WINDOW_COLUMNS = 64;
   localparam int WINDOW_ROWS = 16;

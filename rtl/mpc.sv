@@ -212,6 +212,8 @@ module mpc #(
   // issue
   logic credit_ok;
   logic group_start;
+  logic start_group;
+  logic pixel_discard;
   logic [7:0] read_en;
   logic [7:0][7:0] read_addr;
   logic issue_valid;
@@ -257,6 +259,7 @@ module mpc #(
     .room(room),
     .credit_ok(credit_ok),
     .group_start(group_start),
+    .start_group(start_group),
     .strip_release(strip_release),
     .read_en(read_en),
     .read_addr(read_addr),
@@ -375,6 +378,8 @@ module mpc #(
     .clk(clk_core),
     .rst_n(core_rst_n),
     .flush(wr_flush),
+    .group_start(group_start),
+    .start_group(start_group),
     .op_valid(op_valid),
     .op_group(op_group),
     .op_plane(op_plane),
@@ -385,7 +390,8 @@ module mpc #(
     .lane_group(lane_group[0]),
     .lane_color(lane_color),
     .wr_valid(wr_valid),
-    .wr_data(wr_data)
+    .wr_data(wr_data),
+    .pixel_discard(pixel_discard)
   );
 
   mpc_out_fifo #(.LANES(LANES)) u_fifo (
@@ -394,6 +400,7 @@ module mpc #(
     .wr_valid(wr_valid),
     .wr_data(wr_data),
     .group_start(group_start),
+    .pixel_discard(pixel_discard),
     .credit_ok(credit_ok),
     .wr_flush(wr_flush),
     .clk_pix(clk_pix),

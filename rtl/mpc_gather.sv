@@ -26,6 +26,7 @@ module mpc_gather #(
 
   input  logic credit_ok,
   output logic group_start,
+  output logic start_group,
   output logic strip_release,
 
   output logic [7:0] read_en,
@@ -204,6 +205,7 @@ module mpc_gather #(
   assign last_done = go_next && look_complete && held_plane[look] == 2'd3 && held_last_pair[look];
   assign release_next = last_done && (!held_has_b[look] || done_last[phase]);
   assign group_start = start;
+  assign start_group = look;
 
   // Room looks two edges ahead because the coordinate unit registers its advance.
   logic [1:0] empty_next;
@@ -304,6 +306,23 @@ module mpc_gather #(
     end
   end
 
+  // Issue waits for credits alone while a group waits for its start, and also in
+  // the other group's slots that stay empty meanwhile and in its first slot after
+  // that start, since the coordinate unit advances in order and holds that
+  // group's next plane behind the waiting start.
+  logic credit_wait;
+  logic [1:0] credit_waited;
+
+  assign credit_wait = need_start && !other_behind && !credit_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_waited <= 2'b00;
+    end else begin
+      credit_waited[look] <= credit_wait || (start && credit_waited[look]);
+    end
+  end
+
   // E0 registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,7 +342,7 @@ module mpc_gather #(
       count_replay <= go && held_once[phase];
       count_strip <= release_next;
       count_issued <= start ? 3'(LANES) : 3'd0;
-      count_busy <= !(need_start && !other_behind && !credit_ok);
+      count_busy <= !(credit_wait || (credit_waited[phase] && !go_next));
     end
   end
 

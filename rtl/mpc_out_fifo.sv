@@ -4,6 +4,7 @@ module mpc_out_fifo #(parameter int LANES = 4, parameter int DEPTH = mpc_pkg::DE
   input  logic wr_valid,
   input  logic [61:0] wr_data,
   input  logic group_start,
+  input  logic pixel_discard,
   output logic credit_ok,
   output logic wr_flush,
   input  logic clk_pix,
@@ -25,7 +26,6 @@ module mpc_out_fifo #(parameter int LANES = 4, parameter int DEPTH = mpc_pkg::DE
   localparam int OFFSET = (64 - POINTERS) / 2;
   localparam logic [5:0] BIASED_ZERO = 6'(OFFSET);
   localparam logic [5:0] ZERO_CODE = BIASED_ZERO ^ (BIASED_ZERO >> 1);
-  localparam int FLUSH_BITS = $clog2(mpc_pkg::FLUSH_CYCLES + 1);
 
   // pointer codes are taken relative to the code of pointer 0, so a
   // synchroniser held in reset reads as pointer 0
@@ -58,17 +58,9 @@ module mpc_out_fifo #(parameter int LANES = 4, parameter int DEPTH = mpc_pkg::DE
   logic [5:0] write_code;
   logic [5:0] release_code;
 
-  // write side: flush stretch
-  logic [FLUSH_BITS-1:0] flush_count;
-
+  // write side: flush, one cycle past the reset so that credit_ok stays low until the count is settled
   always_ff @(posedge clk_core) begin
-    if (!wr_rst_n) begin
-      wr_flush <= 1'b1;
-      flush_count <= FLUSH_BITS'(mpc_pkg::FLUSH_CYCLES);
-    end else if (wr_flush) begin
-      wr_flush <= (flush_count != FLUSH_BITS'(1));
-      flush_count <= flush_count - FLUSH_BITS'(1);
-    end
+    wr_flush <= !wr_rst_n;
   end
 
   // write side: pointer and entries
@@ -112,7 +104,7 @@ module mpc_out_fifo #(parameter int LANES = 4, parameter int DEPTH = mpc_pkg::DE
 
   assign release_pointer_core = decode(release_code_core);
   assign returned_pairs = (release_pointer_core >= release_seen) ? release_pointer_core - release_seen : release_pointer_core + 6'(POINTERS) - release_seen;
-  assign credits_next = credits + {returned_pairs, 1'b0} - ((group_start && !wr_flush) ? 7'(LANES) : 7'd0);
+  assign credits_next = credits + {returned_pairs, 1'b0} + 7'(pixel_discard) - ((group_start && !wr_flush) ? 7'(LANES) : 7'd0);
 
   always_ff @(posedge clk_core) begin
     if (!wr_rst_n) begin
@@ -149,8 +141,9 @@ module mpc_out_fifo #(parameter int LANES = 4, parameter int DEPTH = mpc_pkg::DE
   logic frame_last;
 
   assign pop = pix_ready && pix_configured;
-  assign row_last = (pop_column == pairs_per_row - 11'd1);
-  assign frame_last = row_last && (pop_row == rows_per_frame - 12'd1);
+  // a smaller geometry can leave the position beyond its last column or row
+  assign row_last = (pop_column >= pairs_per_row - 11'd1);
+  assign frame_last = row_last && (pop_row >= rows_per_frame - 12'd1);
   assign pop_position_next = !pop ? pop_position : frame_last ? 23'd0 : pop_position + 23'd1;
 
   always_ff @(posedge clk_pix) begin

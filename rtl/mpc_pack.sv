@@ -2,6 +2,8 @@ module mpc_pack #(parameter int LANES = 4) (
   input  logic clk,
   input  logic rst_n,
   input  logic flush,
+  input  logic group_start,
+  input  logic start_group,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic op_valid,
   input  logic op_group,
@@ -14,7 +16,8 @@ module mpc_pack #(parameter int LANES = 4) (
   input  logic lane_group,
   input  logic [LANES-1:0][35:0] lane_color,
   output logic wr_valid,
-  output logic [61:0] wr_data
+  output logic [61:0] wr_data,
+  output logic pixel_discard
 );
 
   localparam int INDEX_BITS = $clog2(LANES + 1);
@@ -70,6 +73,42 @@ module mpc_pack #(parameter int LANES = 4) (
     end
   end
 
+  // Groups that started before the fifo write side left reset can arrive long
+  // after it, because their later planes wait behind a group that waits for
+  // credits. They are counted from their start and dropped on arrival, each
+  // group letter on its own, since the two groups of a pair can finish in
+  // either order but each letter arrives in start order.
+  localparam int COUNT_BITS = 5;
+
+  logic [1:0][COUNT_BITS-1:0] in_flight;
+  logic [1:0][COUNT_BITS-1:0] in_flight_next;
+  logic [1:0][COUNT_BITS-1:0] stale;
+  logic drop;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      in_flight_next[g] = in_flight[g] + COUNT_BITS'(group_start && start_group == 1'(g)) - COUNT_BITS'(lane_valid && lane_group == 1'(g));
+    end
+  end
+
+  assign drop = flush || (stale[lane_group] != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      stale <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+      for (int g = 0; g < 2; g++) begin
+        if (flush) begin
+          stale[g] <= in_flight_next[g];
+        end else if (lane_valid && lane_group == 1'(g) && stale[g] != '0) begin
+          stale[g] <= stale[g] - COUNT_BITS'(1);
+        end
+      end
+    end
+  end
+
   // group buffers
   logic [1:0] full;
   logic [1:0] group_sof;
@@ -101,6 +140,7 @@ module mpc_pack #(parameter int LANES = 4) (
   if (LANES % 2 == 0) begin : even_lanes
 
     assign pair_valid = ready;
+    assign pixel_discard = 1'b0;
     assign index_next = index + INDEX_BITS'(2);
     assign done = ready && (index_next == INDEX_BITS'(LANES));
     assign pair = {group_eol[select] && (index_next == INDEX_BITS'(LANES)),
@@ -131,6 +171,9 @@ module mpc_pack #(parameter int LANES = 4) (
     assign index_next = index + (hold_live ? INDEX_BITS'(1) : INDEX_BITS'(2));
     assign done = ready && (hold_live ? last_pixel : index_next >= INDEX_BITS'(LANES));
     assign pair_valid = ready && (hold_live || !last_pixel);
+
+    // a discarded pixel never reaches the fifo, so its credit goes back from here
+    assign pixel_discard = ready && hold_valid && !hold_live && !flush;
 
     always_comb begin
       if (hold_live) begin
@@ -178,7 +221,7 @@ module mpc_pack #(parameter int LANES = 4) (
       if (done) begin
         full[select] <= 1'b0;
       end
-      if (lane_valid) begin
+      if (lane_valid && !drop) begin
         full[lane_group] <= 1'b1;
       end
     end

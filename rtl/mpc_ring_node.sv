@@ -138,6 +138,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
     .ring_value(core_en),
     .ring_configured(core_configured_ring),
     .clk_target(clk_core),
+    .rst_handshake_n(core_handshake_rst_n),
     .rst_target_n(core_rst_n),
     /* verilator lint_off PINCONNECTEMPTY */
     .target_configured(),
@@ -152,6 +153,7 @@ module mpc_ring_node #(parameter int LANES = 4) (
     .ring_value({geometry_rows, geometry_pairs}),
     .ring_configured(pix_configured_ring),
     .clk_target(clk_pix),
+    .rst_handshake_n(pix_handshake_rst_n),
     .rst_target_n(pix_rst_n),
     .target_configured(pix_configured),
     .target_value({rows_per_frame, pairs_per_row})

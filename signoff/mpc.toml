@@ -37,8 +37,8 @@ reason = "FIFO write and release pointers in reflected Gray code, two mpc_sync f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring*request$*", "u_ring*acknowledge$*", "u_ring*target_configured$*"]
-reason = "request and acknowledge toggles of the configuration and counter snapshot handshakes, each through mpc_sync"
+from = ["u_ring*request$*", "u_ring*acknowledge$*", "u_ring*target_configured$*", "u_ring*listening$*"]
+reason = "request and acknowledge toggles of the configuration and counter snapshot handshakes, and the configuration targets' configured and listening levels, each through mpc_sync"
 
 [[crossing]]
 scheme = "qualified"

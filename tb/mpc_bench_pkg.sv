@@ -25,6 +25,11 @@ package mpc_bench_pkg;
   localparam int BUSY_RESTART_LAG = 5;
   localparam real EDGE_MARGIN = 0.01;
   localparam longint UNBOUNDED = 64'sd1 << 40;
+  // Each strip adds this many core cycles to its issue slots. The window of busy_credits is read at
+  // two stalls, which leaves each end within one pair's slots and one strip's overhead (0.6% of
+  // 20 us at a quarter of the pops), and the tolerance allows three times that.
+  localparam int STRIP_OVERHEAD = 4;
+  localparam real BUSY_TOLERANCE = 0.02;
 
   typedef struct {
     bit [59:0] data;
@@ -35,6 +40,7 @@ package mpc_bench_pkg;
     int serial;
     bit no_position;
     bit uncertain;
+    bit optional;
   } pair_entry_t;
 
   typedef enum int {POP_OFF, POP_ALWAYS, POP_RANDOM} pop_mode_e;
@@ -108,6 +114,16 @@ package mpc_bench_pkg;
     longint delivered_since_start;
     bit credit_check;
 
+    // positions not known to the bench until the next pix_sof pair is shown
+
+    bit geometry_change;
+    int geometry_change_pops;
+    int geometry_next_pairs;
+    int geometry_next_rows;
+    bit configure_unknown;
+    longint underruns_unsure;
+    int underruns_frame;
+
     // planner state
 
     int plan_serial;
@@ -129,6 +145,7 @@ package mpc_bench_pkg;
     longint cumulative_pixels[$];
     int geometry_pairs;
     int geometry_rows;
+    warp_t busy_warp[PLANES];
 
     // fill port
 
@@ -185,6 +202,8 @@ package mpc_bench_pkg;
     real reset_start;
     real reset_release;
     bit reset_held;
+    bit keep_stream;
+    real test_start;
 
     // counter watch
 
@@ -371,9 +390,15 @@ package mpc_bench_pkg;
       if (expect_delivery && !vif.pix_valid)
         fail($sformatf("blank pop at position %0d, where the head pair had waited on time", display_position));
       expect_delivery = 1'b0;
+      if (geometry_change)
+        geometry_change_pops++;
       if (vif.pix_valid)
         deliver(vif.pix_data, vif.pix_sof, vif.pix_eol);
-      else begin
+      else if (configure_unknown) begin
+        underruns_unsure++;
+        blank_since_delivery = 1'b1;
+        credit_check = 1'b0;
+      end else begin
         expect_underruns++;
         total_underruns++;
         pop_time.push_back(last_pix_edge);
@@ -381,7 +406,30 @@ package mpc_bench_pkg;
         blank_since_delivery = 1'b1;
         credit_check = 1'b0;
       end
-      display_position = (display_position + 1) % frame_pairs;
+      if (!configure_unknown)
+        display_position = (display_position + 1) % frame_pairs;
+    endfunction
+
+    // The first pix_sof pair shown after a GEOMETRY change, or after a pixel configuration whose
+    // time the bench does not know, marks position 0 of the frame that the pixel side now counts.
+    function void restart_position();
+      display_position = 0;
+      if (geometry_change) begin
+        frame_pairs = geometry_next_pairs * geometry_next_rows;
+        geometry_change = 1'b0;
+      end
+      if (configure_unknown) begin
+        configure_unknown = 1'b0;
+        underruns_frame = frame_pairs;
+      end
+    endfunction
+
+    function void keep_frame(int frame);
+      foreach (stream[i])
+        if (stream[i].frame == frame) begin
+          stream[i].optional = 1'b0;
+          stream[i].uncertain = 1'b0;
+        end
     endfunction
 
     function void skip_entry(pair_entry_t e);
@@ -407,6 +455,17 @@ package mpc_bench_pkg;
           void'(stream.pop_front());
           continue;
         end
+        if (e.optional) begin
+          if (e.sof && sof && data === e.data && display_position == 0)
+            keep_frame(e.frame);
+          else begin
+            skip_entry(e);
+            void'(stream.pop_front());
+            continue;
+          end
+        end
+        if (e.sof && (geometry_change || configure_unknown))
+          restart_position();
         if (display_rule(1'b1, e.sof, e.position, display_position) == POP_DELIVER)
           break;
         if (e.sof) begin
@@ -791,6 +850,7 @@ package mpc_bench_pkg;
         e.serial = plan_serial;
         e.no_position = plan_frame == no_position_frame;
         e.uncertain = 1'b0;
+        e.optional = 1'b0;
         stream.push_back(e);
         plan_position++;
       end
@@ -881,16 +941,7 @@ package mpc_bench_pkg;
     // at most DEPTH pairs and one group in flight, which bounds how many of them vanish uncounted.
     function void pixel_reset_bookkeeping(bit exact);
       int frame;
-      pixel_counting = 1'b0;
-      display_position = 0;
-      expect_underruns = 0;
-      pop_time.push_back(time_ns());
-      pop_count.push_back(0);
-      expect_dropped = 0;
-      dropped_uncertain = 0;
-      credit_check = 1'b0;
-      blank_since_delivery = 1'b1;
-      status_known = 1'b0;
+      pixel_state_reset();
       frame = stream.size() > 0 ? stream[0].frame : plan_frame;
       if (stream.size() > 0 && stream[0].sof)
         fail("bench: pixel reset placed before the frame start was delivered");
@@ -904,6 +955,23 @@ package mpc_bench_pkg;
       if (exact)
         while (stream.size() > 0 && stream[0].uncertain)
           void'(stream.pop_front());
+    endfunction
+
+    function void pixel_state_reset();
+      pixel_counting = 1'b0;
+      display_position = 0;
+      expect_underruns = 0;
+      underruns_unsure = 0;
+      underruns_frame = 0;
+      configure_unknown = 1'b0;
+      geometry_change = 1'b0;
+      pop_time.push_back(time_ns());
+      pop_count.push_back(0);
+      expect_dropped = 0;
+      dropped_uncertain = 0;
+      credit_check = 1'b0;
+      blank_since_delivery = 1'b1;
+      status_known = 1'b0;
     endfunction
 
     function void ring_reset_bookkeeping();
@@ -941,7 +1009,9 @@ package mpc_bench_pkg;
       else begin
         if (core)
           core_reset_bookkeeping();
-        if (pixel)
+        if (pixel && keep_stream)
+          pixel_state_reset();
+        else if (pixel)
           pixel_reset_bookkeeping(core || pixel_side_idle());
       end
       if (core)
@@ -1055,11 +1125,20 @@ package mpc_bench_pkg;
 
     // end of run
 
+    // Blank pops that came before a pixel configuration of unknown time may go uncounted. Those
+    // counted start at position 0, so they fill whole frames ahead of the first pix_sof pair.
     task check_counters();
       bit [31:0] value;
       longint low;
       longint high;
-      read_counter(REG_UNDERRUNS, "UNDERRUNS", expect_underruns);
+      longint ahead;
+      ring_read(REG_UNDERRUNS, value);
+      ahead = longint'(value) - expect_underruns;
+      if (underruns_unsure == 0 && ahead != 0)
+        fail($sformatf("UNDERRUNS reads %0d, expected %0d", value, expect_underruns));
+      else if (ahead < 0 || ahead > underruns_unsure || (underruns_frame > 0 && ahead % underruns_frame != 0))
+        fail($sformatf("UNDERRUNS reads %0d, expected %0d and a whole number of %0d-pair frames of the %0d blank pops before the first pix_sof pair",
+                       value, expect_underruns, underruns_frame, underruns_unsure));
       ring_read(REG_DROPPED, value);
       low = expect_dropped + (dropped_uncertain > DEPTH + 2 ? dropped_uncertain - (DEPTH + 2) : 0);
       high = expect_dropped + dropped_uncertain;
@@ -1082,7 +1161,7 @@ package mpc_bench_pkg;
       while (stream.size() > 0 && time_ns() - start < limit)
         @(posedge vif.clk_pix);
       while (stream.size() > 0) begin
-        if (stream[0].sof)
+        if (stream[0].sof && !stream[0].optional)
           fail($sformatf("frame %0d never delivered", stream[0].frame));
         skip_entry(stream[0]);
         void'(stream.pop_front());
@@ -2272,6 +2351,402 @@ package mpc_bench_pkg;
       pop_mode = POP_ALWAYS;
     endtask
 
+    // pixel reset while the credits are spent
+
+    // The first strip of a row holds 9 or 10 groups, whichever puts group 2*DEPTH/LANES of the
+    // frame on B of its pair.
+    function int split_pixels();
+      return LANES * ((2 * DEPTH / LANES) % 2 == 0 ? 9 : 10);
+    endfunction
+
+    // half scale keeps the fill ahead of a display that pops in every cycle
+    task queue_split_frame(int variant);
+      warp_t warp[PLANES];
+      int split;
+      split = split_pixels();
+      standard_warps(warp, variant);
+      for (int p = 0; p < PLANES; p++) begin
+        warp[p].scale = 0.5;
+        warp[p].roll_degrees = 0.0;
+      end
+      set_warps(warp, geometry_pairs, 1.0);
+      for (int row = 0; row < geometry_rows; row++) begin
+        queue_strip(0, row, split, row == 0, 1'b0);
+        queue_strip(split, row, 2 * geometry_pairs - split, 1'b0, 1'b1);
+      end
+    endtask
+
+    // The groups of the open frame that took credits before the reset are lost uncounted. The read
+    // side drops the rest of that frame, which has no position.
+    function int lose_issued_groups(int groups);
+      int frame;
+      int unplaced;
+      pixel_state_reset();
+      if (stream.size() == 0 || !stream[0].sof)
+        fail("bench: pixel reset placed away from the start of a frame");
+      frame = stream[0].frame;
+      repeat (groups * LANES / 2)
+        void'(stream.pop_front());
+      unplaced = 0;
+      foreach (stream[i])
+        if (stream[i].frame == frame) begin
+          stream[i].no_position = 1'b1;
+          unplaced++;
+        end
+      return unplaced;
+    endfunction
+
+    task await_pixel_geometry();
+      wait_ns(CONFIG_SETTLE);
+      wait_configured(1'b0, 1'b1);
+      frame_pairs = geometry_pairs * geometry_rows;
+      display_position = 0;
+      pixel_counting = 1'b1;
+      status_configured = 2'b11;
+      status_known = 1'b1;
+    endtask
+
+    task pop_until_drained(int percent);
+      pop_hold = 1'b0;
+      pop_mode = POP_RANDOM;
+      pop_percent = percent;
+      pop_until_empty = 1'b1;
+      wait_until_stream_empty(400.0 / percent * stream.size() * pix_period + 3000.0);
+      pop_until_empty = 1'b0;
+      pop_mode = POP_OFF;
+    endtask
+
+    task expect_credit_stall(longint issued_earlier, int groups, string when);
+      bit [31:0] issued;
+      wait_ns(2000.0);
+      ring_read(REG_ISSUED, issued);
+      if (longint'(issued) != issued_earlier + LANES * groups)
+        fail($sformatf("ISSUED %0d with the display stopped %s, expected %0d: %0d groups on 2*DEPTH credits",
+                       issued, when, issued_earlier + LANES * groups, groups));
+    endtask
+
+    // With the display stopped the credits run out at group 2*DEPTH/LANES of a frame, which is B of
+    // its pair in the second strip, so A has taken its credits and its later planes wait behind B.
+    // A strip with an odd number of groups ends on a lone group A, and such a row issues 64 pixels
+    // in about 80 cycles, below the drain of a pop in every cycle. The display therefore pops in
+    // 80% of its cycles after the reset, and no pair of a later frame may be dropped.
+    task test_pix_reset_credits();
+      longint issued_earlier;
+      int groups;
+      int unplaced;
+
+      start_block(32, 2);
+      credit_check = 1'b1;
+      groups = 2 * DEPTH / LANES;
+      if (groups < split_pixels() / LANES || (groups - split_pixels() / LANES) % 2 != 1)
+        fail("bench: the credits do not run out inside a pair");
+
+      // one frame, popped throughout
+      queue_split_frame(0);
+      start_popping(0, POP_ALWAYS, 100);
+      pop_until_drained(100);
+
+      // two frames with no pops
+      issued_earlier = expect_issued;
+      queue_split_frame(1);
+      queue_split_frame(2);
+      expect_credit_stall(issued_earlier, groups, "before the pixel reset");
+
+      unplaced = lose_issued_groups(groups);
+      keep_stream = 1'b1;
+      pulse_resets(1'b0, 1'b1, 1'b0, 0.0, PIX_RESET_MIN, 0.0);
+      keep_stream = 1'b0;
+      await_pixel_geometry();
+      pop_until_drained(80);
+
+      // the restored count lets exactly DEPTH pairs into the FIFO
+      issued_earlier = expect_issued;
+      queue_split_frame(3);
+      queue_split_frame(4);
+      expect_credit_stall(issued_earlier, groups, "after the pixel reset");
+      pop_until_drained(80);
+      wait_ns(SNAPSHOT_SETTLE);
+      check_counters();
+      if (expect_dropped != unplaced || dropped_uncertain != 0)
+        fail($sformatf("%0d pairs dropped after the pixel reset, expected the %0d of the open frame alone",
+                       expect_dropped + dropped_uncertain, unplaced));
+      for (int round = 0; round < 4; round++)
+        random_pixel_reset(10 + 4 * round);
+      finish_run();
+    endtask
+
+    // Which groups issued before the release is not known here. Every group of a frame whose first
+    // strip had not been accepted by then issued after it. Any other frame is shown whole, when its
+    // first group issued after the release, or not at all. Pairs of the frame on the display have
+    // no position.
+    function void mark_issued_frames();
+      int first_serial[int];
+      int shown_frame;
+      shown_frame = stream.size() > 0 && !stream[0].sof ? stream[0].frame : -1;
+      foreach (stream[i])
+        if (stream[i].sof)
+          first_serial[stream[i].frame] = stream[i].serial;
+      foreach (stream[i])
+        if (stream[i].frame == shown_frame) begin
+          stream[i].no_position = 1'b1;
+          stream[i].uncertain = 1'b1;
+        end else if (first_serial.exists(stream[i].frame) && first_serial[stream[i].frame] < descriptors_accepted) begin
+          stream[i].optional = 1'b1;
+          stream[i].uncertain = 1'b1;
+        end
+    endfunction
+
+    // a pixel reset at a random point of the traffic, with the display popping in 60% of its cycles
+    task random_pixel_reset(int variant);
+      queue_split_frame(variant);
+      queue_split_frame(variant + 1);
+      queue_split_frame(variant + 2);
+      start_popping(plan_serial - 6 * geometry_rows, POP_RANDOM, 60);
+      wait_ns(rng.uniform(0.0, 1500.0));
+
+      keep_stream = 1'b1;
+      pulse_resets(1'b0, 1'b1, 1'b0, 0.0, PIX_RESET_MIN, 0.0);
+      keep_stream = 1'b0;
+      mark_issued_frames();
+      queue_split_frame(variant + 3);
+      await_pixel_geometry();
+      pop_until_drained(60);
+
+      wait_ns(SNAPSHOT_SETTLE);
+      check_counters();
+      if (expect_dropped != 0)
+        fail($sformatf("%0d pairs of frames made after a pixel reset were dropped", expect_dropped));
+    endtask
+
+    // smaller geometry while the display runs
+
+    task test_geometry_shrink();
+      shrink_geometry(256, 4, 224, 201, 32, 1);
+      clear_state();
+      shrink_geometry(32, 8, 192, 170, 32, 2);
+    endtask
+
+    // The stream of the first frame ends after sent pairs. The smaller GEOMETRY is written when
+    // the display reaches position, and frames of it follow. The pix_sof pair of the first of them
+    // must be shown within the transfer allowance and one new frame of the write.
+    task shrink_geometry(int pairs, int rows, int sent, int position, int new_pairs, int new_rows);
+      warp_t warp[PLANES];
+      int per_row;
+      int old_frame;
+      int limit;
+      real start;
+
+      start_block(pairs, rows);
+      credit_check = 1'b1;
+      per_row = pairs / (MAX_STRIP / 2);
+      standard_warps(warp, 0);
+      set_warps(warp, pairs, 1.0);
+      for (int k = 0; k < sent / (MAX_STRIP / 2); k++)
+        queue_strip(MAX_STRIP * (k % per_row), k / per_row, MAX_STRIP, k == 0, (k + 1) % per_row == 0);
+      old_frame = plan_frame;
+      geometry_pairs = new_pairs;
+      geometry_rows = new_rows;
+      for (int f = 1; f <= 4; f++)
+        queue_standard_frame(f);
+      start_popping(0, POP_ALWAYS, 100);
+
+      start = time_ns();
+      while (!(last_delivered_frame == old_frame && display_position >= position)) begin
+        @(posedge vif.clk_pix);
+        if (time_ns() - start > 4000.0) begin
+          fail($sformatf("bench: the display never reached position %0d of the first frame", position));
+          return;
+        end
+      end
+
+      // dropped pairs return credits that the descriptor check does not know of
+      credit_check = 1'b0;
+      limit = int'($ceil(CONFIG_SETTLE / pix_period)) + new_pairs * new_rows + 2;
+      fork
+        ring_write_register(REG_GEOMETRY, geometry_word(new_pairs, new_rows));
+        begin
+          @(ring_payload_taken);
+          geometry_next_pairs = new_pairs;
+          geometry_next_rows = new_rows;
+          geometry_change_pops = 0;
+          geometry_change = 1'b1;
+        end
+      join
+      while (geometry_change && geometry_change_pops <= limit)
+        @(posedge vif.clk_pix);
+      if (geometry_change) begin
+        fail($sformatf("GEOMETRY %0dx%0d written to %0dx%0d at position %0d: no pix_sof pair in the %0d pops since",
+                       pairs, rows, new_pairs, new_rows, position, geometry_change_pops));
+        geometry_change = 1'b0;
+        pop_mode = POP_OFF;
+        return;
+      end
+      $display("GEOMETRY %0dx%0d to %0dx%0d at position %0d: pix_sof pair shown at pop %0d of at most %0d",
+               pairs, rows, new_pairs, new_rows, position, geometry_change_pops, limit);
+      finish_run();
+    endtask
+
+    // configuration after a held reset
+
+    // CTRL is cleared 50 to 100 ns into a core reset that then holds for 1.0 to 1.5 us, so the core
+    // leaves reset with the fill port closed. In half the rounds a GEOMETRY write ahead of the
+    // reset flips the parity of the transfer's request toggle.
+    task core_reset_closing(bit flip);
+      bit [31:0] value;
+      real offset;
+      real start;
+
+      ring_write_register(REG_CTRL, 32'd1);
+      if (flip)
+        ring_write_register(REG_GEOMETRY, geometry_word(geometry_pairs, geometry_rows));
+      start = time_ns();
+      while (!vif.fill_tready) begin
+        @(posedge vif.clk_core);
+        if (time_ns() - start > 2.0 * CONFIG_SETTLE) begin
+          fail("fill_tready still low after CTRL.CORE_EN was set");
+          break;
+        end
+      end
+      wait_configured(1'b1, 1'b0);
+      wait_ns(rng.uniform(300.0, 2000.0));
+
+      offset = rng.uniform(50.0, 100.0);
+      fork
+        pulse_resets(1'b1, 1'b0, 1'b0, offset + rng.uniform(1000.0, 1500.0), 0.0, 0.0);
+        begin
+          wait_ns(offset);
+          ring_write_register(REG_CTRL, 32'd0);
+          ring_read(REG_CTRL, value);
+          if (value != 0)
+            fail($sformatf("CTRL reads %h after it was cleared", value));
+          fill_ctrl_closed = 1'b1;
+        end
+      join
+
+      // fetch_edge checks the closed port at every core edge
+      wait_ns(1000.0);
+      wait_configured(1'b1, 1'b0);
+      status_configured = 2'b11;
+      status_known = 1'b1;
+    endtask
+
+    // GEOMETRY goes from one pair to a 32-pair frame 50 to 100 ns into a held pixel reset, and
+    // the display pops through the release. A pixel side that took the old single-pair frame for a
+    // while would count blank pops that make no whole frame, or show the frame's pairs out of place.
+    task pixel_reset_regeometry(bit flip);
+      real offset;
+
+      ring_write_register(REG_GEOMETRY, geometry_word(1, 1));
+      if (flip)
+        ring_write_register(REG_CTRL, 32'd1);
+      wait_ns(CONFIG_SETTLE);
+
+      offset = rng.uniform(50.0, 100.0);
+      fork
+        pulse_resets(1'b0, 1'b1, 1'b0, 0.0, offset + rng.uniform(1000.0, 1500.0), 0.0);
+        begin
+          wait_ns(offset);
+          ring_write_register(REG_GEOMETRY, geometry_word(32, 1));
+          geometry_pairs = 32;
+          geometry_rows = 1;
+          for (int f = 0; f < 3; f++)
+            queue_standard_frame(f);
+        end
+      join
+
+      frame_pairs = geometry_pairs * geometry_rows;
+      display_position = 0;
+      pixel_counting = 1'b1;
+      configure_unknown = 1'b1;
+      pop_until_drained(100);
+      wait_ns(SNAPSHOT_SETTLE);
+      check_counters();
+      status_configured = 2'b11;
+      status_known = 1'b1;
+    endtask
+
+    task test_ctrl_after_reset();
+      start_block(32, 1);
+      for (int round = 0; round < 8; round++)
+        core_reset_closing(round % 2 == 1);
+      ring_write_register(REG_CTRL, 32'd1);
+      wait_ns(CONFIG_SETTLE);
+      for (int round = 0; round < 4; round++)
+        pixel_reset_regeometry(round % 2 == 1);
+      finish_run();
+    endtask
+
+    // BUSY while credits hold issue
+
+    // Each end of the window is read with the display stopped, where issue waits for credits alone
+    // and both counters must stand still.
+    task read_stalled(string when, output bit [31:0] value[2]);
+      bit [31:0] again[2];
+      pop_mode = POP_OFF;
+      wait_ns(SNAPSHOT_SETTLE + 200.0);
+      ring_read_pair(REG_ISSUED, REG_BUSY, value);
+      wait_ns(300.0);
+      ring_read_pair(REG_ISSUED, REG_BUSY, again);
+      if (again != value)
+        fail($sformatf("counters moved %s while issue waited for credits alone: ISSUED %0d->%0d BUSY %0d->%0d", when,
+                       value[0], again[0], value[1], again[1]));
+    endtask
+
+    task feed_empty_frames(real length);
+      real start;
+      start = time_ns();
+      while (time_ns() - start < length) begin
+        if (fill_queue.size() < 2 * geometry_rows * geometry_pairs / (MAX_STRIP / 2))
+          queue_frame(0, 0, MAX_STRIP, 1'b0, 0, busy_warp);
+        wait_ns(250.0);
+      end
+    endtask
+
+    // Strips with empty windows issue at the rate that the strip overhead leaves. With a quarter of
+    // the pops the credits hold issue most of the time, and BUSY must leave those cycles out, so
+    // the rate over the window stays within BUSY_TOLERANCE of the credit-unlimited one.
+    task test_busy_credits();
+      bit [31:0] first[2];
+      bit [31:0] last[2];
+      longint issued;
+      longint busy;
+      real expected;
+      real rate;
+      int cycles;
+
+      start_block(128, 4);
+      credit_check = 1'b1;
+      standard_warps(busy_warp, 0);
+      set_warps(busy_warp, 128.0, 2.0);
+      strip_fault = FAULT_EMPTY;
+      queue_frame(0, 0, MAX_STRIP, 1'b0, 0, busy_warp);
+      queue_frame(0, 0, MAX_STRIP, 1'b0, 0, busy_warp);
+      start_popping(0, POP_ALWAYS, 100);
+      wait_frame_start_delivered(1, 8000.0);
+
+      pop_mode = POP_RANDOM;
+      pop_percent = 25;
+      feed_empty_frames(3000.0);
+      read_stalled("at the start of the window", first);
+      pop_mode = POP_RANDOM;
+      feed_empty_frames(20000.0);
+      read_stalled("at the end of the window", last);
+
+      issued = longint'(last[0]) - longint'(first[0]);
+      busy = longint'(last[1]) - longint'(first[1]);
+      cycles = 2 * PLANES * ((MAX_STRIP / LANES + 1) / 2) + STRIP_OVERHEAD;
+      expected = 1000.0 * MAX_STRIP / cycles;
+      rate = busy > 0 ? 1000.0 * issued / busy : 0.0;
+      $display("busy_credits: %0d pixels over %0d busy cycles, %0.1f pixels per 1000, credit-unlimited %0.1f",
+               issued, busy, rate, expected);
+      if (rate < expected * (1.0 - BUSY_TOLERANCE) || rate > expected * (1.0 + BUSY_TOLERANCE))
+        fail($sformatf("ISSUED/BUSY %0d/%0d gives %0.1f pixels per 1000 busy cycles while credits hold issue, expected %0.1f within %0.0f%%",
+                       issued, busy, rate, expected, 100.0 * BUSY_TOLERANCE));
+      strip_fault = FAULT_NONE;
+      pop_mode = POP_ALWAYS;
+      finish_run();
+    endtask
+
     function void check_model();
       coefficients_t h;
       coordinate_t c;
@@ -2332,6 +2807,12 @@ package mpc_bench_pkg;
       last_delivered_frame = -1;
       delivered_since_start = 0;
       credit_check = 1'b0;
+      geometry_change = 1'b0;
+      geometry_change_pops = 0;
+      configure_unknown = 1'b0;
+      underruns_unsure = 0;
+      underruns_frame = 0;
+      keep_stream = 1'b0;
       plan_serial = 0;
       plan_frame = -1;
       plan_position = 0;
@@ -2442,10 +2923,12 @@ package mpc_bench_pkg;
         run_fetch();
         run_display();
         run_ring();
-        begin
-          #(WATCHDOG_NS);
-          $display("BENCH FAIL watchdog expired in test %s", test_name);
-          $finish;
+        forever begin
+          #(1000.0);
+          if (time_ns() - test_start > WATCHDOG_NS) begin
+            $display("BENCH FAIL watchdog expired in test %s", test_name);
+            $finish;
+          end
         end
       join_none
 
@@ -2454,6 +2937,7 @@ package mpc_bench_pkg;
         if (i > 0)
           clear_state();
         test_name = tests[i];
+        test_start = time_ns();
         case (test_name)
           "workload": test_workload();
           "random": test_random();
@@ -2466,6 +2950,10 @@ package mpc_bench_pkg;
           "underrun": test_underrun();
           "ring": test_ring();
           "held_beats": test_held_beats();
+          "pix_reset_credits": test_pix_reset_credits();
+          "geometry_shrink": test_geometry_shrink();
+          "ctrl_after_reset": test_ctrl_after_reset();
+          "busy_credits": test_busy_credits();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end

@@ -1,16 +1,12 @@
 package mpc_pkg;
 
   // fifo credit loop, in ps at the drain rate of 0.41 pairs per ns
-  localparam int SHORTFALL_PS = 28100;
+  localparam int SHORTFALL_PS = 31000;
   localparam int WRITE_LATENCY_PS = 18000;
   localparam int WPTR_SYNC_PS = 8300;
   localparam int CREDIT_RETURN_PS = 6400;
   localparam int LOOP_PS = SHORTFALL_PS + WRITE_LATENCY_PS + WPTR_SYNC_PS + CREDIT_RETURN_PS;
   localparam int DEPTH = (LOOP_PS * 41 + 99999) / 100000;
-
-  // write side stays in reset this long after release, covering every group in flight
-  localparam int WRITE_LATENCY_CYCLES = 18;
-  localparam int FLUSH_CYCLES = WRITE_LATENCY_CYCLES + 6;
 
   // pixel geometry defaults
   localparam int PAIRS_PER_ROW_RESET = 1280;

@@ -48,6 +48,7 @@ module mpc_fifo_loop #(
     .wr_valid(wr_valid),
     .wr_data(wr_data),
     .group_start(group_start),
+    .pixel_discard(1'b0),
     .credit_ok(credit_ok),
     .wr_flush(wr_flush),
     .clk_pix(clk_pix),

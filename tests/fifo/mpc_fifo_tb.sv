@@ -2,9 +2,9 @@ module mpc_fifo_tb;
 
   localparam int DEPTH = mpc_pkg::DEPTH;
   localparam real DRAIN = 0.41;
-  localparam real WORST_STALL = 28.1;
+  localparam real WORST_STALL = 31.0;
   localparam real LOOP_LATENCY = 18.0 + 8.3 + 6.4;
-  localparam int FIRST_STALL = 28;
+  localparam int FIRST_STALL = 31;
   localparam int STEPS = 10;
 
   logic clk_core;
@@ -65,8 +65,8 @@ module mpc_fifo_tb;
     return -1;
   endfunction
 
-  // The loop needs D * (S + L_write + L_wsync + L_credit) = 0.41 * (28.1 + 32.7) = 24.9 pairs, so
-  // DEPTH must ride out a stall of S = 28 bubble cycles with no blank pop. The budget carries
+  // The loop needs D * (S + L_write + L_wsync + L_credit) = 0.41 * (31.0 + 32.7) = 26.1 pairs, so
+  // DEPTH must ride out a stall of S = 31 bubble cycles with no blank pop. The budget carries
   // worst-case synchroniser phases that a run only meets by chance, so one pair less does not
   // fail at S itself; it must fail one pair of drain earlier than DEPTH, 1 / D = 2.44 cycles,
   // which is 2 or 3 whole stall cycles.
