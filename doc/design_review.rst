@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. A second round of cases came later
-from a reading of the plan and the requirements. Each finding below changed
+from a reading of the plan and the requirements, and later rounds reviewed
+changes to the design. Each finding below changed
 the plan or the specification, and each names the test or run that covers
 it. Test names are bench runs (``+test=NAME``), the FIFO-level test
 (``make fifo-test``), the protocol models (``make model``) or flow runs
@@ -140,9 +141,12 @@ Second round
      - A pixel reset alone cleared the FIFO but not the credit count, so
        credits leaked until issue stopped.
      - high
-     - The write side stays in reset until every group in flight has
-       passed, and the credit count restarts at 2*DEPTH.
-     - ``reset_pix`` (repeated pixel resets, throughput afterwards)
+     - The credit count restarts at 2*DEPTH, and the pack counts the
+       groups of each letter that started before the write side left
+       reset and drops exactly those when they arrive, however long a
+       credit wait holds their later planes.
+     - ``reset_pix`` (repeated pixel resets, throughput afterwards),
+       ``pix_reset_credits`` (resets during a credit wait), ``pack-test``
    * - S4
      - After a core reset alone the restarted frame's pix_sof landed in the
        middle of a display frame and stayed there.
@@ -359,3 +363,58 @@ reset, resets at their minimum lengths and held long, a ring reset during a
 core reset and the reverse, power-up with the core reset released after the
 ring reset, reads within 16 ``clk_ring`` cycles of a release, and scan mode
 with the reset synchronisers bypassed.
+
+Fourth round
+------------
+
+This round reviewed the pixel reset's drop of the groups issued before it,
+the configuration transfer after a domain reset, a new ``GEOMETRY`` while
+the display runs, and the ``BUSY`` count, against the requirements, the
+plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - With one count of stale groups for both letters, a pixel reset
+       during a credit wait at a frame's first pair drops the wrong group.
+       A(k) starts before the reset and B(k) after it. A3 replays on a bank
+       conflict while B3 completes, so B(k) arrives first and is dropped,
+       and A(k) is written with ``pix_sof``. The frame is shown 4 pixels
+       early until the next ``pix_sof``.
+     - medium
+     - The pack counts and drops each letter on its own, since each letter
+       arrives in start order. The gather gives the letter of each start.
+     - ``pack-test`` (drop by letter, both orders, random cases at LANES 4
+       and 5)
+   * - U2
+     - At LANES 5, after a pixel reset the first group on restored credits
+       can start at an odd pixel, so the frame's last pixel is still held
+       when the next frame's first group arrives. The pack discards it, and
+       its credit never returns, so the loop runs at 2*DEPTH - 1 pixels
+       until the next reset.
+     - medium (LANES 5 only)
+     - The pack signals each discarded pixel, and the FIFO returns its
+       credit at once.
+     - ``pack-test`` (pixel discard, credit loop at LANES 5)
+   * - U3
+     - A ``GEOMETRY`` field of 0 has no stated meaning. The RTL takes it as
+       2048 pairs or 4096 rows.
+     - low
+     - The Registers table states it.
+     - No test writes a field of 0.
+
+Also checked and found sound: a group started in the cycle the reset
+asserts counts as stale and takes no restored credit, two pixel resets close
+together, overlapping core and pixel resets in either release order,
+minimum-length pixel resets released in any phase, the counter widths, the
+configuration transfer's bounds of 5 and 7 ``clk_ring`` cycles with
+metastable synchroniser flops, a value taken at least 9.7 ns after the pin
+release, a ring reset, a smaller and a larger ``GEOMETRY``, and ``BUSY`` where
+a credit wait overlaps replays.

@@ -304,13 +304,14 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``CORE_EN``: opens the fill port
+     - bit 0 ``CORE_EN``: opens the fill port. It gates the fill port
+       alone, and strips already taken are gathered and shown.
    * - 0x08
      - ``GEOMETRY``
      - RW
      - 0x0A000500
      - bits 10:0 ``PAIRS_PER_ROW`` (1280), bits 27:16 ``ROWS_PER_FRAME``
-       (2560)
+       (2560). A 0 is taken as 2048 pairs or 4096 rows.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -356,9 +357,13 @@ Registers
      - ``BUSY``
      - RO
      - 0
-     - core cycles in which issue did not wait for credits alone (core)
+     - core cycles in which issue did not wait for credits alone (core).
+       A cycle counts as a credit wait while a group waits for the credits
+       of its start, and in the other group's slots that stay empty
+       meanwhile.
 
-Counters are 32 bits and wrap. A core counter is cleared by a core or ring
+Bits not listed read as 0 and ignore writes. Counters are 32 bits and
+wrap. A core counter is cleared by a core or ring
 reset, a pixel counter by a pixel or ring reset. The ring node refreshes
 its copy of every counter through a snapshot handshake that runs without
 pause, so a read returns a value taken at most 16 ``clk_ring`` cycles
@@ -367,8 +372,9 @@ changes only when it answers a request, and never in reset. A core or pixel
 reset leaves the handshake running, so while the domain is held in reset
 the ring node's copy settles on the last snapshot taken before the reset.
 A read of one of the domain's counters during its reset returns a
-snapshot taken before the reset and at most 16 ``clk_ring`` cycles before
-the reset began. From 16 ``clk_ring`` cycles after the reset begins until
+snapshot taken before the reset, and at most 16 ``clk_ring`` cycles before
+it began when the domain had been out of reset for at least 16
+``clk_ring`` cycles. From 16 ``clk_ring`` cycles after the reset begins until
 the release, every such read returns the same value, the last snapshot
 taken before the reset.
 Each counter follows its own domain's reset, ``rst_core_n`` or
@@ -386,11 +392,19 @@ Configuration transfer
 ``CTRL`` and ``GEOMETRY`` live in the ring domain. After every write to
 either, and whenever a domain reports that it lost its configuration in a
 reset, the ring node sends ``CTRL`` to the core and ``GEOMETRY`` to the
-pixel side by request and acknowledge. A domain is configured from the
-first transfer that completes after its reset. The core keeps
-``fill_tready`` low until it is configured and ``CORE_EN`` is set. The pixel
-side returns uncounted blank pairs, and holds its pop position at 0, until
-it is configured.
+pixel side by request and acknowledge. A domain leaving reset takes ``CTRL``
+and ``GEOMETRY`` as they stand at its release or later, never a value sent
+before its release. The core keeps ``fill_tready`` low until it is
+configured and ``CORE_EN`` is set. The pixel side returns uncounted blank
+pairs, and holds its pop position at 0, until it is configured.
+
+A transfer completes within 5 ``clk_ring`` cycles of the write's payload
+passing the node, or within 7 ``clk_ring`` cycles of the domain's release,
+whichever is later. The first bound allows for one transfer in flight, so a
+second write during a transfer takes at most two transfers. The second
+counts the reset synchroniser, four target cycles in which the domain
+answers without taking a value (so that a request sent before the release
+can clear the synchroniser) and the crossings both ways.
 
 Where requests meet
 -------------------

@@ -127,7 +127,9 @@ A pixel group is
 is one plane of one group: it needs ``4*LANES`` texels. Two groups, A and B,
 form a group pair and interleave: A owns the even issue slots and B the odd
 ones, so each group advances one plane every two cycles. Peak throughput is
-``LANES/4`` pixels per core cycle.
+``LANES/4`` pixels per core cycle within a strip, and each strip adds 4 core
+cycles (68 cycles for a 64-pixel strip at LANES 4, 52 for 60 pixels at
+LANES 5).
 
 Number formats
 --------------
@@ -207,8 +209,13 @@ cycles, one for every four output pixels of a plane.
 
 Using one reciprocal across a quad leaves a coordinate error of at most
 ``|u| * 3*|h6| / w'^2`` texels against the exact projection. Inside the
-envelope below (``|h6| <= 2^-17`` per pixel, ``|u| < 4096``, ``w' >= 0.75``)
-that is at most 0.17 texel, at LANES 4 and LANES 5 alike. The reference model
+envelope below (``|h6| <= 2^-20`` per pixel, ``|u| < 4096``, ``w' >= 0.75``)
+that is at most 0.021 texel, at LANES 4 and LANES 5 alike, in exact
+arithmetic. The fixed-point steps add at most 0.27 texel: truncating
+``w16`` and flooring ``r`` give relative errors below ``2^-15 / w'`` and
+``2^-16 * w'`` (0.26 texel at ``|u| = 4096`` for ``w'`` in [0.75, 1.5]), and
+the floors of ``u8`` and ``u`` add 0.01. The coordinate therefore lies
+within 0.30 texel of the exact projection. The reference model
 gives both the exact and the quad projection, and the bench prints the worst
 error of each run.
 
@@ -233,6 +240,7 @@ and then lives at::
    address = {plane[1:0], slot[4:1], wordcol[3:2]}
 
 A texel that is not inside reads as zero in all four channels (transparent).
+An invalid pixel reads all four texels as transparent.
 The footprint of pixel ``(iu, iv)`` is the four texels ``(iu, iv)``,
 ``(iu+1, iv)``, ``(iu, iv+1)`` and ``(iu+1, iv+1)``. Its two rows fall in
 slots of opposite parity and its two columns in the same or adjacent words,
@@ -293,7 +301,9 @@ descriptor never overwrites an entry that a waiting strip still needs.
 Each texel beat is split into its two words. Every bank has a write queue
 of four words. A texel beat is accepted when both its banks' queues have
 room; a word is written in any cycle in which the gather leaves its bank
-idle. A strip is ready (``strip_ready``) when every plane has received its
+idle. A repeated texel beat (the same plane, row and column group as an
+earlier beat of the strip) counts against its plane's total, and its texels
+replace the earlier ones. A strip is ready (``strip_ready``) when every plane has received its
 beat total and no word of the strip is left in a write queue. The gather
 never reads a slot of a strip that is not ready, and the loader never writes
 a slot of the strip being gathered, so fill and gather never meet on one
@@ -377,7 +387,10 @@ Flow control and FIFO depth
 The issue stage may start a group (issue its plane 0) only when the FIFO
 credit count covers the group's ``LANES`` pixels. The credit count starts at
 ``2*DEPTH`` pixels, loses ``LANES`` at the start of each group and gains two
-for each pair that leaves the FIFO, delivered or dropped. Pixels between
+for each pair that leaves the FIFO, delivered or dropped. At LANES 5 a
+pixel that the pack discards (the last pixel of a broken frame, which no
+pair can take because a frame's first pixel starts a pair) returns its
+credit at once. Pixels between
 issue and FIFO write thus count against the depth, and the credit loop
 bounds the FIFO occupancy so that the datapath never needs a stall.
 
@@ -394,14 +407,14 @@ pop in every ``clk_pix`` cycle)::
      - ns
      - derivation
    * - ``S``
-     - 28.1
+     - 31.0
      - Largest shortfall of supply against drain over any interval inside
-       the envelope. Inside the envelope each strip period ``P`` holds at
-       most ``P - N = (1/0.82 - 1)*N`` bubble cycles (waits for
-       ``strip_ready`` and replays together), at most 14.05 for ``N = 64``.
-       The worst run of bubbles joins one strip's closing replays to the
-       next strip's wait and replays, after the FIFO has been full:
-       2 x 14.05 cycles.
+       the envelope, measured on the RTL with the core free of credit waits
+       (Warp envelope). The worst is 30.2 ns, at scale 0.85, roll 1 degree
+       and perspective, over 102,400 strips. It comes from runs of strips
+       whose period exceeds ``N/0.82 = 78.05`` cycles. At the panel rate
+       the FIFO sees less, because the strip queue holds a filled strip
+       after a credit wait.
    * - ``L_write``
      - 18.0
      - Plane-0 issue to the FIFO write of the group's last pair: six
@@ -416,15 +429,14 @@ pop in every ``clk_pix`` cycle)::
      - Pop register (one ``clk_pix`` cycle), two synchroniser flops with
        phase (three ``clk_core`` cycles) and the credit register.
 
-The sum is 60.8 ns, which needs 24.9 pairs, so ``DEPTH = 25``. The RTL
-derives it from these terms as localparams in ``mpc_pkg``. A replay stretch
-or a wait that alone is worse than ``S`` lies outside the envelope, and the
-underrun counter then records the shortfall (rule 5 of "The design rules").
-``S`` is not the longer of the worst replay stretch and the worst wait,
-because the two can follow each other (S1 in :doc:`design_review`).
+The sum is 63.7 ns, which needs 26.1 pairs, so ``DEPTH = 27``. The RTL
+derives it from these terms as localparams in ``mpc_pkg``
+(``SHORTFALL_PS = 31000``). A run of slow strips worse than ``S`` lies
+outside the envelope, and the underrun counter then records the shortfall
+(rule 5 of "The design rules").
 
-The pointers count modulo ``2*DEPTH = 50`` and cross as a reflected Gray
-code of the pointer plus 7, ``(64 - 50)/2``, which changes one bit at the
+The pointers count modulo ``2*DEPTH = 54`` and cross as a reflected Gray
+code of the pointer plus 5, ``(64 - 54)/2``, which changes one bit at the
 wrap as well.
 
 Display alignment
@@ -434,11 +446,16 @@ Every pop of the display is matched to a pair by position. The pixel side
 counts pops from the start of the display frame: position ``p`` runs from 0
 to ``PAIRS_PER_ROW * ROWS_PER_FRAME - 1`` and wraps. It restarts at 0 with
 the first pop after the pixel domain leaves reset and has its geometry.
+The pixel side counts ``p`` as a column and a row. A new ``GEOMETRY`` takes
+effect at the pop after its transfer completes. A pop whose column already
+lies at or beyond the new last column ends its row there, and one that ends a
+row at or beyond the new last row ends the frame, so ``p`` is 0 again at the
+next pop and the next ``pix_sof`` pair is shown within one new frame.
 A pair's position ``h`` counts from the last pair that carried ``pix_sof``.
 At each pop:
 
 1. If the head pair carries ``pix_sof``, it is delivered only at ``p = 0``.
-   Otherwise the pop is blank.
+   Otherwise the pop is blank and counted as an underrun.
 2. If the head pair's ``h`` equals ``p``, it is delivered.
 3. Otherwise the pop is blank and counted as an underrun.
 
@@ -453,50 +470,129 @@ entries. Every later pair, ``pix_eol`` and ``pix_sof`` stays on its own pop.
 Warp envelope
 -------------
 
-The envelope is the set of warps for which the fill port keeps the panel
-rate of 0.82 pixel per core cycle with every strip on its own. Beats per
-strip follow from the footprints: at scale ``s`` (source texels per output
-pixel along the row) and roll ``theta``, a strip of ``N`` pixels needs, per
-plane, ``rows = ceil(N*s*sin(theta)) + 2`` rows and, in each row, the
-column groups its footprints touch. Each strip costs its texel beats, one
-descriptor and four homography beats when the homographies change. The
-gather needs ``4*N/LANES`` group-plane slots and its replays. The strip
-period is the longer of the two, and its rate ``N/period`` must reach 0.82.
+The envelope is the set of warps for which the block keeps the panel rate
+of 0.82 pixel per core cycle with the display popping in every ``clk_pix``
+cycle. At LANES 4 it is:
+
+* scale (source texels per output pixel along the row) 0.5 to 0.85
+* roll up to 1 degree
+* perspective ``|h6|, |h7| <= 2^-20``, with ``w'`` in [0.75, 1.5]
+* homographies changing on at most one strip in four
+* strips of 64 pixels, in rows that are a multiple of 64 pixels (a
+  2560-pixel row is 40 strips)
+
+Inside it no pop is blank once the first ``pix_sof`` pair has been
+delivered, and ``UNDERRUNS`` stays at 0. Outside it ``UNDERRUNS`` records
+the shortfall.
+
+A strip costs its texel beats, one descriptor and four homography beats when
+the homographies change. The texel beats follow from the footprints: at
+scale ``s`` and roll ``theta`` a strip of ``N`` pixels needs, per plane,
+``rows = ceil(N*s*sin(theta)) + 2`` rows and, in each row, the column groups
+that its footprints touch. The gather needs ``4*N/LANES`` group-plane slots,
+its replays and 4 cycles for each strip. The strip period is longer than
+either count, because a texel word waits while the gather holds its bank and
+a strip's gather starts only once its last word has been written. The period
+is therefore measured on the RTL, with the core free of credit waits, and
+the supply is ``N`` divided by it.
+
+The corners below are measured at LANES 4 with ``N = 64``, rows of 1280
+pairs, four rows a frame, source positions across a 1024-texel image drawn
+afresh at each frame, and homographies changing on every fourth strip. Each
+corner ran on four seeds for 1,920 strips with the core free of credit waits
+(a 0.9 ns ``clk_pix``), and for as many strips at the panel rate. ``S`` is
+the largest shortfall of issued pairs against 0.41 pairs per ns over any
+interval of the first run. The perspective corners use ``|h6| = |h7| =
+2^-20`` and draw ``w'`` from [0.75, 1.5].
 
 .. list-table::
    :header-rows: 1
 
-   * - case (N = 56 at LANES 4, 55 at LANES 5, unit scale)
+   * - corner
      - beats per strip
-     - rate, LANES 4
-     - rate, LANES 5
-   * - no roll
-     - 65
-     - 0.86
-     - 0.86
-   * - roll 0.5 degree
-     - 66
-     - 0.85
-     - 0.85
-   * - roll 1 degree
-     - 67
-     - 0.84
-     - 0.84
-   * - roll 2 degrees
-     - 70
-     - 0.80
-     - 0.80
-   * - homographies on every strip, no roll
-     - 69
-     - 0.81
-     - 0.81
+     - strip period (cycles)
+     - supply (pixel per cycle)
+     - ``S`` (ns)
+     - blank pops at the panel rate
+   * - scale 0.5, no roll
+     - 42.6
+     - 68.05
+     - 0.941
+     - 16.0
+     - 0
+   * - scale 0.5, roll 1 degree, perspective
+     - 44.8
+     - 71.28
+     - 0.898
+     - 16.2
+     - 0
+   * - scale 0.85, no roll
+     - 64.6
+     - 69.98
+     - 0.915
+     - 26.0
+     - 0
+   * - scale 0.85, roll 0.5 degree, perspective
+     - 66.5
+     - 72.65
+     - 0.882
+     - 26.0
+     - 0
+   * - scale 0.85, roll 1 degree
+     - 68.4
+     - 74.94
+     - 0.855
+     - 26.2
+     - 0
+   * - scale 0.85, roll 1 degree, perspective
+     - 68.3
+     - 74.95
+     - 0.854
+     - 26.7
+     - 0
 
-The block's limit, inside which no underrun may occur: scale 0.5 to 1.03,
-roll up to 1 degree with homographies changing on at most one strip in
-four, perspective ``|h6|, |h7| <= 2^-17``, ``w'`` in [0.75, 1.5]. Outside
-it ``UNDERRUNS`` records the shortfall. The figures in this table come from
-the beat count above with one beat per core cycle; the bench's workload run
-measures the rate of the RTL.
+The lowest supply of any single frame at these corners is 0.848. ``S``
+grows slowly with the length of the run. At scale 0.85, roll 1 degree and
+perspective, four runs of 25,600 strips each (about one frame of the panel
+in all) give ``S`` up to 30.2 ns with the core free of credit waits, and at
+the panel rate with ``DEPTH = 25`` a shortfall of up to 27.2 ns with no
+blank pop. The testbench's envelope test (``make envelope-test``) repeats the corners on
+long workloads at the panel rate and fails on any blank pop after the first
+``pix_sof`` pair, and on any ``S`` above the one that ``DEPTH`` is sized for.
+
+The block does not keep the panel rate at the following warps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - warp
+     - measured
+   * - scale 0.85 to 1.03, 64-pixel strips
+     - The footprints no longer fit the 64-column window. At scale 0.9 and
+       no roll, 2,321 to 2,446 pixel-planes in 1,920 strips read texels that
+       are not inside.
+   * - scale up to 1.03, 56-pixel strips
+     - At unit scale and no roll the supply is 0.826 (68 cycles for 66
+       beats) and single frames fall to 0.79. Every seed of six shows blank
+       pops within 200 frames of 448 pairs. With a roll of 1 degree the
+       supply is 0.783 (71.7 cycles for 69.8 beats).
+   * - perspective ``|h6|, |h7|`` up to ``2^-17`` with a roll below 1
+       degree
+     - Where the roll and the perspective cancel along a row, ``v`` is
+       nearly constant along it but rises inside each quad, which shares one
+       reciprocal, and falls back at the next. A row whose ``v`` lies at a
+       texel boundary then spans three window rows in every group and
+       replays in every group-plane. At scale 0.85 and roll 0.5 degree, 3 of
+       8 runs show blank pops (25 to 690) and ``S`` reaches 56 ns.
+   * - 56-pixel strips, scale 0.85, roll 1 degree
+     - ``S`` reaches 34.8 ns. In 2560-pixel rows, which end in a 40-pixel
+       strip, the first strip of each row waits for its whole fill after the
+       short one, ``S`` reaches 39.4 ns and three seeds of four show blank
+       pops.
+
+Rarer homography changes, smaller scales and smaller rolls only add
+margin. LANES 5 was built but not measured against the envelope, since the
+reference model counts replays for groups of four.
 
 Resets
 ------
@@ -526,9 +622,11 @@ domain's synchronised reset synchronously, so it maps onto a scan flop.
      - 4 ``clk_pix`` cycles (9.8 ns)
    * - ``rst_pix_n``
      - The pixel domain (pop position, counters, geometry) and both sides
-       of the output FIFO. The write side stays in reset for 24 core
-       cycles after it leaves, so every group issued before it is dropped,
-       and the credit count is restored to ``2*DEPTH``. The core goes on
+       of the output FIFO. The credit count is restored to ``2*DEPTH``.
+       The pack counts the groups of each letter that were issued before
+       the write side left reset and drops exactly those as they arrive,
+       however long a credit wait holds their later planes, so only groups
+       that took the restored credits reach the FIFO. The core goes on
        with its strips. Until a ``pix_sof`` pair arrives, the read side
        drops every pair.
      - 4 ``clk_pix`` cycles (9.8 ns)
