@@ -96,14 +96,14 @@ $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # clock trees
-HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
+HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl flow/hold_cells.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/cts.hash: $(HASH_INPUTS_cts)
 cts: $(OUT)/5_1_cts.odb
 $(OUT)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # global route
-HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
+HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl flow/hold_cells.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/grt.hash: $(HASH_INPUTS_grt)
 grt: $(OUT)/5_2_global_route.odb
 $(OUT)/5_2_global_route.odb: $(STAMPS)/grt.hash
@@ -132,7 +132,7 @@ define eco_round
 	test -s $(OUT)/$(3)
 endef
 
-HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl flow/extract.tcl flow/rc_fit.tcl $(FLOW_SETUP)
+HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl flow/hold_cells.tcl flow/extract.tcl flow/rc_fit.tcl $(FLOW_SETUP)
 $(STAMPS)/eco.hash: $(HASH_INPUTS_eco)
 eco: $(OUT)/5_4_eco.odb
 $(OUT)/5_4_eco.odb: $(STAMPS)/eco.hash

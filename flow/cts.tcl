@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/stage_margin.tcl
+source $flow_dir/hold_cells.tcl
 
 read_db $out_dir/4_place.odb
 set_design_rules
@@ -43,11 +44,15 @@ report_bank_advance
 
 repair_design
 repair_timing -setup -setup_margin [stage_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+
 # hold repair keeps setup: allowed to break it, flow_f's put a buffer on the fill_tuser[2] port net that left a 40 ps setup miss at sign-off
 # hold is repaired here to the margin that global route repairs to, since there each buffer costs about ten times as much
 # (flow_k: 4,644 endpoints in 3 minutes here, then 3,613 more between 5 and 10 ps in 39 minutes at global route)
 set cts_hold_margin 10
-repair_timing -hold -hold_margin $cts_hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
+set_hold_buffers_dont_touch 1
 detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass

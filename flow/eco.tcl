@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/hold_cells.tcl
 
 # the stage runs in rounds: each reads a routed database and its extraction, repairs, routes what changed and writes
 # the next database; a round finds what the one before it left on the wires that it routed
@@ -170,6 +171,9 @@ foreach iterm $clock_pins {
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip_last_gasp
 
+# hold buffers, dont_touch through the repairs above, are freed for the hold repairs below
+set_hold_buffers_dont_touch 0
+
 # setup misses that repair leaves are met by a later capture clock where the capturing register's own paths have slack to give
 # (fill_tuser[2] into u_loader/fill_tready, a register clocked about 70 ps ahead of the one the port budget counts from);
 # on flow_f's final views three buffers took that path from -52.5 to +13.7 ps, and hold repair then mended the -52.1 ps that they cost its hold
@@ -220,9 +224,11 @@ foreach end_name $skew_ends {
       break
     }
     set room [expr {$hold_margin + $skew_hold_cost}]
-    foreach pin $hold_pins {
-      if {[get_property $pin slack_min] < $room} {
-        rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $room] 0 0.2 10000
+    with_hold_cells {
+      foreach pin $hold_pins {
+        if {[get_property $pin slack_min] < $room} {
+          rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $room] 0 0.2 10000
+        }
       }
     }
     set hold_slack [tcl::mathfunc::min {*}[lmap pin $hold_pins {get_property $pin slack_min}]]
@@ -247,13 +253,18 @@ foreach end_name $skew_ends {
 }
 
 # hold repair keeps setup, as at global route
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # registers fed from input ports
-foreach end [port_hold_ends] {
-  lassign $end pin margin
-  rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10000
+with_hold_cells {
+  foreach end [port_hold_ends] {
+    lassign $end pin margin
+    rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10000
+  }
 }
+set_hold_buffers_dont_touch 1
 puts [format "eco: %d endpoints fed from input ports below their clock's hold margin after repair" [llength [port_hold_ends]]]
 
 # only new and resized cells move in legalisation
