@@ -17,12 +17,12 @@ FINAL_SPEF_FF ?= $(FINAL_SPEF)
 # leave the default goal to the top makefile
 reports_default_goal := $(.DEFAULT_GOAL)
 
-SIGNOFF_CHECKS += targets rc-fit stage-margins
+SIGNOFF_CHECKS += targets rc-fit stage-margins hold-cells
 
-# the margin and rc fit checks' own tests need no database
-TESTS += test-stage-margins test-rc-fit
+# the margin, rc fit and hold cell checks' own tests need no database
+TESTS += test-stage-margins test-rc-fit test-hold-cells
 
-.PHONY: targets test-targets rc-fit rc-fit-table test-rc-fit stage-margins stage-margins-table test-stage-margins
+.PHONY: targets test-targets rc-fit rc-fit-table test-rc-fit stage-margins stage-margins-table test-stage-margins hold-cells test-hold-cells
 
 # targets
 # the hold buffer budget is a tenth of a bank's 138 data, address and control inputs, in a 20 um band under the row
@@ -112,5 +112,16 @@ stage-margins-table: $(STAGES:%=$(STAGE_OUT)/%.csv) $(STAGE_OUT)/before_eco.csv
 # passes within the margins, fails beyond one and on a missing endpoint
 test-stage-margins:
 	tests/stage_margins/run.sh $(REPORTS)/test_stage_margins
+
+# hold cells
+# every hold buffer of the final netlist, at any level, is of a cell in the technology set-up's hold list
+FINAL_NETLIST ?= $(REPORT_DB)/6_final.v
+hold-cells: $(FINAL_ODB) $(TECH)/dont_use.txt
+	@mkdir -p $(REPORTS)/hold_cells
+	python3 scripts/check_hold_cells.py $(TECH)/hold_cells.txt $(FINAL_NETLIST) 2>&1 | tee $(REPORTS)/hold_cells/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# passes listed hold buffers, fails on one outside the list, on a missing or empty input and on a netlist without hold buffers
+test-hold-cells:
+	tests/hold_cells/run.sh $(REPORTS)/test_hold_cells
 
 .DEFAULT_GOAL := $(reports_default_goal)
