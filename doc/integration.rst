@@ -39,7 +39,9 @@ Views
      - the technology set-up as run (``dont_use.txt``, ``clock_cells.txt``
        with the kit's clock gates, ``hold_cells.txt``, ``slvt_cap.txt``)
        beside ``techsetup.tcl``, which generates them from the installed
-       kit
+       kit. Every hold repair of the flow uses only the cells of
+       ``hold_cells.txt``, and the hold buffers (instances named ``hold``
+       and a number) are dont_touch in the final database.
    * - ``rc_fit/``
      - the fitted layer RC table ``rc_fit.tcl`` beside its generator
        ``fit.tcl`` and ``wire_delay.tcl``
