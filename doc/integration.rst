@@ -40,8 +40,9 @@ Views
        with the kit's clock gates, ``hold_cells.txt``, ``slvt_cap.txt``)
        beside ``techsetup.tcl``, which generates them from the installed
        kit. Every hold repair of the flow uses only the cells of
-       ``hold_cells.txt``, and the hold buffers (instances named ``hold``
-       and a number) are dont_touch in the final database.
+       ``hold_cells.txt``, and each stage takes any hold buffer (an
+       instance named ``hold`` and a number) that a later repair resized
+       back to the listed cell of its threshold.
    * - ``rc_fit/``
      - the fitted layer RC table ``rc_fit.tcl`` beside its generator
        ``fit.tcl`` and ``wire_delay.tcl``

@@ -52,12 +52,12 @@ set cts_hold_margin 10
 with_hold_cells {
   repair_timing -hold -hold_margin $cts_hold_margin
 }
-set_hold_buffers_dont_touch 1
 detailed_placement -max_displacement $legalise_displacement
 
 # hold buffers on shared paths cost setup, so setup gets a second bounded pass
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [stage_margin cts] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+restore_hold_cells
 detailed_placement -max_displacement $legalise_displacement
 check_placement -verbose
 

@@ -171,9 +171,6 @@ foreach iterm $clock_pins {
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations $eco_setup_iterations -skip_last_gasp
 
-# hold buffers, dont_touch through the repairs above, are freed for the hold repairs below
-set_hold_buffers_dont_touch 0
-
 # setup misses that repair leaves are met by a later capture clock where the capturing register's own paths have slack to give
 # (fill_tuser[2] into u_loader/fill_tready, a register clocked about 70 ps ahead of the one the port budget counts from);
 # on flow_f's final views three buffers took that path from -52.5 to +13.7 ps, and hold repair then mended the -52.1 ps that they cost its hold
@@ -264,7 +261,7 @@ with_hold_cells {
     rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10000
   }
 }
-set_hold_buffers_dont_touch 1
+restore_hold_cells
 puts [format "eco: %d endpoints fed from input ports below their clock's hold margin after repair" [llength [port_hold_ends]]]
 
 # only new and resized cells move in legalisation

@@ -28,12 +28,11 @@ repair_timing -setup -setup_margin [stage_margin global_route] -repair_tns 20 -m
 # a 25 ps margin put 25,656 endpoints under it on flow_f, against 764 at 5 ps, so the ECO stage keeps the rest
 # the margin is set here rather than in settings.tcl, whose every edit reruns the flow from the floorplan
 set global_route_hold_margin 10
-set_hold_buffers_dont_touch 0
 with_hold_cells {
   repair_timing -hold -hold_margin $global_route_hold_margin
 }
-set_hold_buffers_dont_touch 1
 repair_timing -setup -setup_margin [stage_margin global_route] -repair_tns 20 -max_iterations $setup_repair_iterations -skip_last_gasp
+restore_hold_cells
 global_route -start_incremental
 detailed_placement -max_displacement $legalise_displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion_timing.rpt

@@ -29,13 +29,30 @@ proc with_hold_cells {script} {
   unset_dont_use $other_buffers
 }
 
-# Later setup and electrical repair would resize hold buffers or swap their threshold, so they are set dont_touch,
-# which the database keeps. A hold repair frees them first, since it stops with RSZ-3009 on a net whose loads are all
-# dont_touch.
-proc set_hold_buffers_dont_touch {value} {
+# Setup and electrical repair can later resize a hold buffer or swap its threshold. Locking hold buffers stops the
+# resizer with RSZ-3006 when it buffers a net that one of them loads, so each stage instead takes every hold buffer
+# back to the listed cell of its threshold (LVT for SLVT) after its last repair.
+proc restore_hold_cells {} {
+  global hold_cells
+  set db [ord::get_db]
+  set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
-      $inst setDoNotTouch $value
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      continue
     }
+    set master [[$inst getMaster] getName]
+    if {$master in $hold_cells} {
+      continue
+    }
+    set target [lsearch -inline $hold_cells "*_[lindex [split $master _] end]"]
+    if {$target eq ""} {
+      set target [lsearch -inline $hold_cells "*_L"]
+    }
+    if {$target eq ""} {
+      set target [lindex $hold_cells 0]
+    }
+    $inst swapMaster [$db findMaster $target]
+    incr restored
   }
+  puts "hold cells: $restored hold buffers taken back to the hold list"
 }

@@ -112,9 +112,10 @@ Changed since `flow_j`, and not yet through a full run:
 - The faults of ce0f6b3 (RTL changes after the freeze) with FIFO depth
   27, the specification's restated warp envelope and the other gaps closed
   in 841367f, and the fourth design review round (U1 to U3).
-- Every hold repair uses only the hold list's cells, and hold buffers stay
-  dont_touch between hold repairs (577d351); `make hold-cells` checks the
-  final netlist (adbd229).
+- Every hold repair uses only the hold list's cells, and each stage takes
+  any hold buffer that a later setup or electrical repair resized back to
+  the listed cell of its threshold; `make hold-cells` checks the final
+  netlist (adbd229).
 
 Open. The first two items stand in `signoff/pending` with their `flow_j`
 figures; the others fail no check yet.
@@ -160,11 +161,11 @@ figures; the others fail no check yet.
   pack and credit loop are covered by `make pack-test` alone.
 - No test writes a `GEOMETRY` field of 0 (review finding U3; the
   Registers table states that it means 2048 pairs or 4096 rows).
-- Hold buffers are dont_touch between hold repairs, so setup repair can no
-  longer resize them; on a small test design this left setup worse. Its
-  cost on the block is measured by `flow_l`. A change to the hold list
-  alone does not rerun the stages that use it, since their inputs list
-  the script that reads it and not the list.
+- A hold buffer that setup repair upsized is taken back to a listed cell
+  at the end of each stage, after the stage's last setup repair, which can
+  cost setup at the end of the ECO stage. A change to the hold list alone
+  does not rerun the stages that use it, since their inputs list the
+  script that reads it and not the list.
 - The ECO stage judges register clock pins through a 50 ps limit at SS,
   since the flow loads no typical corner; on `flow_j` the sign-off
   command read 38.96 ps at TT at worst.
