@@ -1,0 +1,105 @@
+Run flow_l
+==========
+
+The layout run of the RTL of ce0f6b3: the pack's drop of the groups issued
+before a pixel reset, the configuration transfer that a domain takes only
+after its release, the pop position beyond a smaller geometry, the
+``BUSY`` count, and the FIFO at 27 pairs. It is also the first run in
+which every hold repair uses only the hold list's cells. It started from
+an empty build folder on a new machine with ``make place NUM_CORES=8`` and
+went on with ``make signoff NUM_CORES=12 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record``. The commits named below are those whose stage
+inputs each stage ran with.
+
+Synthesis and placement
+-----------------------
+
+Synthesis of ce0f6b3 gave 187,362 cells (186,254 on ``flow_k``); the FIFO's
+two more entries and the pack's group counts make most of the difference.
+Placement closed setup at SS to +21.2 ps against its 98 ps margin
+(``flow_k``: +45.5 ps), at 60% utilisation, and the floorplan check passed
+every item::
+
+   clk_core setup: wns 21.190439 ps, tns 0.0 ps, 0 failing endpoints
+   Design area 37121 um^2 60% utilization.
+   check_floorplan: all passed
+
+Clock tree stage, first build
+-----------------------------
+
+With hold repair held to the two BUFx2 cells of the hold list (577d351),
+the stage inserted 6,112 hold buffers for 7,709 endpoints under its 10 ps
+margin (``flow_k``: 4,478 of every size), in four minutes. The bank
+advance was 56.7 ps at FF and 103.1 ps at SS. The stage ended at setup
++18.1 ps and hold +1.7 ps at SS and FF, with no failing endpoint, and locked
+the hold buffers (dont_touch) so that later repairs could not resize
+them::
+
+   [INFO RSZ-0046] Found 7709 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6112 hold buffers.
+   clk_core setup: wns 18.126944 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns 1.732170 ps, tns 0.0 ps, 0 failing endpoints
+
+Global route, first attempt
+---------------------------
+
+Global routing had no overflow (27.2% of the resources used), but the
+stage stopped in its first setup repair, two minutes in::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'hold7894/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net load_bank[0]
+
+The resizer can't buffer a net that a locked cell loads. The lock was
+taken out (17fd60a): each stage now takes every hold buffer that a repair
+resized back to the listed cell of its threshold, after the stage's last
+repair, and the clock tree stage was run again.
+
+Clock tree stage and global route
+---------------------------------
+
+The second build of the tree (17fd60a, 20 minutes at twelve threads) gave
+the same 6,112 hold buffers, took 35 hold buffers that the second setup
+pass had resized back to the list, and ended at setup +21.1 ps and hold
++1.7 ps. The bank clock branch led the launch registers by 56.4 ps at FF
+and 102.9 ps at SS. On the stage's placement estimate four pins were over
+their transition limit at the end of the stage; the clock-path transition
+at the final layout is left to the sign-off run.
+
+Global route had no overflow. Its hold repair found 1,423 endpoints under
+the 10 ps margin and inserted 1,399 hold buffers in 16 minutes (``flow_k``:
+3,338 in 39 minutes), and 19 hold buffers came back to the list after the
+setup pass::
+
+   [INFO RSZ-0046] Found 1423 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1399 hold buffers.
+   hold cells: 19 hold buffers taken back to the hold list
+   clk_core setup: wns 12.665757 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns -1.185219 ps, tns -1.2 ps, 1 failing endpoints
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_core setup at SS (ps)
+     - hold (ps)
+     - hold buffers added
+     - area (um2)
+     - minutes
+   * - placement
+     - +21.2
+     - not repaired
+     - 0
+     - 37,121
+     - 5
+   * - clock tree
+     - +21.1
+     - +1.7
+     - 6,112
+     - 38,808
+     - 20
+   * - global route
+     - +12.7
+     - -1.2 (1 endpoint)
+     - 1,399
+     - 38,915
+     - 22
