@@ -103,3 +103,8 @@ setup pass::
      - 1,399
      - 38,915
      - 22
+
+On the global-route database the 11,400 instances named as hold buffers
+(more than the 7,511 that the two repairs report inserting; the names were
+counted, not traced) are all of the hold list's cells: 11,349
+BUFx2_ASAP7_75t_R and 51 BUFx2_ASAP7_75t_L.
