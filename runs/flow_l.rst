@@ -83,25 +83,25 @@ setup pass::
      - clk_core setup at SS (ps)
      - hold (ps)
      - hold buffers added
-     - area (um2)
+     - standard-cell area (um2)
      - minutes
    * - placement
      - +21.2
      - not repaired
      - 0
-     - 37,121
+     - 25,885
      - 5
    * - clock tree
      - +21.1
      - +1.7
      - 6,112
-     - 38,808
+     - 27,572
      - 20
    * - global route
      - +12.7
      - -1.2 (1 endpoint)
      - 1,399
-     - 38,915
+     - 27,679
      - 22
 
 On the global-route database the 11,400 instances named as hold buffers

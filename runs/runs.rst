@@ -500,6 +500,30 @@ the banks.
      - 0
      - not routed
      - 27,495
+   * - ``flow_l``, ce0f6b3 and 577d351
+     - placement
+     - +21.2
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - 25,885
+   * - ``flow_l``, 17fd60a
+     - clock tree stage, hold repair with the hold list's cells alone: 6,112 hold buffers
+     - +21.1
+     - 0
+     - +1.7
+     -
+     - not routed
+     - 27,572
+   * - ``flow_l``, 17fd60a
+     - global route: 1,399 hold buffers in 16 minutes
+     - +12.7
+     - 0
+     - -1.2
+     - 0
+     - not routed
+     - 27,679
 
 Records
 -------
@@ -513,3 +537,4 @@ Records
    stage_margins
    rc_fit
    flow_k
+   flow_l
