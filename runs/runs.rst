@@ -500,7 +500,7 @@ the banks.
      - 0
      - not routed
      - 27,495
-   * - ``flow_l``, ce0f6b3 and 577d351
+   * - ``flow_l``, ce0f6b3
      - placement
      - +21.2
      - 0
