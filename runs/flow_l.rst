@@ -108,3 +108,27 @@ On the global-route database the 11,400 instances named as hold buffers
 (more than the 7,511 that the two repairs report inserting; the names were
 counted, not traced) are all of the hold list's cells: 11,349
 BUFx2_ASAP7_75t_R and 51 BUFx2_ASAP7_75t_L.
+
+Detailed route and the ECO stage's input
+----------------------------------------
+
+Detailed routing took 41 minutes at twelve threads (``flow_k``: 51) and
+left no violation and no antenna violation; the stage took 50 minutes::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0001] Found 0 pin violations.
+   detailed routing: 0 violations left
+
+The ECO stage's first round read the routed database on its own OpenRCX
+extraction (``build/mpc/5_4_eco_before.spef``) at setup +9.9 ps at SS
+(``flow_k``: +10.3) and hold -0.3 ps on one endpoint (``flow_k``: -1.1 on
+three), with 282 pins over the stage's slew margin and 9 register clock
+pins over its 50 ps proxy at SS::
+
+   clk_core setup: wns 9.897194 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns -0.284106 ps, tns -0.3 ps, 1 failing endpoints
+   eco: setup 9.9 ps, hold -0.3 ps, 2 endpoints fed from input ports below their clock's hold margin, 282 pins over their slew limit, 9 register clock pins above
+
+The ECO stage, the final views, GDS, the sign-off command and the own
+checks were still running when this record was written; nothing after the
+ECO stage's input is measured here.

@@ -524,6 +524,14 @@ the banks.
      - 0
      - not routed
      - 27,679
+   * - ``flow_l``, 17fd60a
+     - detailed route in 41 minutes; OpenRCX ahead of the ECO stage
+     - +9.9
+     - 0
+     - -0.3
+     - 0
+     - 0
+     -
 
 Records
 -------
