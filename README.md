@@ -21,9 +21,13 @@ but its bank clock pins were over the clock transition limit that the
 constraints now set, and its RC fit and stage margins missed. Since then
 the RTL has changed twice (see RTL changes after the freeze): the counter
 snapshot handshake (run `flow_k`, routed with no violation, not signed
-off), and the faults of ce0f6b3 with a FIFO depth of 27, which need the
-new layout run `flow_l` (`runs/flow_l.rst`). No run of the current commit
-has been through `make signoff`.
+off), and the faults of ce0f6b3 with a FIFO depth of 27. Run `flow_l` of
+ce0f6b3 with the flow of 17fd60a has been routed with no violation; on
+its OpenRCX extraction ahead of the ECO stage it reads setup +9.9 ps at
+SS and hold -0.3 ps on one endpoint, and every hold buffer of its
+global-route database is of the hold list's cells (`runs/flow_l.rst`).
+Its ECO stage and sign-off were still running when this commit was made.
+No run of the current commit has been through `make signoff`.
 
 ## Targets and results
 
@@ -134,9 +138,10 @@ figures; the others fail no check yet.
   clock tree stage, all on four endpoints behind one ECO hold buffer on
   `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
   port hold to each clock's own margin; no run has checked the result.
-- Run `flow_k` of the current design has reached the ECO stage only, and
-  its tree still had 35 `clk_core` pin transitions over the 150 ps limit
-  on the clock tree stage's estimate. The committed clock tree stage,
+- Run `flow_l` of the current design has reached the ECO stage only. On
+  the clock tree stage's estimate four pins were over their transition
+  limit at the end of the stage. Run `flow_k` had 35 `clk_core` pin
+  transitions over the 150 ps limit on the same estimate. The committed clock tree stage,
   run once by hand on the same placement, keeps every clock tree pin
   within the limit on its estimate (worst 109.6 ps), but leaves hold at
   -7.8 ps on 5 endpoints after starting from -129.6 ps at a loader queue
@@ -177,10 +182,12 @@ figures; the others fail no check yet.
   route took 1 hour 45 minutes at ten threads (synthesis 9 minutes,
   floorplan and grid 5, global placement 6, placement 6, clock tree 19,
   global route 48, of which 39 in hold repair), against about 2 hours 40
-  on `flow_j`. The clock tree stage now repairs hold to global route's
-  margin, which should take most of that hold repair off global route;
-  detailed route and the ECO stage are not yet timed on the current flow,
-  so a release run within six hours is not shown.
+  on `flow_j`. On `flow_l`, with the clock tree stage repairing hold to
+  global route's margin, the stages were synthesis 6 minutes, floorplan
+  and grid 6, global placement 4, placement 5, clock tree 20, global route
+  22 (16 in hold repair) and detailed route 50, at eight threads to
+  placement and twelve after. The ECO stage is not yet timed on the
+  current flow, so a release run within six hours is not shown.
 - CI takes 23 minutes on the idle machine against an aim of 20 (see
   Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
