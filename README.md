@@ -184,7 +184,7 @@ figures; the others fail no check yet.
   global route 48, of which 39 in hold repair), against about 2 hours 40
   on `flow_j`. On `flow_l`, with the clock tree stage repairing hold to
   global route's margin, the stages were synthesis 6 minutes, floorplan
-  and grid 6, global placement 4, placement 5, clock tree 20, global route
+  and grid 2, global placement 4, placement 5, clock tree 20, global route
   22 (16 in hold repair) and detailed route 50, at eight threads to
   placement and twelve after. The ECO stage is not yet timed on the
   current flow, so a release run within six hours is not shown.
