@@ -129,6 +129,18 @@ pins over its 50 ps proxy at SS::
    clk_core hold: wns -0.284106 ps, tns -0.3 ps, 1 failing endpoints
    eco: setup 9.9 ps, hold -0.3 ps, 2 endpoints fed from input ports below their clock's hold margin, 282 pins over their slew limit, 9 register clock pins above
 
-The ECO stage, the final views, GDS, the sign-off command and the own
-checks were still running when this record was written; nothing after the
-ECO stage's input is measured here.
+The first round added 376 cells, took no hold buffer back to the list,
+rerouted 623 nets and 1,914 beside them, and its detailed route ended
+with no violation on its first attempt (``flow_k``'s rounds each stopped
+once on DRT-1231). The second round read the first round's database on
+its own extraction at setup +2.3 ps at SS and hold -2.5 ps on one
+endpoint, with no pin over the slew margin and no register clock pin over
+the proxy, so the first round's slew repair cost 7.6 ps of setup::
+
+   eco: 376 cells more, 623 nets to route again, 1914 more on 1162 cells beside the 394 new or changed ones
+   eco: 0 routing violations left
+   eco: setup 2.3 ps, hold -2.5 ps, 0 endpoints fed from input ports below their clock's hold margin, 0 pins over their slew limit, 0 register clock pins above 50 ps
+
+The second ECO round, the final views, GDS, the sign-off command and the
+own checks were still running when this record was written; nothing after
+the second round's input is measured here.
