@@ -139,7 +139,7 @@ the proxy, so the first round's slew repair cost 7.6 ps of setup::
 
    eco: 376 cells more, 623 nets to route again, 1914 more on 1162 cells beside the 394 new or changed ones
    eco: 0 routing violations left
-   eco: setup 2.3 ps, hold -2.5 ps, 0 endpoints fed from input ports below their clock's hold margin, 0 pins over their slew limit, 0 register clock pins above 50 ps
+   eco: setup 2.3 ps, hold -2.5 ps, 0 endpoints fed from input ports below their clock's hold margin, 0 pins over their slew limit, 0 register clock pins above 50 ps before repair
 
 The second ECO round, the final views, GDS, the sign-off command and the
 own checks were still running when this record was written; nothing after

@@ -26,7 +26,9 @@ ce0f6b3 with the flow of 17fd60a has been routed with no violation; on
 its OpenRCX extraction ahead of the ECO stage it reads setup +9.9 ps at
 SS and hold -0.3 ps on one endpoint, and every hold buffer of its
 global-route database is of the hold list's cells (`runs/flow_l.rst`).
-Its ECO stage and sign-off were still running when this commit was made.
+Its first ECO round routed clean and left setup +2.3 ps and hold -2.5 ps
+on one endpoint; the second round and sign-off were still running when
+this commit was made.
 No run of the current commit has been through `make signoff`.
 
 ## Targets and results
