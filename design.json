@@ -19,8 +19,9 @@
     "data": [],
     "timescale": "1ns/100fs",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=replays,geometry_shrink",
-                 "+test=homography,held_beats", "+test=reset_core,ctrl_after_reset", "+test=reset_pix,pix_reset_credits",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=replays,geometry_shrink,geometry_zero", "+test=homography,held_beats",
+                 "+test=reset_core,ctrl_after_reset", "+test=reset_pix,pix_reset_credits",
                  "+test=reset_ring", "+test=reset_mixed", "+test=underrun +pix_period_ns=3.0", "+test=ring,busy_credits",
                  "+test=random +seed=3"]
   },

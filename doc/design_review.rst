@@ -408,7 +408,8 @@ plan and the RTL.
        2048 pairs or 4096 rows.
      - low
      - The Registers table states it.
-     - No test writes a field of 0.
+     - ``geometry_zero`` (``PAIRS_PER_ROW`` 0 with 2 rows, ``ROWS_PER_FRAME``
+       0 with 2 pairs)
 
 Also checked and found sound: a group started in the cycle the reset
 asserts counts as stale and takes no restored credit, two pixel resets close

@@ -112,6 +112,8 @@ package mpc_bench_pkg;
     int last_delivered_frame;
     bit frame_completed[int];
     longint delivered_since_start;
+    longint display_pops;
+    longint sof_pops[$];
     bit credit_check;
 
     // positions not known to the bench until the next pix_sof pair is shown
@@ -392,6 +394,9 @@ package mpc_bench_pkg;
       expect_delivery = 1'b0;
       if (geometry_change)
         geometry_change_pops++;
+      if (vif.pix_valid && vif.pix_sof)
+        sof_pops.push_back(display_pops);
+      display_pops++;
       if (vif.pix_valid)
         deliver(vif.pix_data, vif.pix_sof, vif.pix_eol);
       else if (configure_unknown) begin
@@ -2586,6 +2591,69 @@ package mpc_bench_pkg;
       finish_run();
     endtask
 
+    // GEOMETRY fields of 0
+
+    task test_geometry_zero();
+      zero_geometry(2048, 2, 3);
+      clear_state();
+      zero_geometry(2, 4096, 2);
+    endtask
+
+    // geometry_word keeps 11 and 12 bits, so 2048 pairs and 4096 rows go out as a field of 0. A frame
+    // of 4096 rows is sent as its first 8, and the last frame as its first strip, because only the
+    // pops from one pix_sof pair to the next are judged.
+    task zero_geometry(int pairs, int rows, int frames);
+      warp_t warp[PLANES];
+      int width;
+      int strip;
+      int spacing;
+      string pops;
+
+      start_block(pairs, rows);
+      ring_read_register(REG_GEOMETRY);
+      credit_check = 1'b1;
+      width = 2 * pairs;
+      strip = width > MAX_STRIP ? MAX_STRIP : width;
+      for (int f = 0; f < frames; f++) begin
+        standard_warps(warp, f);
+
+        // a quarter scale keeps a 4096-pixel row on the source image
+        for (int p = 0; p < PLANES; p++) begin
+          warp[p].scale = 0.25;
+          warp[p].source_x = 512.0 + 0.37 * f;
+        end
+        set_warps(warp, pairs, 1.0);
+        if (f == frames - 1)
+          queue_strip(0, 0, strip, 1'b1, strip == width);
+        else
+          for (int row = 0; row < rows && row < 8; row++)
+            for (int x = 0; x < width; x += strip)
+              queue_strip(x, row, strip, row == 0 && x == 0, x + strip == width);
+
+        // narrow strips issue slower than the display pops, so their first frame is let into the
+        // FIFO whole before the display starts, to avoid drops
+        if (f == 0)
+          start_popping(strip < MAX_STRIP ? plan_serial - 1 : 0, POP_ALWAYS, 100);
+        while (fill_queue.size() > 150)
+          @(posedge vif.clk_core);
+      end
+      finish_run();
+
+      spacing = pairs * rows;
+      if (sof_pops.size() != frames)
+        fail($sformatf("GEOMETRY %h: %0d pix_sof pairs shown, expected %0d", geometry_word(pairs, rows),
+                       sof_pops.size(), frames));
+      for (int i = 1; i < sof_pops.size(); i++)
+        if (sof_pops[i] - sof_pops[i - 1] != spacing)
+          fail($sformatf("GEOMETRY %h: pix_sof pair %0d shown %0d pops after the one before, expected %0d",
+                         geometry_word(pairs, rows), i, sof_pops[i] - sof_pops[i - 1], spacing));
+      pops = "";
+      foreach (sof_pops[i])
+        pops = {pops, $sformatf(" %0d", sof_pops[i])};
+      $display("GEOMETRY %h (%0d pairs, %0d rows): pix_sof pairs at pops%s", geometry_word(pairs, rows), pairs, rows,
+               pops);
+    endtask
+
     // configuration after a held reset
 
     // CTRL is cleared 50 to 100 ns into a core reset that then holds for 1.0 to 1.5 us, so the core
@@ -2806,6 +2874,8 @@ package mpc_bench_pkg;
       blank_since_delivery = 1'b0;
       last_delivered_frame = -1;
       delivered_since_start = 0;
+      display_pops = 0;
+      sof_pops.delete();
       credit_check = 1'b0;
       geometry_change = 1'b0;
       geometry_change_pops = 0;
@@ -2952,6 +3022,7 @@ package mpc_bench_pkg;
           "held_beats": test_held_beats();
           "pix_reset_credits": test_pix_reset_credits();
           "geometry_shrink": test_geometry_shrink();
+          "geometry_zero": test_geometry_zero();
           "ctrl_after_reset": test_ctrl_after_reset();
           "busy_credits": test_busy_credits();
           default: fail($sformatf("unknown test %s", test_name));
