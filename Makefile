@@ -14,7 +14,8 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/mpc/base
 ASAP7_USE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 VERILOG_FILES := rtl/pkg/mpc_pkg.sv $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mpc_func.sdc
-FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC) $(TECH)/dont_use.txt
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC) $(TECH)/dont_use.txt $(TECH)/clock_cells.txt
+HOLD_SETUP := flow/hold_cells.tcl $(TECH)/hold_cells.txt
 
 # stage logs from placement on carry the wall-clock time of each line, for the run records
 STAMP_LOG = gawk '{ print strftime("%T"), $$0; fflush() }'
@@ -42,6 +43,9 @@ $(STAMPS)/tech.hash: $(HASH_INPUTS_tech)
 tech: $(TECH)/dont_use.txt
 $(TECH)/dont_use.txt: $(STAMPS)/tech.hash
 	TECH_DIR=$(TECH) ASAP7_USE_VT="$(ASAP7_USE_VT)" openroad -no_init -exit scripts/techsetup.tcl
+
+# the set-up writes every list in the same run
+$(TECH)/clock_cells.txt $(TECH)/hold_cells.txt $(TECH)/slvt_cap.txt: $(TECH)/dont_use.txt ;
 
 # synthesis
 # the kit makefile names the netlist and its constraints as two targets of one recipe, so under -j it ran yosys twice at once
@@ -96,14 +100,14 @@ $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # clock trees
-HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl flow/hold_cells.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
+HASH_INPUTS_cts = $(OUT)/4_place.odb flow/cts.tcl flow/bank_clock.tcl $(HOLD_SETUP) flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/cts.hash: $(HASH_INPUTS_cts)
 cts: $(OUT)/5_1_cts.odb
 $(OUT)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_1_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # global route
-HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl flow/hold_cells.tcl flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
+HASH_INPUTS_grt = $(OUT)/5_1_cts.odb flow/global_route.tcl $(HOLD_SETUP) flow/rc_fit.tcl flow/stage_margin.tcl flow/stage_margins.csv $(FLOW_SETUP)
 $(STAMPS)/grt.hash: $(HASH_INPUTS_grt)
 grt: $(OUT)/5_2_global_route.odb
 $(OUT)/5_2_global_route.odb: $(STAMPS)/grt.hash
@@ -132,7 +136,7 @@ define eco_round
 	test -s $(OUT)/$(3)
 endef
 
-HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl flow/hold_cells.tcl flow/extract.tcl flow/rc_fit.tcl $(FLOW_SETUP)
+HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl $(HOLD_SETUP) flow/extract.tcl flow/rc_fit.tcl $(FLOW_SETUP)
 $(STAMPS)/eco.hash: $(HASH_INPUTS_eco)
 eco: $(OUT)/5_4_eco.odb
 $(OUT)/5_4_eco.odb: $(STAMPS)/eco.hash
