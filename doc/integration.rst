@@ -4,9 +4,12 @@ Integration
 ``mpc`` is handed to the chip as one hardened block of 252.504 by 252.72 um
 on ASAP7, and the chip carries two instances of it, one per eye. The views
 are written by ``make views`` from the block's final database and read back
-by ``make views-check``. The block is not signed off, and the README lists
-the open items with their figures. Every figure below comes from run
-``flow_j`` and will be replaced from the release run.
+by ``make views-check``. The figures below come from run ``flow_l`` (RTL
+of ce0f6b3, flow of 17fd60a) and its final database, except where another
+stage or run is named. Its sign-off command passed, but the block is
+not signed off, because two of the project's own checks failed on that run:
+the layer RC fit at global route and the stage margins. The README lists
+the open items with their figures.
 
 Views
 -----
@@ -42,7 +45,8 @@ Views
        kit. Every hold repair of the flow uses only the cells of
        ``hold_cells.txt``, and each stage takes any hold buffer (an
        instance named ``hold`` and a number) that a later repair resized
-       back to the listed cell of its threshold.
+       back to the listed cell of its threshold. The 11,489 hold buffers
+       of the netlist are all of listed cells.
    * - ``rc_fit/``
      - the fitted layer RC table ``rc_fit.tcl`` beside its generator
        ``fit.tcl`` and ``wire_delay.tcl``
@@ -110,13 +114,13 @@ track of its layer (0.012 um plus a multiple of 0.048 um).
      - ``fill_tvalid``, ``fill_tready``, ``fill_tdata[255:0]``,
        ``fill_tuser[11:0]``, ``fill_tlast``
      - 271
-     - y 61.8 to 164.0
+     - y 54.4 to 164.0
    * - east
      - M4
      - ``pix_ready``, ``pix_valid``, ``pix_data[59:0]``, ``pix_sof``,
        ``pix_eol``
      - 64
-     - y 6.2 to 66.6
+     - y 30.5 to 77.1
    * - south
      - M5
      - ``clk_core``, ``clk_pix``, ``clk_ring``, ``rst_core_n``,
@@ -125,7 +129,7 @@ track of its layer (0.012 um plus a multiple of 0.048 um).
        ``ring_node_id[3:0]``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - 110
-     - x 2.0 to 166.9
+     - x 2.0 to 181.7
    * - top
      - M9
      - ``VDD``, ``VSS``
@@ -154,21 +158,21 @@ no phase relation between them. In the ``shift`` mode every clock runs at
    * - ``clk_core``
      - 1.000 ns
      - 30 ps
-     - 339 to 606 ps
-     - 258 to 388 ps
+     - 279 to 585 ps
+     - 182 to 356 ps
    * - ``clk_pix``
      - 2.439 ns
      - 80 ps
-     - 101 to 143 ps
-     - 68 to 108 ps
+     - 137 to 172 ps
+     - 84 to 112 ps
    * - ``clk_ring``
      - 10.000 ns
      - 300 ps
-     - 77 to 94 ps
-     - 48 to 59 ps
+     - 79 to 98 ps
+     - 50 to 62 ps
 
 The insertion is the range of ``min_clock_tree_path`` and
-``max_clock_tree_path`` in the models (run ``flow_j``). The port budgets
+``max_clock_tree_path`` in the models, over rise and fall. The port budgets
 count from the clock's arrival at a register near the mean of its tree,
 so the chip must clock the registers on the other side of a port about one
 mean insertion after the clock reaches the block's pin. The models' arcs
@@ -212,9 +216,7 @@ check. The Resets section of the specification gives the internal effects.
        goes on with its strips. The ring keeps running.
 
 A ring read of a counter during a core or pixel reset follows the Registers
-section of the interface specification. Note that the netlist of run
-``flow_j`` predates the snapshot handshake's own reset synchronisers, so on
-its views such a read can also return 0.
+section of the interface specification.
 
 Port budgets
 ------------
@@ -272,12 +274,11 @@ edge.
 
 The models carry no driver, so the chip's own driver delay comes on top of
 their input arcs. At the smallest load of the model (1.44 fF),
-``clk_core`` to ``fill_tready`` is 715 ps at SS and 434 ps at FF, insertion
-included (run ``flow_j``).
+``clk_core`` to ``fill_tready`` is 668 ps at SS and 406 ps at FF, insertion
+included.
 
 The read-back check times the pair at ideal clocks with the budgets above
-and no wire between the instances. Worst slack by interface (run
-``flow_j``):
+and no wire between the instances. Worst slack by interface:
 
 .. list-table::
    :header-rows: 1
@@ -288,44 +289,44 @@ and no wire between the instances. Worst slack by interface (run
      - setup, FF
      - hold, FF
    * - fill inputs
-     - 251.6 ps
-     - 158.8 ps
-     - 333.2 ps
-     - 104.5 ps
+     - 276.6 ps
+     - 212.1 ps
+     - 379.6 ps
+     - 111.8 ps
    * - ``fill_tready``
-     - 397.1 ps
-     - 368.2 ps
-     - 495.7 ps
-     - 171.6 ps
+     - 444.4 ps
+     - 380.2 ps
+     - 502.3 ps
+     - 218.9 ps
    * - ``pix_ready``
-     - 583.6 ps
-     - 144.4 ps
-     - 886.4 ps
-     - 78.9 ps
+     - 554.7 ps
+     - 121.3 ps
+     - 865.8 ps
+     - 65.3 ps
    * - pixel outputs
-     - 1,081.2 ps
-     - 136.7 ps
-     - 1,184.3 ps
-     - 69.8 ps
+     - 1,028.6 ps
+     - 151.7 ps
+     - 1,149.8 ps
+     - 81.0 ps
    * - ring inputs
-     - 4,349.4 ps
-     - 72.4 ps
-     - 4,514.7 ps
-     - 31.6 ps
+     - 4,320.1 ps
+     - 57.5 ps
+     - 4,507.0 ps
+     - 22.0 ps
    * - ring outputs
-     - 4,500.1 ps
-     - 144.3 ps
-     - 4,605.2 ps
-     - 72.0 ps
+     - 4,507.3 ps
+     - 144.0 ps
+     - 4,606.1 ps
+     - 73.7 ps
    * - ring, left eye to right eye
-     - 9,215.2 ps
-     - 216.8 ps
-     - 9,449.9 ps
-     - 106.0 ps
+     - 9,192.6 ps
+     - 193.3 ps
+     - 9,444.6 ps
+     - 96.3 ps
    * - resets
-     - 1,049.3 ps
+     - 1,005.2 ps
      - none
-     - 981.3 ps
+     - 999.4 ps
      - none
 
 ``fill_tuser[11]`` is reserved and never read, so it has no arc.
@@ -356,13 +357,13 @@ are outside them.
 
    * - chains
      - clock
-     - flops a chain (run ``flow_j``)
+     - flops a chain
    * - 0 to 13
      - ``clk_core``
-     - 1,606 or 1,607
+     - 1,616 or 1,617
    * - 14
      - ``clk_pix``
-     - 245
+     - 250
    * - 15
      - ``clk_ring``
      - 351
@@ -388,13 +389,12 @@ and 39.651 um in steps of 50 um, 65 points a rail. The sign-off
 configuration lists them (``signoff/mpc.sources.toml``), and ``make
 sources`` compares that list with the built grid.
 
-Run ``flow_j`` reads 1.64% on ``VDD`` and 1.92% on ``VSS``. The chip's drop
-ahead of the bumps (package, bumps and any grid between them and the
-block's straps) is not part of these figures, so the chip's supply
+The sign-off command reads 1.73% on ``VDD`` and 1.98% on ``VSS``. The
+chip's drop ahead of the bumps (package, bumps and any grid between them
+and the block's straps) is not part of these figures, so the chip's supply
 tolerance must cover it in addition to the block's 3%.
 
-The block draws 136.7 mW at TT on the workload (run ``flow_j``), 273.4 mW
-for both eyes.
+The block draws 136.4 mW at TT on the workload, 272.9 mW for both eyes.
 
 Estimates
 ---------
@@ -404,9 +404,8 @@ command use at SS and FF with a 10% derate on its cell delays. The
 following figures rest on it and are estimates:
 
 * setup and hold of the paths into and out of the banks, at both corners
-* the bank clock advance (55.8 ps at FF and 160.0 ps at SS, run ``flow_j``)
-* the bank clock pin transition (291.4 ps at SS and 276.5 ps at FF, run
-  ``flow_j``), above the 227 ps to which the view is characterised
+* the bank clock advance (56.4 ps at FF and 102.9 ps at SS, as measured
+  at the end of the clock tree stage, not on the final database)
 * the banks' share of power and of the static drop, at 3 mW a bank
 
 Read-back checks
@@ -452,9 +451,10 @@ check that stops before its verdict fails.
        annotated. Both constraint files are plain SDC, read on the netlist
        alone without a warning and written again unchanged.
 
-On run ``flow_j`` every item passes (``views-check: all passed``, 1 minute
-42 seconds on four threads). ``make test-views`` runs the checks on views
-broken one at a time and passes only if each fails where expected:
+Every item passes (``views-check: all passed``). ``make test-views`` runs
+the checks on views broken one at a time and passes only if each fails
+where expected. On the views of ``flow_l`` the broken views failed these
+items:
 
 .. list-table::
    :header-rows: 1
@@ -481,16 +481,19 @@ broken one at a time and passes only if each fails where expected:
 Limits
 ------
 
-* Run ``flow_j`` predates the pin buffers at the bank clock pins and the
-  150 ps clock transition limit, which the constraints now carry. Its bank
-  clock pins read 291.4 ps at SS on the netlist and parasitics of its
-  views. OpenSTA's ``report_check_types -max_slew`` does not list them
-  against that limit there, so the chip's timing run must check the
-  transition at the block's clock pins separately.
+* The constraints limit the clock-path transition to 150 ps. Every clock
+  tree pin meets it at SS, TT and FF in both modes. The worst is 106.5 ps
+  at SS on ``bank_clock_leaf_0/A``, so the bank clock pins also stay inside
+  the 227 ps to which the banks' view is characterised. Each bank clock
+  pin is driven by its own buffer at most 2.7 um away. On the views of
+  ``flow_j``, OpenSTA's ``report_check_types -max_slew`` did not list the
+  bank clock pins against that limit, so the chip's timing run must check
+  the transition at the block's clock pins separately.
 * The reference registers of the port budgets are chosen at SS. The
   sign-off command chooses one at each corner, and at FF the register named
-  at SS can lie about 10 ps from that corner's mean (see "Clock trees,
-  routing and final views", section Reference pins of the port budgets).
+  at SS can lie some picoseconds from that corner's mean (10.2 ps for
+  ``clk_core`` on the final views of ``flow_g``, see "Clock trees, routing
+  and final views", section Reference pins of the port budgets).
 * The notches of the abstract leave 72 nm on each side of a pin open to
   the chip's router for the depth of the pin, where the block has only the
   pins themselves.

@@ -141,6 +141,117 @@ the proxy, so the first round's slew repair cost 7.6 ps of setup::
    eco: 0 routing violations left
    eco: setup 2.3 ps, hold -2.5 ps, 0 endpoints fed from input ports below their clock's hold margin, 0 pins over their slew limit, 0 register clock pins above 50 ps before repair
 
-The second ECO round, the final views, GDS, the sign-off command and the
-own checks were still running when this record was written; nothing after
-the second round's input is measured here.
+The make that ran these stages was stopped with the session during the
+second round's detailed route. The same command, started again from the
+same build folder, found every stage up to detailed routing unchanged and
+ran the ECO stage from its start. The first round gave the same 376 cells
+and again routed clean on its first attempt. The second round repaired 14
+slew misses at the repair's own margin with 26 buffers, found no setup
+miss, and inserted 13 hold buffers for 25 endpoints, all of the list's
+cells. Its detailed route ended with no violation on its first attempt::
+
+   [INFO RSZ-0038] Inserted 26 buffers in 14 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   eco: 50 cells more, 88 nets to route again, 312 more on 168 cells beside the 50 new or changed ones
+   eco: 0 routing violations left
+
+Final views and sign-off
+------------------------
+
+The final report, on its own extraction, read setup +10.95 ps at SS and
+hold +2.9 ps::
+
+   clk_core setup: wns 10.951240 ps, tns 0.0 ps, 0 failing endpoints
+   clk_core hold: wns 2.867873 ps, tns 0.0 ps, 0 failing endpoints
+
+The sign-off command, run by the same make with ``--record``, passed
+every check in both modes at every corner (``runs/flow_l_signoff.txt``,
+``runs/signoff.csv``)::
+
+   PASS  slack        45 of 45 items passed, 1446 s
+   PASS  routing      6 of 6 items passed, 3322 s
+   SIGNOFF PASS mpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its DRC deck ran on 136 of the die's 676 windows, as on every earlier
+run. The worst items of the timing and electrical checks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``flow_j``
+     - ``flow_l``
+   * - setup at SS, ``func``
+     - +0.78 ps
+     - +10.95 ps (``u_coord/advance`` to ``u_coord/request_arrived[1]``)
+   * - hold at FF
+     - +4.8 ps
+     - +1.5 ps (``u_coord/lane_pair_v[99]`` to ``u_coord/coordinate_v8_triple[88]``)
+   * - hold at SS
+     - +10.9 ps
+     - +4.1 ps (bank 5 ``rd_out[82]`` to its crossbar word register)
+   * - slew at SS
+     - 0.2934 ns
+     - 0.3068 ns of 0.32 (``u_xbar/_19445_/A``)
+   * - register clock pin slew at TT
+     - 38.96 ps
+     - 39.86 ps of 60
+   * - port skew, ``clk_core`` at SS
+     -
+     - 19.2 ps of 50
+   * - IR drop, VDD and VSS
+     - 1.64%, 1.92%
+     - 1.73%, 1.98%
+   * - power at TT, workload
+     - 136.7 mW
+     - 136.4 mW
+   * - standard-cell area
+     - 27,143 um2
+     - 27,521 um2
+
+Own checks
+----------
+
+The own checks ran beside the command. ``scan-shift``, ``xprop``,
+``targets``, ``hold-cells`` and ``views-check`` passed. Every clock tree
+pin is within the 150 ps transition limit at every corner in both modes
+(worst 106.5 ps at SS on ``bank_clock_leaf_0/A``), each bank clock pin has
+its own buffer at most 2.7 um away, no hold buffer sits on a bank input,
+and every one of the 11,489 hold buffers of the final netlist is a listed
+cell::
+
+   pass  clock_slew_func_clk_core: within 150 ps; 29164 tree pins, worst 106.5 ps at ss (bank_clock_leaf_0/A), 93.9 ps at tt (bank_clock_leaf_0/A), 89.2 ps at ff (bank_clock_leaf_0/A)
+   pass  hold_cells: 0 of 11489 hold buffers in build/mpc/6_final.v on cells outside build/tech/hold_cells.txt (BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L); BUFx2_ASAP7_75t_R 11438, BUFx2_ASAP7_75t_L 51
+
+The layer RC fit and the stage margins failed, so ``make signoff`` ended
+with an error and the block is not signed off::
+
+   FAIL  global_route_median: 11.41% delay error (at most 10%), median bias +5.7%
+   FAIL  global_route_p95: 43.04% delay error (at most 25%), median bias +5.7%
+   FAIL  global_route_loads: 2 of the 1000 nets have a load that the estimate does not reach, such as u_xbar/net15339, u_xbar/net15329
+   FAIL  stage_place: worst excess +192.8 ps over the routed, extracted slack (margin 98 ps) at u_coord/launch_gate/gate/ENA, median +31.0 ps, 2 of 500 endpoints over
+   FAIL  stage_cts: worst excess +51.8 ps over the routed, extracted slack (margin 26 ps) at g_bank[5].u_bank/ram/addr_in[0], median -36.9 ps, 1 of 500 endpoints over
+   FAIL  stage_global_route: worst excess +22.7 ps over the routed, extracted slack (margin 15 ps) at g_bank[5].u_bank/ram/addr_in[0], median -31.9 ps, 1 of 500 endpoints over
+   FAIL  stage_route: worst excess +19.9 ps over the routed, extracted slack (margin 17 ps) at g_bank[5].u_bank/ram/addr_in[0], median -32.0 ps, 1 of 500 endpoints over
+
+The RC fit reads much as on ``flow_j`` (10.13% and 46.37%), now with the
+table loaded by the stages. The stage margins miss on two endpoints:
+
+- The enable of the coordinate unit's clock gate (``u_coord/launch_gate``)
+  has 229.8 ps of slack at placement, where every clock is ideal, and
+  36.9 ps at the end. The gate sits near the root, so its clock pin is
+  reached 276 ps before the launching register's once the tree is built
+  (capture 199.8 ps against launch 475.8 ps at SS). At the clock tree stage
+  the same endpoint has 31.3 ps, within its margin. The placement stage
+  sets an ideal latency on the bank clock pins but not on the clock gates'
+  pins, which is the cause.
+- Bank 5's ``addr_in[0]`` from ``u_loader/mark_group[1]`` loses 20 to
+  52 ps from each stage to the end, most of it in the data path (data
+  wire delay 141.7 ps at the clock tree stage, 145.9 ps at detailed route
+  on the estimate, 165.5 ps on the final extraction). It keeps 50.0 ps of
+  slack at the end.
+
+Neither is a timing miss on the final layout. Both are fixes for the next
+layout run (the clock gates' latency at placement, and the table written
+again from this run), which was not started.

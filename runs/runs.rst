@@ -532,6 +532,22 @@ the banks.
      - 0
      - 0
      -
+   * - ``flow_l``, 17fd60a
+     - ECO stage, two rounds (426 cells), each routed clean on its first attempt; final report on OpenRCX
+     - +11.0
+     - 0
+     - +2.9
+     - 0
+     - 0
+     -
+   * - ``flow_l``, 17fd60a
+     - GDS and sign-off: ``SIGNOFF PASS``; RC fit and stage margins missed (``runs/flow_l_signoff.txt``)
+     - +11.0
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0 (136 of 676 windows)
+     - 27,521
 
 Records
 -------

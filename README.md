@@ -10,71 +10,58 @@ carries two instances, one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_j` at 591f9b8, routed and
-filled (`make image-final`; the unit colours cover most of the wiring);
-pack is brown. The loader's queue slots reach up the channels between
-bank pairs.
+The picture is the final database of run `flow_l`, routed and filled
+(`make image-final`; the unit colours cover most of the wiring); pack is
+brown. The loader's queue slots reach up the channels between bank pairs.
 
-The block is not signed off. The last full run, `flow_j` at 591f9b8, read
-`SIGNOFF OPEN` on size alone, which the corrected size limit now clears,
-but its bank clock pins were over the clock transition limit that the
-constraints now set, and its RC fit and stage margins missed. Since then
-the RTL has changed twice (see RTL changes after the freeze): the counter
-snapshot handshake (run `flow_k`, routed with no violation, not signed
-off), and the faults of ce0f6b3 with a FIFO depth of 27. Run `flow_l` of
-ce0f6b3 with the flow of 17fd60a has been routed with no violation; on
-its OpenRCX extraction ahead of the ECO stage it reads setup +9.9 ps at
-SS and hold -0.3 ps on one endpoint, and every hold buffer of its
-global-route database is of the hold list's cells (`runs/flow_l.rst`).
-Its first ECO round routed clean and left setup +2.3 ps and hold -2.5 ps
-on one endpoint; the second round and sign-off were still running when
-this commit was made.
-No run of the current commit has been through `make signoff`.
+Run `flow_l` (RTL of ce0f6b3, flow of 17fd60a, `make signoff
+NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`) reads `SIGNOFF PASS
+mpc: 28 passed` from the sign-off command in both modes at every corner
+(`runs/flow_l_signoff.txt`). The block is not signed off, because two of
+the project's own checks in the same run fail: the layer RC fit at global
+route and the stage margins. Both stand in `signoff/pending` with their
+`flow_l` figures. Every other own check passes. The layout, views and
+figures below are those of `flow_l`. No commit after 17fd60a changes
+what a stage does; the changes since that run are listed under Status.
 
 ## Targets and results
 
-Function figures come from the RTL and bench of ce0f6b3
+Function figures come from the RTL and bench of ce88d6c
 (`signoff run --only lock,design,bench,coverage,mutants`, `make
-envelope-test`). Implementation
-figures come from run `flow_j` unless a row names `flow_k`. `flow_j` was
-one `make signoff NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` at
-591f9b8 from an empty build folder, through every stage, GDS and a full
-sign-off run in both modes at every corner, with the verdict `SIGNOFF OPEN
-mpc (not signed off): 27 passed; open: size` on the pending rows of e6c8872
-(`runs/flow_j_signoff.txt`, `runs/signoff.csv`). Its RTL lacks the snapshot
-handshake change, and its flow padded the register tree and drove two bank
-clock pins from each leaf buffer.
+envelope-test`); the RTL is that of ce0f6b3. Implementation figures come
+from run `flow_l` and its sign-off run (`runs/flow_l.rst`,
+`runs/signoff.csv`).
 
 | target | specification | measured | state |
 |---|---|---|---|
 | throughput, workload run | at least 820 pixels per 1,000 core cycles | 841 per 1,000 busy cycles with no underrun (bench `workload`, unit scale, 56-pixel strips, 11 frames); at the warp envelope's worst corner 0.854 pixel per core cycle free of credit waits, and no blank pop at the panel rate (`make envelope-test`) | met (RTL) |
-| warp envelope | no underrun inside the block's stated limit | the specification's Warp envelope now states the limit that the RTL meets: scale 0.5 to 0.85, roll to 1 degree, perspective to 2^-20, 64-pixel strips; the earlier limit (scale to 1.03, perspective to 2^-17, no strip length) is not met (see Open) | met for the stated limit (RTL) |
+| warp envelope | no underrun inside the block's stated limit | the specification's Warp envelope states the limit that the RTL meets: scale 0.5 to 0.85, roll to 1 degree, perspective to 2^-20, 64-pixel strips; the earlier limit (scale to 1.03, perspective to 2^-17, no strip length) is not met (see Open) | met for the stated limit (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 186,254 cells (`flow_k`, 01cfc7a), per unit in the specification's Data flow section | met |
-| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 56.2% at the floorplan of `flow_k` | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +0.78 ps (`u_gather/read_en[6]` to `u_loader/fill_tready`); TT +142 ps, FF +218 ps | met (`flow_j`) |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +500 ps (the flow's final view) | met (`flow_j`) |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.31 ns (the flow's final view) | met (`flow_j`) |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +4.8 ps (a scan link in the loader), SS +10.9 ps, TT +12.4 ps | met (`flow_j`) |
-| slew | 0.32 ns | 0 pins over; worst 0.2934 ns at SS | met (`flow_j`) |
-| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | `flow_j` final: 48 pin transitions over, bank clock pins 291.4 ps at SS; `flow_k` clock tree stage on its estimate: 35 `clk_core` pin transitions over, worst 156.7 ps; the committed clock tree stage run on `flow_k`'s placement, on its estimate: every pin within, worst 106.6 ps at SS and 109.6 ps at FF (func mode) | met on the clock tree stage's estimate; not yet measured on a final layout |
-| register clock-pin slew | 60 ps at TT | 0 of 23,202 register clock pins over; worst 38.96 ps | met (`flow_j`) |
-| port buffers | every port | every port | met (`flow_j`) |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.64% VDD, 1.92% VSS), grid, power (136.7 mW) and routing pass | met (`flow_j`) |
-| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 56.0 ps at FF, 101.3 ps at SS (`flow_k`'s clock tree stage) | met at the clock tree stage |
-| bank clock pins | each driven by a buffer of its own beside it | every pin, at most 2.7 um from its buffer (`flow_k`'s global-route database) | met before routing; not yet measured on a final layout |
-| hold buffers on bank inputs | at most 14 a bank | 0 (`flow_j`; also 0 on `flow_k`'s global-route database) | met (`flow_j`) |
+| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 187,354 cells synthesised; 170,744 without buffers and ties, as the sign-off command counts them | met |
+| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 56.7% at the floorplan, 63.2% final | met |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +10.95 ps (`u_coord/advance` to `u_coord/request_arrived[1]`); TT +168 ps, FF +234 ps | met |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +477 ps (the flow's final report) | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.27 ns (the flow's final report) | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +1.5 ps (`u_coord/lane_pair_v[99]` to `u_coord/coordinate_v8_triple[88]`), SS +4.1 ps (bank 5 `rd_out[82]` to its crossbar word), TT +10.3 ps | met |
+| slew | 0.32 ns | 0 pins over; worst 0.3068 ns at SS | met |
+| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | every pin within; worst 106.5 ps at SS, 89.2 ps at FF (`bank_clock_leaf_0/A`) | met |
+| register clock-pin slew | 60 ps at TT | 0 of 23,366 register clock pins over; worst 39.86 ps | met |
+| port buffers | every port | every port | met |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.73% VDD, 1.98% VSS), grid, power (136.4 mW) and routing pass | met |
+| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 56.4 ps at FF, 102.9 ps at SS (`flow_l`'s clock tree stage; not measured on the final database) | met at the clock tree stage |
+| bank clock pins | each driven by a buffer of its own beside it | every pin, at most 2.7 um from its buffer | met |
+| hold buffers on bank inputs | at most 14 a bank | 0 | met |
+| hold cells | every hold buffer of a cell in the technology set-up's hold list (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L) | 11,489 hold buffers in the final netlist: 11,438 BUFx2_ASAP7_75t_R and 51 BUFx2_ASAP7_75t_L (`make hold-cells`) | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met (`flow_j`) |
-| scan | 16 chains, 14 core balanced within one flop | 1,606 or 1,607 core flops a chain, 246 pixel, 351 ring (`flow_k` placement); shift simulation passes on `flow_j`'s final netlist | met |
-| SLVT share | at most 35% of instances | 26.1% (54,362 of 208,439) on `flow_j`; 27.6% at `flow_k`'s placement | met |
-| RTL against netlist | equal | equiv passes; the rtl registers compare equal | met (`flow_j`) |
-| layer RC fit | 10% median, 25% 95th percentile | global route 10.13% and 46.37%; placement 35.03% and 70.56% | missed (`flow_j`) |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`) | against the margins of the table now committed, `flow_j` as built misses at placement and the clock tree stage on the four `remaining` endpoints behind one ECO hold buffer (`runs/stage_margins.rst`) | missed (`flow_j`) |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
+| scan | 16 chains, 14 core balanced within one flop | 1,616 or 1,617 core flops a chain, 250 pixel, 351 ring; shift simulation passes on the final netlist | met |
+| SLVT share | at most 35% of instances | 26.1% (55,617 of 213,121) | met |
+| RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
+| layer RC fit | 10% median, 25% 95th percentile | global route 11.41% and 43.04%, 2 of 1,000 nets with a load the estimate misses | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +192.8 ps against 98 at the coordinate unit's clock gate enable; clock tree +51.8 against 26, global route +22.7 against 15, detailed route +19.9 against 17, each at bank 5's `addr_in[0]` (`runs/flow_l.rst`) | missed |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 27 pairs from the credit loop, with the worst shortfall measured inside the envelope (30.2 ns, taken as 31.0); `make fifo-test`, `make envelope-test` | met in simulation |
-| hold cells | every hold buffer of a cell in the technology set-up's hold list (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L) | not yet measured on a final netlist (`make hold-cells`) | open |
 
 ## Status
 
@@ -82,77 +69,47 @@ Closed: the specification, interface and design review (`doc/`), the two
 protocol models (`make model`), the reference model, the RTL of every unit at
 full size with LANES set to 4, the self-checking bench (all runs passing,
 full line and branch coverage, 29 of 30 mutants and 20 of 20 control mutants
-caught), the FIFO-level test, the flow from synthesis to GDS (through
-every stage last on `flow_j`), the hand-off
-views with their read-back checks (`make views`, `make views-check`, seen to
-fail on seven broken views) and the integration notes. `make signoff` has
-reached a full verdict in both modes at every corner from an empty build
-folder on `flow_j`, and before that on `flow_h`, `flow_f` and twice on
-`flow_g`.
+caught), the FIFO-level, pack and envelope tests, the flow from synthesis
+to GDS with its ECO stage, the hand-off views with their read-back checks
+(`make views`, `make views-check`, seen to fail on seven broken views) and
+the integration notes. `make signoff` has reached `SIGNOFF PASS` from the
+sign-off command on `flow_l`, and full verdicts before that on `flow_j`,
+`flow_h`, `flow_f` and twice on `flow_g`.
 
-Changed since `flow_j`, and not yet through a full run:
+Changed since `flow_l`, with no change to what any stage does:
 
-- The counter snapshot handshake takes only the ring reset on its source
-  side, its holding register changes only when it answers, and the
-  counters and the load decision follow the domain reset through one
-  synchroniser (159a75a, 01cfc7a). A read during a core or pixel reset
-  returns a snapshot from before the reset, and from 16 `clk_ring` cycles
-  on always the last one (the interface specification's Registers
-  section). The third design review round (T1 to T11) covers this change
-  and the bank clock branch.
-- Each bank clock pin is driven by a buffer of its own in a pocket of rows
-  at the top of its channel. The register tree is no longer padded, and the
-  registers that launch into the banks get one clock buffer where the
-  branch alone leads them by less than 48 ps at FF. Every clock path is
-  held to 150 ps of transition.
-- The fitted RC table is loaded at placement, the clock tree stage, global
-  route and the ECO stage, whose clock wires the platform's layer had
-  estimated before.
-- Placement, the clock tree stage and global route close setup to the
-  margins of the stage-margin table, which is written from the routed
-  database ahead of the ECO stage. The banks' early clock is set as an
-  ideal latency at placement. The ECO stage repairs the hold of each input
-  port's registers to its own clock's margin.
-- The clock tree stage repeats clock wires over 50 um and repairs hold to
-  global route's 10 ps margin (324c365, after `flow_k`'s clock tree stage).
-- The faults of ce0f6b3 (RTL changes after the freeze) with FIFO depth
-  27, the specification's restated warp envelope and the other gaps closed
-  in 841367f, and the fourth design review round (U1 to U3).
-- Every hold repair uses only the hold list's cells, and each stage takes
-  any hold buffer that a later setup or electrical repair resized back to
-  the listed cell of its threshold; `make hold-cells` checks the final
-  netlist (adbd229).
+- The bench test `geometry_zero` writes each `GEOMETRY` field as 0 and
+  checks that the `pix_sof` pairs come 2048 pairs or 4096 rows apart
+  (review finding U3).
+- The stages list the technology set-up's clock and hold cell lists among
+  their inputs, beside the scripts that read them, so that a changed list
+  reruns them. A build folder made before this change reruns once from
+  the floorplan.
 
-Open. The first two items stand in `signoff/pending` with their `flow_j`
-figures; the others fail no check yet.
+Open. The first two items stand in `signoff/pending`; the others fail no
+check.
 
 - The layer RC fit misses at global route, the estimate that the
-  requirement binds (`flow_j`: 10.13% and 46.37%; 10.73% and 35.66% with
-  a table written by the current generator and checked on the same
-  database). Four attempts at the cause leave long single-load M5 and M6
-  wires, whose coupling OpenRCX puts at the far node, against
-  resistance-bound scan-enable and clock nets, which no one value per
-  layer can serve together (`runs/rc_fit.rst`). The placement estimate is
-  reported only. On `flow_j` the fitted table was not loaded by the flow;
-  it now is, and has not been refitted on a run that loads it.
-- Stage margins: `flow_j` missed its margins at the clock tree stage and
-  global route, and misses the margins now committed at placement and the
-  clock tree stage, all on four endpoints behind one ECO hold buffer on
-  `fill_tuser[5]` (`runs/stage_margins.rst`). The ECO stage now repairs
-  port hold to each clock's own margin; no run has checked the result.
-- Run `flow_l` of the current design has reached the ECO stage only. On
-  the clock tree stage's estimate four pins were over their transition
-  limit at the end of the stage. Run `flow_k` had 35 `clk_core` pin
-  transitions over the 150 ps limit on the same estimate. The committed clock tree stage,
-  run once by hand on the same placement, keeps every clock tree pin
-  within the limit on its estimate (worst 109.6 ps), but leaves hold at
-  -7.8 ps on 5 endpoints after starting from -129.6 ps at a loader queue
-  slot's scan input, and reports 53 hold buffers for 2.0% more area,
-  which is not explained. The clock transition limit, the bank pin
-  buffers and the new stage margins are unmeasured on a final layout.
-- Setup at SS had little margin on `flow_j`: +0.78 ps from
-  `u_gather/read_en[6]` into the register behind `fill_tready`. Hold at FF
-  left +4.8 ps on a scan link.
+  requirement binds (`flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
+  46.37%; 10.73% and 35.66% with a table written by the current generator
+  and checked on `flow_j`'s own database). Four attempts at the cause
+  leave long single-load M5 and M6 wires, whose coupling OpenRCX puts at
+  the far node, against resistance-bound scan-enable and clock nets, which
+  no one value per layer can serve together (`runs/rc_fit.rst`). The
+  table that every stage of `flow_l` loaded was fitted on `flow_e`; it has
+  not been refitted on a run that loads it.
+- Stage margins: `flow_l` misses at placement on the coordinate unit's
+  clock gate enable, whose clock pin the placement stage takes as ideal
+  while the built tree reaches it 276 ps before its launching register
+  (the stage sets an ideal latency on the bank clock pins only), and at
+  the clock tree stage, global route and detailed route on bank 5's
+  `addr_in[0]`, whose data wire delay grows from 141.7 ps at the clock
+  tree stage to 165.5 ps on the final extraction; that endpoint keeps
+  50.0 ps of slack. The margins are those written from `flow_j`. The
+  next layout run needs the clock gates' latency at placement and the
+  table written again; it has not been started.
+- Hold at FF leaves +1.5 ps on the coordinate unit and setup at SS
+  +10.95 ps.
 - The warp envelope that the specification stated before 841367f is not
   met, so it was restated to what the RTL meets. Not met, as measured by
   the envelope test's workloads at LANES 4: scale above 0.85 with 64-pixel
@@ -166,36 +123,30 @@ figures; the others fail no check yet.
   the envelope.
 - The bench runs at LANES 4 only (it overrides no parameter). The LANES 5
   pack and credit loop are covered by `make pack-test` alone.
-- No test writes a `GEOMETRY` field of 0 (review finding U3; the
-  Registers table states that it means 2048 pairs or 4096 rows).
 - A hold buffer that setup repair upsized is taken back to a listed cell
-  at the end of each stage, after the stage's last setup repair, which can
-  cost setup at the end of the ECO stage. A change to the hold list alone
-  does not rerun the stages that use it, since their inputs list the
-  script that reads it and not the list.
+  at the end of each stage, after the stage's last setup repair. On
+  `flow_l` no ECO round took one back, so the cost to setup is not
+  measured.
 - The ECO stage judges register clock pins through a 50 ps limit at SS,
-  since the flow loads no typical corner; on `flow_j` the sign-off
-  command read 38.96 ps at TT at worst.
+  since the flow loads no typical corner; the sign-off command read
+  39.86 ps at TT at worst on `flow_l`.
 - The ECO stage loads both corners in one session, so it counts the port
   budgets from one reference pin at both, where the sign-off command takes
   one at each corner.
-- Run time: `flow_j`'s `make signoff` took about seven hours of stages
-  and two of sign-off on twelve threads. `flow_k`'s stages through global
-  route took 1 hour 45 minutes at ten threads (synthesis 9 minutes,
-  floorplan and grid 5, global placement 6, placement 6, clock tree 19,
-  global route 48, of which 39 in hold repair), against about 2 hours 40
-  on `flow_j`. On `flow_l`, with the clock tree stage repairing hold to
-  global route's margin, the stages were synthesis 6 minutes, floorplan
-  and grid 2, global placement 4, placement 5, clock tree 20, global route
-  22 (16 in hold repair) and detailed route 50, at eight threads to
-  placement and twelve after. The ECO stage is not yet timed on the
-  current flow, so a release run within six hours is not shown.
+- Run time of `flow_l` at twelve threads from placement on (eight before):
+  synthesis 6 minutes, floorplan and grid 2, global placement 4,
+  placement 5, clock tree 20, global route 22 (16 in hold repair),
+  detailed route 50, the ECO stage's two rounds 55, final report and GDS
+  5, and the sign-off command with the own checks beside it 55, or about
+  3 hours 45 minutes. The stages ran in three makes on one build folder
+  (the first stopped at global route and was mended, the second was
+  stopped in the ECO stage), so no single release run has been timed.
 - CI takes 23 minutes on the idle machine against an aim of 20 (see
   Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
-  cleared.
+  cleared. No ECO route of `flow_l` did.
 
 ## RTL changes after the freeze
 
