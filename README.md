@@ -80,7 +80,8 @@ Changed since `flow_l`, with no change to what any stage does:
 
 - The bench test `geometry_zero` writes each `GEOMETRY` field as 0 and
   checks that the `pix_sof` pairs come 2048 pairs or 4096 rows apart
-  (review finding U3).
+  (review finding U3). With it the bench also passes on `flow_l`'s
+  synthesised and final netlists (`signoff run --only gatesim`, 24 of 24).
 - The stages list the technology set-up's clock and hold cell lists among
   their inputs, beside the scripts that read them, so that a changed list
   reruns them. A build folder made before this change reruns once from
