@@ -255,3 +255,14 @@ table loaded by the stages. The stage margins miss on two endpoints:
 Neither is a timing miss on the final layout. Both are fixes for the next
 layout run (the clock gates' latency at placement, and the table written
 again from this run), which was not started.
+
+Release run
+-----------
+
+``signoff run signoff/mpc.toml --release -j 6`` on the same databases,
+with the committed inputs of 798124b (the bench with ``geometry_zero``),
+passed every check and matched every figure recorded in
+``runs/signoff.csv`` (``runs/flow_l_release.txt``)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -149,6 +149,17 @@ check.
   cells, and make runs it again in a new session with their nets
   cleared. No ECO route of `flow_l` did.
 
+## Release
+
+Release 1.0 is run `flow_l`'s layout with the views that `make views`
+writes from it (`doc/integration.rst`), at the commit that carries this
+section. `signoff run signoff/mpc.toml --release` on those databases, with
+the committed inputs of 798124b, read `SIGNOFF PASS mpc: 29 passed`, the
+recorded figures included (`runs/flow_l_release.txt`). The block is
+released as not signed off: the layer RC fit, which four attempts have
+missed, and the stage margins fail, and both stand in `signoff/pending`.
+Its DRC deck ran on 136 of the die's 676 windows, as in every run.
+
 ## RTL changes after the freeze
 
 The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
