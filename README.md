@@ -152,8 +152,8 @@ check.
 ## Release
 
 Release 1.0 is run `flow_l`'s layout with the views that `make views`
-writes from it (`doc/integration.rst`), at the commit that carries this
-section. `signoff run signoff/mpc.toml --release` on those databases, with
+writes from it (`doc/integration.rst`), at d39c957, which added this
+section; later commits change only the records and this README. `signoff run signoff/mpc.toml --release` on those databases, with
 the committed inputs of 798124b, read `SIGNOFF PASS mpc: 29 passed`, the
 recorded figures included (`runs/flow_l_release.txt`). The block is
 released as not signed off: the layer RC fit, which four attempts have
