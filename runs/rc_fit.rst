@@ -408,6 +408,24 @@ fanout of 1 and a coupling share of 0.74, and spreading their coupling
 along the wire would lower the extracted Elmore delay of 22 of them by
 more than 15%.
 
+Run flow_l
+----------
+
+``flow_l`` loaded ``flow_e``'s table at every stage from placement on.
+Its sign-off run read 11.41% and 43.04% at global route, with 2 of the
+1,000 nets (both in the crossbar) having a load that the estimate misses.
+A table written by the current generator from ``flow_l``'s final database
+(``make rc-fit-table``, in a scratch copy of the tree, not committed) and
+checked on the same database read::
+
+   FAIL  global_route_median: 10.92% delay error (at most 10%), median bias -0.3%
+   FAIL  global_route_p95: 35.06% delay error (at most 25%), median bias -0.3%
+         global_route: 93 nets estimated more than 25% high, 46 more than 25% low
+   note  placement_p95: 83.32% delay error (at most 25%), median bias -0.4%
+
+This is within half a point of the same test on ``flow_j`` (10.73% and
+35.66%), so the miss comes from the nets and not from the run.
+
 Open
 ----
 

@@ -92,8 +92,9 @@ check.
 
 - The layer RC fit misses at global route, the estimate that the
   requirement binds (`flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
-  46.37%; 10.73% and 35.66% with a table written by the current generator
-  and checked on `flow_j`'s own database). Four attempts at the cause
+  46.37%; with a table written by the current generator and checked on
+  the same database, 10.73% and 35.66% on `flow_j` and 10.92% and 35.06%
+  on `flow_l`). Four attempts at the cause
   leave long single-load M5 and M6 wires, whose coupling OpenRCX puts at
   the far node, against resistance-bound scan-enable and clock nets, which
   no one value per layer can serve together (`runs/rc_fit.rst`). The
