@@ -98,8 +98,9 @@ check.
   leave long single-load M5 and M6 wires, whose coupling OpenRCX puts at
   the far node, against resistance-bound scan-enable and clock nets, which
   no one value per layer can serve together (`runs/rc_fit.rst`). The
-  table that every stage of `flow_l` loaded was fitted on `flow_e`; it has
-  not been refitted on a run that loads it.
+  table that every stage of `flow_l` loaded was fitted on `flow_e`. The
+  table refitted on `flow_l` is not committed, since it is an input of
+  the stages that made the released layout.
 - Stage margins: `flow_l` misses at placement on the coordinate unit's
   clock gate enable, whose clock pin the placement stage takes as ideal
   while the built tree reaches it 276 ps before its launching register
@@ -107,9 +108,11 @@ check.
   the clock tree stage, global route and detailed route on bank 5's
   `addr_in[0]`, whose data wire delay grows from 141.7 ps at the clock
   tree stage to 165.5 ps on the final extraction; that endpoint keeps
-  50.0 ps of slack. The margins are those written from `flow_j`. The
-  next layout run needs the clock gates' latency at placement and the
-  table written again; it has not been started.
+  50.0 ps of slack. The margins are those written from `flow_j`. Written
+  again from `flow_l` (not committed), the table would allow 198 ps at
+  placement, because of the clock gate, then 54, 27 and 27 ps. The next
+  layout run needs the clock gates' latency at placement and the table
+  written again; it has not been started.
 - Hold at FF leaves +1.5 ps on the coordinate unit and setup at SS
   +10.95 ps.
 - The warp envelope that the specification stated before 841367f is not
@@ -154,8 +157,9 @@ check.
 
 Release 1.0 is run `flow_l`'s layout with the views that `make views`
 writes from it (`doc/integration.rst`), at d39c957, which added this
-section; later commits change only the records and this README. `signoff run signoff/mpc.toml --release` on those databases, with
-the committed inputs of 798124b, read `SIGNOFF PASS mpc: 29 passed`, the
+section; later commits change only the records, the reasons in
+`signoff/pending` and this README. `signoff run signoff/mpc.toml
+--release` on those databases, with the committed inputs of 798124b, read `SIGNOFF PASS mpc: 29 passed`, the
 recorded figures included (`runs/flow_l_release.txt`). The block is
 released as not signed off: the layer RC fit, which four attempts have
 missed, and the stage margins fail, and both stand in `signoff/pending`.
