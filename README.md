@@ -146,8 +146,8 @@ check.
   3 hours 45 minutes. The stages ran in three makes on one build folder
   (the first stopped at global route and was mended, the second was
   stopped in the ECO stage), so no single release run has been timed.
-- CI took 17 minutes at b462ff4 but 22 to 23 minutes at earlier
-  commits, against an aim of 20 (see Building).
+- CI took 17 and 18 minutes at b462ff4 and 26d0acb but 22 to 23 minutes
+  at earlier commits, against an aim of 20 (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
@@ -217,7 +217,8 @@ under `make -j` the kit's synthesis makefile ran yosys twice at once and
 the floorplan check spent six minutes looking up library cells while
 tracing the chains (9b9c2c7). At 6c31eb6, beside a detailed route on
 twelve threads, it took 23 minutes, and at 80d1ef2, beside an ECO stage,
-22. At b462ff4, beside a sign-off run on six threads, it took 17 minutes.
+22. At b462ff4, beside a sign-off run on six threads, it took 17 minutes,
+and at 26d0acb, alone, 18.
 Synthesis of the full design takes about half of it. The flop swap of the scan stage takes 31 s of
 global placement, not the minutes once assumed; a faster version that gave
 an identical database saved 7 s and was not taken.
