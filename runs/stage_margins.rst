@@ -278,6 +278,44 @@ repaired, stay near their values. The set of 500 endpoints will also
 change, since the final slack will rise everywhere. The margins are to be
 measured again on that run.
 
+Run flow_l
+----------
+
+``flow_l`` was built with the margins above (98, 26, 15 and 17 ps) and
+missed at every stage, on two endpoints::
+
+   FAIL  stage_place: worst excess +192.8 ps over the routed, extracted slack (margin 98 ps) at u_coord/launch_gate/gate/ENA, median +31.0 ps, 2 of 500 endpoints over
+   FAIL  stage_cts: worst excess +51.8 ps over the routed, extracted slack (margin 26 ps) at g_bank[5].u_bank/ram/addr_in[0], median -36.9 ps, 1 of 500 endpoints over
+
+The enable of the coordinate unit's launch clock gate has 229.8 ps of
+slack on the placed database and 36.9 ps at the end. All of the excess is
+in the clock: with ideal clocks the gate's clock pin is at 0, while the
+built tree reaches it 243.8 ps before the mean register at SS (199.8 ps
+against a launch of 475.8 ps on this path). The placed database was timed
+again with each of the 71 clock gates' pins set to its final lead over
+the mean register (from ``u_coord/launch_gate`` at -243.8 ps to +4.4 ps,
+read from the final database and not a plan value). The gate's enable then
+drops out of the worst, and the placement excess becomes::
+
+   FAIL  stage_place: worst excess +137.2 ps over the routed, extracted slack (margin 98 ps) at g_bank[5].u_bank/ram/addr_in[0], median +17.6 ps, 1 of 500 endpoints over
+         stage_place: clock part +62.6 / +76.7 / +135.1 ps, data part -48.2 / -14.7 / +61.9 ps (median / 95th percentile / largest); at g_bank[5].u_bank/ram/addr_in[0] clock +135.1 ps and data +2.1 ps
+
+This is the bank clock advance that the section on the bank clock branch
+above foresaw. The placement stage sets the banks' pins 80 ps early, while
+on the final database bank 5's pin is reached 215 ps before
+``u_loader/mark_group[1]``, which launches into ``addr_in[0]`` (283.1 ps
+against 498.2 ps at SS). From the clock tree stage on, the same endpoint's
+excess (51.8, 22.7 and 19.9 ps) is mostly data: its wire delay grows from
+141.7 ps on the placement estimate of the built tree to 165.5 ps on the
+final extraction. It keeps 50.0 ps of slack.
+
+Written again from ``flow_l`` by ``make stage-margins-table`` (in a
+scratch copy of the tree, not committed), the table would allow 198 ps at
+placement, 54 ps at the clock tree stage and 27 ps at global route and
+detailed route. The clock gates' lead at placement and a bank advance
+nearer to the one built would each lower the placement figure. No layout
+run has tried either.
+
 Not checked
 -----------
 
