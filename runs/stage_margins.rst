@@ -300,8 +300,8 @@ drops out of the worst, and the placement excess becomes::
    FAIL  stage_place: worst excess +137.2 ps over the routed, extracted slack (margin 98 ps) at g_bank[5].u_bank/ram/addr_in[0], median +17.6 ps, 1 of 500 endpoints over
          stage_place: clock part +62.6 / +76.7 / +135.1 ps, data part -48.2 / -14.7 / +61.9 ps (median / 95th percentile / largest); at g_bank[5].u_bank/ram/addr_in[0] clock +135.1 ps and data +2.1 ps
 
-This is the bank clock advance that the section on the bank clock branch
-above foresaw. The placement stage sets the banks' pins 80 ps early, while
+This is the bank clock advance that ideal clocks don't see (see Not
+checked below, on ``flow_f``). The placement stage sets the banks' pins 80 ps early, while
 on the final database bank 5's pin is reached 215 ps before
 ``u_loader/mark_group[1]``, which launches into ``addr_in[0]`` (283.1 ps
 against 498.2 ps at SS). From the clock tree stage on, the same endpoint's
