@@ -110,9 +110,14 @@ check.
   tree stage to 165.5 ps on the final extraction; that endpoint keeps
   50.0 ps of slack. The margins are those written from `flow_j`. Written
   again from `flow_l` (not committed), the table would allow 198 ps at
-  placement, because of the clock gate, then 54, 27 and 27 ps. The next
-  layout run needs the clock gates' latency at placement and the table
-  written again; it has not been started.
+  placement, because of the clock gate, then 54, 27 and 27 ps. With the
+  clock gates' final lead set on `flow_l`'s placed database, placement
+  still exceeds by 137.2 ps at bank 5's `addr_in[0]`, whose clock pin is
+  reached 215 ps before its launching register at SS against the 80 ps
+  that placement assumes (`runs/stage_margins.rst`). The next layout run
+  needs the clock gates' latency and a bank advance nearer to the built
+  one at placement, and the table written again; it has not been
+  started.
 - Hold at FF leaves +1.5 ps on the coordinate unit and setup at SS
   +10.95 ps.
 - The warp envelope that the specification stated before 841367f is not
