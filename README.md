@@ -132,7 +132,13 @@ check.
   2560-pixel rows (shortfall to 39.4 ns). LANES 5 is not measured against
   the envelope.
 - The bench runs at LANES 4 only (it overrides no parameter). The LANES 5
-  pack and credit loop are covered by `make pack-test` alone.
+  pack and credit loop are covered by `make pack-test` alone. A scratch
+  copy with LANES set to 5 in the block and the reference model fails
+  every bench run within the first frame, two pairs out of place from
+  position 12 to 32 on. Its strips of 56 and 64 pixels are not multiples
+  of 5, which the strip descriptor requires (the interface
+  specification's Fill port section), so this shows that the bench is
+  written for LANES 4 and not that the RTL is wrong at LANES 5.
 - A hold buffer that setup repair upsized is taken back to a listed cell
   at the end of each stage, after the stage's last setup repair. On
   `flow_l` no ECO round took one back, so the cost to setup is not
