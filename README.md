@@ -134,7 +134,7 @@ check.
 - The bench runs at LANES 4 only (it overrides no parameter). The LANES 5
   pack and credit loop are covered by `make pack-test` alone. A scratch
   copy with LANES set to 5 in the block and the reference model fails
-  every bench run within the first frame, two pairs out of place from
+  every bench run within the first frame, with pairs out of place from
   position 12 to 32 on. Its strips of 56 and 64 pixels are not multiples
   of 5, which the strip descriptor requires (the interface
   specification's Fill port section), so this shows that the bench is
