@@ -2172,8 +2172,10 @@ package mpc_bench_pkg;
       if (stalled[0] != 32'(2 * DEPTH / LANES * LANES))
         fail($sformatf("ISSUED %0d with no pops, expected the credit limit %0d", stalled[0],
                        2 * DEPTH / LANES * LANES));
-      if (stalled[2] != 0)
-        fail($sformatf("STRIPS %0d before any strip could complete", stalled[2]));
+      // the standard frame's strips are 56 pixels, so the credit limit completes this many of them
+      if (stalled[2] != 32'(2 * DEPTH / LANES * LANES / 56))
+        fail($sformatf("STRIPS %0d with no pops, expected the %0d strips that the credit limit completes", stalled[2],
+                       2 * DEPTH / LANES * LANES / 56));
       wait_ns(800.0);
       ring_read_triple(REG_ISSUED, REG_BUSY, REG_STRIPS, later);
       if (later != stalled)
@@ -2204,6 +2206,7 @@ package mpc_bench_pkg;
       warp_t warp[PLANES];
       beat_t beat;
       int first;
+      int taken;
       real start;
 
       start_block(56, 2);
@@ -2211,20 +2214,23 @@ package mpc_bench_pkg;
       prompt_check = 1'b1;
 
       // strays behind a full strip queue
-      // without pops strip 0 stalls on credits, so strip 1 fills the queue and every beat after
-      // its last one meets fill_tready low
+      // without pops the strips that the 2*DEPTH credits cover complete, the next one stalls on
+      // credits and the one after it fills the queue, so every beat after that strip's last one
+      // meets fill_tready low
       standard_warps(warp, 0);
       set_warps(warp, 56.0, 1.0);
-      queue_strip(0, 0, 56, 1'b1, 1'b0);
-      queue_strip(56, 0, 56, 1'b0, 1'b1);
-      fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b0));
-      fill_queue.push_back(stray_beat(KIND_HOMOGRAPHY, 1'b0));
-      fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b1));
-      queue_strip(0, 1, 56, 1'b0, 1'b0);
-      queue_strip(56, 1, 56, 1'b0, 1'b1);
+      taken = 2 * DEPTH / LANES * LANES / 56 + 2;
+      for (int k = 0; k < 4; k++) begin
+        if (k == taken) begin
+          fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b0));
+          fill_queue.push_back(stray_beat(KIND_HOMOGRAPHY, 1'b0));
+          fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b1));
+        end
+        queue_strip(56 * (k % 2), k / 2, 56, k == 0, k % 2 == 1);
+      end
 
       start = time_ns();
-      while (!(descriptors_accepted == 2 && fill_queue.size() > 0 && fill_queue[0].descriptor)) begin
+      while (!(descriptors_accepted == taken && fill_queue.size() > 0 && fill_queue[0].descriptor)) begin
         @(posedge vif.clk_core);
         if (time_ns() - start > 3000.0) begin
           fail("strays behind the full strip queue never taken");

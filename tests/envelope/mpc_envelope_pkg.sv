@@ -20,6 +20,10 @@ package mpc_envelope_pkg;
     real w_high;
     int change_every;
     int strip_length;
+    bit fixed_phase;
+    bit random_phase;
+    real phase_u;
+    real phase_v;
   } corner_t;
 
   class mpc_envelope_c extends mpc_bench_c;
@@ -91,6 +95,11 @@ package mpc_envelope_pkg;
       void'($value$plusargs("w_high=%f", corner.w_high));
       void'($value$plusargs("change_every=%d", corner.change_every));
       void'($value$plusargs("strip=%d", corner.strip_length));
+      corner.fixed_phase = $value$plusargs("phase_u=%f", corner.phase_u);
+      corner.random_phase = $test$plusargs("random_phase");
+      corner.fixed_phase |= corner.random_phase;
+      corner.phase_v = 0.0;
+      void'($value$plusargs("phase_v=%f", corner.phase_v));
       void'($value$plusargs("frames=%d", frames));
       void'($value$plusargs("pairs_per_row=%d", geometry_pairs));
       void'($value$plusargs("rows_per_frame=%d", frame_rows));
@@ -129,8 +138,29 @@ package mpc_envelope_pkg;
         most_beats = beats;
     endfunction
 
+    // A fixed phase starts every row at the same source phase in every plane: a new set of
+    // homographies goes out with the row's first strip and maps its first pixel to column
+    // 296 + phase_u and row 300 + phase_v, with the roll and the perspective slopes positive.
+    // A random phase draws phase_u from [0, 8) and phase_v from [0, 1) afresh for each row.
+    function warp_t phase_warp();
+      warp_t w;
+      if (corner.random_phase) begin
+        corner.phase_u = rng.uniform(0.0, 8.0);
+        corner.phase_v = rng.uniform(0.0, 1.0);
+      end
+      w.scale = corner.scale;
+      w.roll_degrees = corner.roll;
+      w.source_x = 296.0 + corner.phase_u;
+      w.source_y = 300.0 + corner.phase_v;
+      w.slope_x = corner.slope;
+      w.slope_y = corner.slope;
+      w.w_center = corner.w_low;
+      return w;
+    endfunction
+
     // A new set of homographies goes out on every change_every-th strip. Frame starts draw
     // fresh source positions, and the strips in between move each plane by under a texel.
+    // With a fixed phase the set changes at each row's first strip instead.
     function void queue_corner_frame(ref warp_t warp[PLANES]);
       int width;
       int x;
@@ -142,7 +172,14 @@ package mpc_envelope_pkg;
         left = width;
         while (left > 0) begin
           count = corner.strip_length < left ? corner.strip_length : left;
-          if (strips_queued % corner.change_every == 0) begin
+          if (corner.fixed_phase) begin
+            if (x == 0) begin
+              warp[0] = phase_warp();
+              for (int p = 1; p < PLANES; p++)
+                warp[p] = warp[0];
+              set_warps(warp, 0.0, real'(row));
+            end
+          end else if (strips_queued % corner.change_every == 0) begin
             for (int p = 0; p < PLANES; p++)
               if (row == 0 && x == 0)
                 warp[p] = corner_warp(p);
@@ -270,6 +307,10 @@ package mpc_envelope_pkg;
       $display("CORNER lanes=%0d strip=%0d scale=%0.3f roll=%0.2f slope=%g w=%0.2f..%0.2f change_every=%0d frames=%0d pix_period=%0.3f",
                lanes, corner.strip_length, corner.scale, corner.roll, corner.slope, corner.w_low, corner.w_high,
                corner.change_every, frames, pix_period);
+      if (corner.random_phase)
+        $display("PHASE every row starts at a phase drawn at random");
+      else if (corner.fixed_phase)
+        $display("PHASE every row starts at column %0.3f, row %0.3f", 296.0 + corner.phase_u, 300.0 + corner.phase_v);
       $display("BEATS per_strip=%0.2f most=%0d strips=%0d", beats, most_beats, strips_queued);
       $display("SUPPLY strip_period=%0.2f cycles pixels_per_cycle=%0.4f window_strips=%0d window_cycles=%0d credit_waits=%0d",
                period, supply, window_strips, window_cycles, window_credit_waits);

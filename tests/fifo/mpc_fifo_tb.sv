@@ -2,9 +2,10 @@ module mpc_fifo_tb;
 
   localparam int DEPTH = mpc_pkg::DEPTH;
   localparam real DRAIN = 0.41;
-  localparam real WORST_STALL = 31.0;
-  localparam real LOOP_LATENCY = 18.0 + 8.3 + 6.4;
-  localparam int FIRST_STALL = 31;
+  // S and the loop latencies as the package states them; a stall of S cycles at 1 ns
+  localparam real WORST_STALL = mpc_pkg::SHORTFALL_PS / 1000.0;
+  localparam real LOOP_LATENCY = (mpc_pkg::WRITE_LATENCY_PS + mpc_pkg::WPTR_SYNC_PS + mpc_pkg::CREDIT_RETURN_PS) / 1000.0;
+  localparam int FIRST_STALL = mpc_pkg::SHORTFALL_PS / 1000;
   localparam int STEPS = 10;
 
   logic clk_core;
@@ -65,8 +66,8 @@ module mpc_fifo_tb;
     return -1;
   endfunction
 
-  // The loop needs D * (S + L_write + L_wsync + L_credit) = 0.41 * (31.0 + 32.7) = 26.1 pairs, so
-  // DEPTH must ride out a stall of S = 31 bubble cycles with no blank pop. The budget carries
+  // The loop needs D * (S + L_write + L_wsync + L_credit) = 0.41 * (43.0 + 32.7) = 31.0 pairs, so
+  // DEPTH must ride out a stall of S = 43 bubble cycles with no blank pop. The budget carries
   // worst-case synchroniser phases that a run only meets by chance, so one pair less does not
   // fail at S itself; it must fail one pair of drain earlier than DEPTH, 1 / D = 2.44 cycles,
   // which is 2 or 3 whole stall cycles.
