@@ -37,8 +37,9 @@ First round
      - high
      - Homographies are sent only when they change; the fetch engine sends
        only the column groups that footprints touch; the envelope is
-       derived and stated.
-     - ``workload``, ``random``; envelope table in :doc:`plan`
+       measured at the slowest source phase and stated.
+     - ``workload``, ``random``; ``envelope-test``; envelope tables in
+       :doc:`plan`
    * - R3
      - A replay in the next cycle breaks the two-group interleave: A's
        plane meets B's accumulator and a split footprint's operand register
@@ -127,9 +128,10 @@ Second round
        longer of the two, and recovery at 0.09 pair per cycle takes longer
        than a strip.
      - high
-     - ``S`` is the largest shortfall over any interval: two strips'
-       bubbles at the envelope edge, 28.1 cycles, giving DEPTH 25.
-     - ``fifo-test``; ``workload``
+     - ``S`` is the largest shortfall over any interval inside the
+       envelope, with every row's source phase drawn at random: 42.2 ns
+       measured, taken as 43.0, giving DEPTH 32.
+     - ``fifo-test``; ``envelope-test``; ``workload``
    * - S2
      - During an underrun of more than 2*DEPTH pops the read pointer wraps
        past the write pointer and old entries look valid.

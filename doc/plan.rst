@@ -407,14 +407,16 @@ pop in every ``clk_pix`` cycle)::
      - ns
      - derivation
    * - ``S``
-     - 31.0
+     - 43.0
      - Largest shortfall of supply against drain over any interval inside
        the envelope, measured on the RTL with the core free of credit waits
-       (Warp envelope). The worst is 30.2 ns, at scale 0.85, roll 1 degree
-       and perspective, over 102,400 strips. It comes from runs of strips
-       whose period exceeds ``N/0.82 = 78.05`` cycles. At the panel rate
-       the FIFO sees less, because the strip queue holds a filled strip
-       after a credit wait.
+       (Warp envelope). The worst is 42.2 ns, at scale 0.8 and roll 0.25
+       degree with every 256-pixel row started at a source phase drawn at
+       random, over 42 runs of 9,600 strips. No strip period inside the
+       envelope exceeds ``N/0.82 = 78.05`` cycles at any measured phase, so
+       the shortfall comes from slow strips between fast ones, not from a
+       run that falls further behind. At the panel rate the FIFO sees less,
+       because the strip queue holds a filled strip after a credit wait.
    * - ``L_write``
      - 18.0
      - Plane-0 issue to the FIFO write of the group's last pair: six
@@ -429,15 +431,17 @@ pop in every ``clk_pix`` cycle)::
      - Pop register (one ``clk_pix`` cycle), two synchroniser flops with
        phase (three ``clk_core`` cycles) and the credit register.
 
-The sum is 63.7 ns, which needs 26.1 pairs, so ``DEPTH = 27``. The RTL
+The sum is 75.7 ns, which needs 31.04 pairs, so ``DEPTH = 32``. The RTL
 derives it from these terms as localparams in ``mpc_pkg``
-(``SHORTFALL_PS = 31000``). A run of slow strips worse than ``S`` lies
-outside the envelope, and the underrun counter then records the shortfall
-(rule 5 of "The design rules").
+(``SHORTFALL_PS = 43000``). A shortfall larger than ``S`` lies outside the
+envelope, and the underrun counter then records it (rule 5 of "The design
+rules").
 
-The pointers count modulo ``2*DEPTH = 54`` and cross as a reflected Gray
-code of the pointer plus 5, ``(64 - 54)/2``, which changes one bit at the
-wrap as well.
+The pointers count modulo ``2*DEPTH = 64`` and cross as a reflected Gray
+code, which changes one bit at the wrap as well. The RTL biases the code by
+``(64 - 2*DEPTH)/2``, which is 0 at this depth. ``DEPTH = 32`` is the
+largest that the six-bit codes allow, so ``S`` may not grow past 45.3 ns
+without wider pointers.
 
 Display alignment
 -----------------
@@ -474,16 +478,19 @@ The envelope is the set of warps for which the block keeps the panel rate
 of 0.82 pixel per core cycle with the display popping in every ``clk_pix``
 cycle. At LANES 4 it is:
 
-* scale (source texels per output pixel along the row) 0.5 to 0.85
-* roll up to 1 degree
-* perspective ``|h6|, |h7| <= 2^-20``, with ``w'`` in [0.75, 1.5]
+* scale (source texels per output pixel along the row) 0.5 to 0.7 with roll
+  up to 1 degree and perspective ``|h6|, |h7| <= 2^-20``
+* scale 0.7 to 0.85 with roll up to 0.25 degree and no perspective
+  (``h6 = h7 = 0``)
+* ``w'`` in [0.75, 1.5]
+* any source phase
 * homographies changing on at most one strip in four
 * strips of 64 pixels, in rows that are a multiple of 64 pixels (a
   2560-pixel row is 40 strips)
 
 Inside it no pop is blank once the first ``pix_sof`` pair has been
 delivered, and ``UNDERRUNS`` stays at 0. Outside it ``UNDERRUNS`` records
-the shortfall.
+the shortfall. LANES 5 has no envelope (see the end of this section).
 
 A strip costs its texel beats, one descriptor and four homography beats when
 the homographies change. The texel beats follow from the footprints: at
@@ -493,72 +500,122 @@ that its footprints touch. The gather needs ``4*N/LANES`` group-plane slots,
 its replays and 4 cycles for each strip. The strip period is longer than
 either count, because a texel word waits while the gather holds its bank and
 a strip's gather starts only once its last word has been written. The period
-is therefore measured on the RTL, with the core free of credit waits, and
-the supply is ``N`` divided by it.
+is therefore measured on the RTL, with the core free of credit waits (a
+0.9 ns ``clk_pix``), and the supply is ``N`` divided by it.
 
-The corners below are measured at LANES 4 with ``N = 64``, rows of 1280
-pairs, four rows a frame, source positions across a 1024-texel image drawn
-afresh at each frame, and homographies changing on every fourth strip. Each
-corner ran on four seeds for 1,920 strips with the core free of credit waits
-(a 0.9 ns ``clk_pix``), and for as many strips at the panel rate. ``S`` is
-the largest shortfall of issued pairs against 0.41 pairs per ns over any
-interval of the first run. The perspective corners use ``|h6| = |h7| =
-2^-20`` and draw ``w'`` from [0.75, 1.5].
+The period depends on the source phase, the position of the row's first
+footprint within its column group and texel row: a strip that crosses a
+source row needs 8 groups in the full middle row and up to 9 in the two
+partial ones. The stream may hold the slowest phase on every row, so the
+envelope is bounded by the slowest strip at any phase, not by an average.
+The phase runs of the envelope test (``+phase_u``, ``+phase_v``) use rows of
+256 pixels, four strips, and start every row of every plane at column
+``296 + phase_u`` and row ``300 + phase_v`` with a new homography set on the
+row's first strip, so the homographies change on one strip in four. Each
+run takes 320 strips. The phases were sampled every 1/4 column across the
+8-column group and every 1/20 row at the corners below, and every 1/2
+column and 1/10 row at scales in steps of 0.01 along both roll limits
+without perspective. The slowest phase of each corner then ran on 14
+seeds, which change the order of the texel beats. With perspective the
+runs hold ``w' = 0.75`` or 1.5 with ``h6 = h7 = +2^-20``, which at the
+sampled source positions moves ``v`` by about 0.07 texel along a row.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - corner (LANES 4, ``N = 64``)
+     - slowest phase (column, row)
      - beats per strip
      - strip period (cycles)
      - supply (pixel per cycle)
-     - ``S`` (ns)
-     - blank pops at the panel rate
-   * - scale 0.5, no roll
-     - 42.6
-     - 68.05
-     - 0.941
-     - 16.0
-     - 0
-   * - scale 0.5, roll 1 degree, perspective
-     - 44.8
-     - 71.28
-     - 0.898
-     - 16.2
-     - 0
+   * - scale 0.5, roll 1 degree
+     - 2.0, 0.8
+     - 45.0
+     - 75.42
+     - 0.849
+   * - scale 0.65, roll 1 degree
+     - 6.75, 0.85
+     - 56.0
+     - 76.64
+     - 0.835
+   * - scale 0.65, roll 1 degree, perspective, ``w' = 0.75``
+     - 6.25, 0.95
+     - 58.0
+     - 76.99
+     - 0.834
+   * - scale 0.7, roll 1 degree
+     - 6.25, 0.7
+     - 62.0
+     - 76.53
+     - 0.836
+   * - scale 0.8, roll 0.25 degree
+     - 6.25, 0.9
+     - 65.0
+     - 75.74
+     - 0.845
+   * - scale 0.8, roll 0.25 degree, ``w' = 0.75``
+     - 4.75, 0.75
+     - 65.75
+     - 76.20
+     - 0.843
+   * - scale 0.85, roll 0.25 degree
+     - 2.0, 0.8
+     - 65.75
+     - 75.49
+     - 0.848
    * - scale 0.85, no roll
-     - 64.6
-     - 69.98
-     - 0.915
-     - 26.0
-     - 0
-   * - scale 0.85, roll 0.5 degree, perspective
-     - 66.5
-     - 72.65
-     - 0.882
-     - 26.0
-     - 0
-   * - scale 0.85, roll 1 degree
-     - 68.4
-     - 74.94
-     - 0.855
-     - 26.2
-     - 0
-   * - scale 0.85, roll 1 degree, perspective
-     - 68.3
-     - 74.95
-     - 0.854
-     - 26.7
-     - 0
+     - 6.5, 0.0
+     - 66.0
+     - 72.51
+     - 0.883
 
-The lowest supply of any single frame at these corners is 0.848. ``S``
-grows slowly with the length of the run. At scale 0.85, roll 1 degree and
-perspective, four runs of 25,600 strips each (about one frame of the panel
-in all) give ``S`` up to 30.2 ns with the core free of credit waits, and at
-the panel rate with ``DEPTH = 25`` a shortfall of up to 27.2 ns with no
-blank pop. The testbench's envelope test (``make envelope-test``) repeats the corners on
-long workloads at the panel rate and fails on any blank pop after the first
-``pix_sof`` pair, and on any ``S`` above the one that ``DEPTH`` is sized for.
+Strip periods and supplies are the worst of the 14 seeds, beats the mean of
+seed 1. At the other corners sampled on the full grid with seed 1 alone
+(scale 0.55, 0.6 and 0.72 at roll 1 degree; 0.7 at 0.75 degree; 0.5 to 0.7
+at 0.5 degree; 0.5 to 0.75 at 0.25 degree; 0.5 and 0.7 with no roll) the
+slowest strip took at most 75.8 cycles, and on the coarse grid at steps of
+0.01 at most 76.2 (scale 0.7, roll 1 degree). Also on the full grid with
+seed 1: scale 0.67 and 0.69 at roll 1 degree, 76.1 and 76.2 cycles; 0.7 at
+roll 1 degree with perspective, 76.4; 0.65 at roll 1 degree with
+perspective and ``w' = 1.5``, 75.8; 0.8 and 0.85 at roll 0.1 degree, 74.7
+and 74.9; 0.84 at 0.25 degree, 75.2; 0.8 at 0.25 degree with ``w' = 1.5``,
+76.5; 0.65 at roll -1 degree and 0.8 at -0.25 degree, 76.5 and 75.6.
+
+``S``, the largest shortfall of supply against the drain over any interval,
+is largest when the phase changes from row to row, since slow strips then
+follow fast ones. Runs with every row's phase drawn at random, with the core
+free of credit waits, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, phase drawn for each 256-pixel row
+     - runs of strips
+     - lowest supply of a run
+     - ``S`` (ns)
+   * - scale 0.8, roll 0.25 degree
+     - 42 of 9,600
+     - 0.884
+     - 42.2
+   * - scale 0.7, roll 1 degree, perspective
+     - 42 of 9,600
+     - 0.866
+     - 34.2
+   * - scale 0.5 to 0.85, 11 corners of the envelope, both roll signs
+     - 14 of 3,200 at each
+     - 0.866
+     - 36.5
+
+``S`` grew from 36.5 to 42.2 ns between the short and the long runs, and
+``DEPTH`` takes it as 43.0 ns (Flow control and FIFO depth). The part of
+the envelope from scale 0.7 to 0.85 sets it: up to scale 0.7 the largest
+``S`` was 36.2 ns, with a fixed phase at scale 0.65 and 0.7 and roll 1
+degree, which alone would give ``DEPTH = 29``. The testbench's
+envelope test (``make envelope-test``) runs the slowest phases and a
+random-phase workload with the core free of credit waits, and fails on a
+supply below 0.82 or an ``S`` above the one that ``DEPTH`` is sized for. It
+runs the same workloads and three 2560-pixel-row workloads at the panel rate
+and fails on any blank pop after the first ``pix_sof`` pair.
 
 The block does not keep the panel rate at the following warps.
 
@@ -567,6 +624,17 @@ The block does not keep the panel rate at the following warps.
 
    * - warp
      - measured
+   * - scale 0.7 to 0.85 with roll above 0.25 degree
+     - At the slowest phase the strip period is 79.1 cycles at scale 0.85
+       and roll 1 degree (supply 0.812), 79.7 at scale 0.8 and 78.5 at 0.75
+       (both roll 1 degree), and 78.0 at scale 0.85 and roll 0.5 degree,
+       against 78.05. With that phase on every row the display underruns
+       at the panel rate (4,365 blank pops in 40 frames of 16 strips).
+   * - scale 0.7 to 0.85 with perspective ``|h6|, |h7| = 2^-20``
+     - The slowest phases take 77.0 cycles at scale 0.75 and roll 0.25
+       degree, 77.2 at 0.8 and 0.1 degree, 77.5 at 0.8 and 0.25 degree with
+       ``w' = 1.5`` and 78.1 with ``w' = 0.75``. Held on every row, those
+       phases give shortfalls of 39 to 66 ns, more than ``DEPTH`` covers.
    * - scale 0.85 to 1.03, 64-pixel strips
      - The footprints no longer fit the 64-column window. At scale 0.9 and
        no roll, 2,321 to 2,446 pixel-planes in 1,920 strips read texels that
@@ -590,9 +658,18 @@ The block does not keep the panel rate at the following warps.
        short one, ``S`` reaches 39.4 ns and three seeds of four show blank
        pops.
 
-Rarer homography changes, smaller scales and smaller rolls only add
-margin. LANES 5 was built but not measured against the envelope, since the
-reference model counts replays for groups of four.
+Rarer homography changes add margin, and smaller rolls did at every
+sampled corner. Smaller scales do not always: the slowest phase at roll 1 degree takes 76.6 cycles at
+scale 0.65 and 73.8 at 0.72.
+
+LANES 5 has no envelope. With 60-pixel strips (``N/0.82 = 73.17`` cycles)
+in rows of 240 pixels, phases sampled on the full grid at roll 1 degree
+gave a slowest strip of 77.5 cycles at scale 0.8 (supply 0.777), and 72.2
+at scale 0.85. Where the supply holds, five lanes issue a strip in 48 slots
+and then wait for the next strip's fill, and ``S`` reached 47.5 and 48.8 ns
+at scale 0.85 and roll 0.5 and 1 degree. With the same loop terms that needs
+``DEPTH = ceil(0.41 * (48.8 + 32.7)) = 34``, more than the 32 that the
+six-bit pointer codes allow.
 
 Resets
 ------

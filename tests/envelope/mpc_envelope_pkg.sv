@@ -33,6 +33,7 @@ package mpc_envelope_pkg;
     int frame_rows;
     int lanes;
     bit supply_mode;
+    real min_supply;
     int planned_strips;
 
     // alignment and blank pops
@@ -88,6 +89,8 @@ package mpc_envelope_pkg;
       corner.strip_length = 64;
       frames = 8;
       supply_mode = 1'b0;
+      min_supply = 0.0;
+      void'($value$plusargs("min_supply=%f", min_supply));
       void'($value$plusargs("scale=%f", corner.scale));
       void'($value$plusargs("roll=%f", corner.roll));
       void'($value$plusargs("slope_log2=%f", corner.slope));
@@ -321,6 +324,9 @@ package mpc_envelope_pkg;
                underruns_at_alignment, pairs_checked);
       if (!window_closed || window_strips == 0)
         fail($sformatf("measured window never closed: %0d of %0d strips released", strips_released, planned_strips));
+      if (supply < min_supply)
+        fail($sformatf("supply %0.4f pixel per core cycle (%0.2f cycles a strip) is below %0.4f", supply, period,
+                       min_supply));
       if (shortfall_ns > SHORTFALL_NS)
         fail($sformatf("worst shortfall %0.1f ns exceeds the %0.1f ns that the FIFO depth allows for", shortfall_ns,
                        SHORTFALL_NS));
