@@ -4,12 +4,13 @@ Integration
 ``mpc`` is handed to the chip as one hardened block of 252.504 by 252.72 um
 on ASAP7, and the chip carries two instances of it, one per eye. The views
 are written by ``make views`` from the block's final database and read back
-by ``make views-check``. The figures below come from run ``flow_l`` (RTL
-of ce0f6b3, flow of 17fd60a) and its final database, except where another
-stage or run is named. Its sign-off command passed, but the block is
-not signed off, because two of the project's own checks failed on that run:
-the layer RC fit at global route and the stage margins. The README lists
-the open items with their figures.
+by ``make views-check``. The figures below come from run ``flow_m`` (RTL
+of 984f12a, flow of 17fd60a) and its final database, except where another
+stage or run is named. The block is not signed off: the sign-off command
+failed on that run on slew alone (15 crossbar pins over 0.32 ns at SS),
+and of the project's own checks the layer RC fit at global route failed.
+The released layout is still that of run ``flow_l``, whose FIFO holds 27
+pairs. The README lists the open items with their figures.
 
 Views
 -----
@@ -45,7 +46,7 @@ Views
        kit. Every hold repair of the flow uses only the cells of
        ``hold_cells.txt``, and each stage takes any hold buffer (an
        instance named ``hold`` and a number) that a later repair resized
-       back to the listed cell of its threshold. The 11,489 hold buffers
+       back to the listed cell of its threshold. The 10,284 hold buffers
        of the netlist are all of listed cells.
    * - ``rc_fit/``
      - the fitted layer RC table ``rc_fit.tcl`` beside its generator
@@ -114,13 +115,13 @@ track of its layer (0.012 um plus a multiple of 0.048 um).
      - ``fill_tvalid``, ``fill_tready``, ``fill_tdata[255:0]``,
        ``fill_tuser[11:0]``, ``fill_tlast``
      - 271
-     - y 54.4 to 164.0
+     - y 53.6 to 164.0
    * - east
      - M4
      - ``pix_ready``, ``pix_valid``, ``pix_data[59:0]``, ``pix_sof``,
        ``pix_eol``
      - 64
-     - y 30.5 to 77.1
+     - y 16.1 to 69.4
    * - south
      - M5
      - ``clk_core``, ``clk_pix``, ``clk_ring``, ``rst_core_n``,
@@ -129,7 +130,7 @@ track of its layer (0.012 um plus a multiple of 0.048 um).
        ``ring_node_id[3:0]``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - 110
-     - x 2.0 to 181.7
+     - x 2.0 to 182.6
    * - top
      - M9
      - ``VDD``, ``VSS``
@@ -158,18 +159,18 @@ no phase relation between them. In the ``shift`` mode every clock runs at
    * - ``clk_core``
      - 1.000 ns
      - 30 ps
-     - 279 to 585 ps
-     - 182 to 356 ps
+     - 287 to 579 ps
+     - 188 to 368 ps
    * - ``clk_pix``
      - 2.439 ns
      - 80 ps
-     - 137 to 172 ps
-     - 84 to 112 ps
+     - 96 to 169 ps
+     - 62 to 119 ps
    * - ``clk_ring``
      - 10.000 ns
      - 300 ps
-     - 79 to 98 ps
-     - 50 to 62 ps
+     - 80 to 98 ps
+     - 51 to 63 ps
 
 The insertion is the range of ``min_clock_tree_path`` and
 ``max_clock_tree_path`` in the models, over rise and fall. The port budgets
@@ -274,7 +275,7 @@ edge.
 
 The models carry no driver, so the chip's own driver delay comes on top of
 their input arcs. At the smallest load of the model (1.44 fF),
-``clk_core`` to ``fill_tready`` is 668 ps at SS and 406 ps at FF, insertion
+``clk_core`` to ``fill_tready`` is 658 ps at SS and 399 ps at FF, insertion
 included.
 
 The read-back check times the pair at ideal clocks with the budgets above
@@ -289,44 +290,44 @@ and no wire between the instances. Worst slack by interface:
      - setup, FF
      - hold, FF
    * - fill inputs
-     - 276.6 ps
-     - 212.1 ps
-     - 379.6 ps
-     - 111.8 ps
+     - 233.4 ps
+     - 220.4 ps
+     - 346.7 ps
+     - 125.8 ps
    * - ``fill_tready``
-     - 444.4 ps
-     - 380.2 ps
-     - 502.3 ps
-     - 218.9 ps
+     - 449.1 ps
+     - 363.5 ps
+     - 518.2 ps
+     - 206.3 ps
    * - ``pix_ready``
-     - 554.7 ps
-     - 121.3 ps
-     - 865.8 ps
-     - 65.3 ps
+     - 646.4 ps
+     - 116.2 ps
+     - 917.0 ps
+     - 61.9 ps
    * - pixel outputs
-     - 1,028.6 ps
-     - 151.7 ps
-     - 1,149.8 ps
-     - 81.0 ps
+     - 1,100.4 ps
+     - 167.1 ps
+     - 1,197.8 ps
+     - 88.2 ps
    * - ring inputs
-     - 4,320.1 ps
-     - 57.5 ps
-     - 4,507.0 ps
-     - 22.0 ps
+     - 4,341.4 ps
+     - 60.0 ps
+     - 4,511.1 ps
+     - 26.9 ps
    * - ring outputs
-     - 4,507.3 ps
-     - 144.0 ps
-     - 4,606.1 ps
-     - 73.7 ps
+     - 4,506.8 ps
+     - 138.8 ps
+     - 4,608.9 ps
+     - 68.3 ps
    * - ring, left eye to right eye
-     - 9,192.6 ps
-     - 193.3 ps
-     - 9,444.6 ps
-     - 96.3 ps
+     - 9,219.2 ps
+     - 198.3 ps
+     - 9,453.2 ps
+     - 97.7 ps
    * - resets
-     - 1,005.2 ps
+     - 1,004.2 ps
      - none
-     - 999.4 ps
+     - 997.3 ps
      - none
 
 ``fill_tuser[11]`` is reserved and never read, so it has no arc.
@@ -360,10 +361,10 @@ are outside them.
      - flops a chain
    * - 0 to 13
      - ``clk_core``
-     - 1,616 or 1,617
+     - 1,638 or 1,639
    * - 14
      - ``clk_pix``
-     - 250
+     - 249
    * - 15
      - ``clk_ring``
      - 351
@@ -389,12 +390,12 @@ and 39.651 um in steps of 50 um, 65 points a rail. The sign-off
 configuration lists them (``signoff/mpc.sources.toml``), and ``make
 sources`` compares that list with the built grid.
 
-The sign-off command reads 1.73% on ``VDD`` and 1.98% on ``VSS``. The
+The sign-off command reads 1.74% on ``VDD`` and 1.94% on ``VSS``. The
 chip's drop ahead of the bumps (package, bumps and any grid between them
 and the block's straps) is not part of these figures, so the chip's supply
 tolerance must cover it in addition to the block's 3%.
 
-The block draws 136.4 mW at TT on the workload, 272.9 mW for both eyes.
+The block draws 136.8 mW at TT on the workload, 273.6 mW for both eyes.
 
 Estimates
 ---------
@@ -404,7 +405,7 @@ command use at SS and FF with a 10% derate on its cell delays. The
 following figures rest on it and are estimates:
 
 * setup and hold of the paths into and out of the banks, at both corners
-* the bank clock advance (56.4 ps at FF and 102.9 ps at SS, as measured
+* the bank clock advance (58.4 ps at FF and 109.5 ps at SS, as measured
   at the end of the clock tree stage, not on the final database)
 * the banks' share of power and of the static drop, at 3 mW a bank
 
@@ -453,7 +454,7 @@ check that stops before its verdict fails.
 
 Every item passes (``views-check: all passed``). ``make test-views`` runs
 the checks on views broken one at a time and passes only if each fails
-where expected. On the views of ``flow_l`` the broken views failed these
+where expected. On the views of ``flow_m`` the broken views failed these
 items:
 
 .. list-table::
@@ -482,7 +483,7 @@ Limits
 ------
 
 * The constraints limit the clock-path transition to 150 ps. Every clock
-  tree pin meets it at SS, TT and FF in both modes. The worst is 106.5 ps
+  tree pin meets it at SS, TT and FF in both modes. The worst is 105.8 ps
   at SS on ``bank_clock_leaf_0/A``, so the bank clock pins also stay inside
   the 227 ps to which the banks' view is characterised. Each bank clock
   pin is driven by its own buffer at most 2.7 um away. On the views of

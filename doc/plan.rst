@@ -76,7 +76,8 @@ synthesis of the full function gives. The first estimate was 50,000
 instances, which left out most of the arithmetic that the function needs:
 twelve multipliers in each lane's filter and over operator, and two
 projection multiplies for every pixel in the coordinate unit. The
-synthesised netlist of the current RTL holds 186,254 cells, made up as
+synthesised netlist of the current RTL holds 189,161 cells (run
+``flow_m``). That of run ``flow_k``'s RTL held 186,254, made up as
 follows (speed mapping, cells of each unit without those of the units
 inside it; the run record "Synthesis size at LANES 4 and 5" gives the
 first counts and the LANES 5 comparison).

@@ -548,6 +548,46 @@ the banks.
      - 0
      - 0 (136 of 676 windows)
      - 27,521
+   * - ``flow_m``, 984f12a
+     - placement
+     - +53.4
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     -
+   * - ``flow_m``, 984f12a
+     - clock tree stage
+     - +12.0
+     - 0
+     - -10.3
+     -
+     - not routed
+     -
+   * - ``flow_m``, 984f12a
+     - global route: 1,059 hold buffers
+     - -4.8
+     - -28.1
+     - +7.4
+     - 0
+     - not routed
+     -
+   * - ``flow_m``, 984f12a
+     - ECO stage, two rounds (462 cells added), each routed clean; final report on OpenRCX
+     - +5.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     -
+   * - ``flow_m``, 984f12a
+     - GDS and sign-off: ``SIGNOFF FAIL`` on slew (15 pins at SS); RC fit missed (``runs/flow_m.rst``)
+     - +9.2
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0 (136 of 676 windows)
+     - 27,671
 
 Records
 -------
@@ -562,3 +602,5 @@ Records
    rc_fit
    flow_k
    flow_l
+   flow_m
+   envelope_phases

@@ -100,7 +100,17 @@ proc path_parts {name pin} {
         set launch $previous_time
         set section data
       }
-      if {$section ne "done" && [[sta::find_pin $pin_name] is_load]} {
+      set report_pin [sta::find_pin $pin_name]
+      if {$report_pin eq "NULL"} {
+        # clock buffers named after a hierarchical net carry a divider in the instance name
+        set divider [string last / $pin_name]
+        set instance [string map {/ \\/} [string range $pin_name 0 [expr {$divider - 1}]]]
+        set report_pin [sta::find_pin "$instance[string range $pin_name $divider end]"]
+      }
+      if {$report_pin eq "NULL"} {
+        error "stage_slack: the path report of $name names $pin_name, which is not in the netlist"
+      }
+      if {$section ne "done" && [$report_pin is_load]} {
         dict set wire $section [expr {[dict get $wire $section] + $delay}]
       }
       set previous_time $time

@@ -10,27 +10,31 @@ carries two instances, one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_l`, routed and filled
+The picture is the final database of run `flow_m`, routed and filled
 (`make image-final`; the unit colours cover most of the wiring); pack is
 brown. The loader's queue slots reach up the channels between bank pairs.
 
-Run `flow_l` (RTL of ce0f6b3, flow of 17fd60a, `make signoff
-NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`) reads `SIGNOFF PASS
-mpc: 28 passed` from the sign-off command in both modes at every corner
-(`runs/flow_l_signoff.txt`). The block is not signed off, because two of
-the project's own checks in the same run fail: the layer RC fit at global
-route and the stage margins. Both stand in `signoff/pending` with their
-`flow_l` figures. Every other own check passes. The layout, views and
-figures below are those of `flow_l`. No commit after 17fd60a changes
-what a stage does; the changes since that run are listed under Status.
+Run `flow_m` (RTL of 984f12a, flow of 17fd60a, `make signoff
+NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`) reads `SIGNOFF FAIL
+mpc (not signed off): 27 passed; failed: electrical` from the sign-off
+command (`runs/flow_m_signoff.txt`): 15 pins of the crossbar are over the
+0.32 ns slew limit at SS, the worst at 0.4258 ns, on wires that the ECO
+stage's last route left and that no round read again. Every other check of
+the command passes in both modes at every corner. Of the project's own
+checks, the layer RC fit fails as on every earlier run, and the stage
+margins stand in `signoff/pending`. The block is not signed off. The
+layout, views and figures below are those of `flow_m`, which carries the
+FIFO of 32 pairs that the restated warp envelope needs. Release 1.0 is
+still `flow_l`, whose FIFO of 27 pairs does not cover that envelope (see
+Release). No commit after 17fd60a changes what a stage does.
 
 ## Targets and results
 
-Function figures come from the RTL and bench of ce88d6c
-(`signoff run --only lock,design,bench,coverage,mutants`, `make
-envelope-test`); the RTL is that of ce0f6b3. Implementation figures come
-from run `flow_l` and its sign-off run (`runs/flow_l.rst`,
-`runs/signoff.csv`).
+Function figures come from the RTL of 984f12a and the bench and envelope
+test of 5029bcd (`signoff run --only lock,design,bench,coverage,mutants`,
+`make envelope-test`, `runs/envelope_phases.rst`). Implementation figures
+come from run `flow_m` and its sign-off run (`runs/flow_m.rst`,
+`runs/flow_m_signoff.txt`).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -38,27 +42,27 @@ from run `flow_l` and its sign-off run (`runs/flow_l.rst`,
 | warp envelope | no underrun inside the block's stated limit | the specification's Warp envelope states the limit that the RTL meets at every measured source phase: at LANES 4, scale 0.5 to 0.7 with roll to 1 degree and perspective to 2^-20, and 0.7 to 0.85 with roll to 0.25 degree and no perspective, 64-pixel strips; slowest strip 77.0 cycles against 78.05; earlier limits (scale 0.85 at roll 1 degree, scale to 1.03, perspective to 2^-17) are not met, and LANES 5 has none (see Open) | met for the stated limit (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 187,354 cells synthesised; 170,744 without buffers and ties, as the sign-off command counts them | met |
-| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 56.7% at the floorplan, 63.2% final | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +10.95 ps (`u_coord/advance` to `u_coord/request_arrived[1]`); TT +168 ps, FF +234 ps | met |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +477 ps (the flow's final report) | met |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.27 ns (the flow's final report) | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +1.5 ps (`u_coord/lane_pair_v[99]` to `u_coord/coordinate_v8_triple[88]`), SS +4.1 ps (bank 5 `rd_out[82]` to its crossbar word), TT +10.3 ps | met |
-| slew | 0.32 ns | 0 pins over; worst 0.3068 ns at SS | met |
-| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | every pin within; worst 106.5 ps at SS, 89.2 ps at FF (`bank_clock_leaf_0/A`) | met |
-| register clock-pin slew | 60 ps at TT | 0 of 23,366 register clock pins over; worst 39.86 ps | met |
+| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 189,161 cells synthesised; about 172,600 without buffers and ties, as the sign-off command counts them | met |
+| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 57.0% at the floorplan, 63.4% final | met |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +9.21 ps (`u_coord/advance` to `u_coord/request_arrived[1]`); TT +141 ps, FF +211 ps | met |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +559 ps (the flow's final report) | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.30 ns (the flow's final report) | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +0.71 ps (`u_coord/scale_item[8]` to `u_coord/product_item[8]`), SS +10.1 ps, TT +11.9 ps | met |
+| slew | 0.32 ns | 15 pins over at SS, 11 at TT, 8 at FF, all in the crossbar; worst 0.4258 ns at SS (`u_xbar/_29813_/A1`) | missed |
+| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | every pin within; worst 105.8 ps at SS, 90.8 ps at FF (`bank_clock_leaf_0/A`) | met |
+| register clock-pin slew | 60 ps at TT | 0 of 23,674 register clock pins over; worst 36.8 ps | met |
 | port buffers | every port | every port | met |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.73% VDD, 1.98% VSS), grid, power (136.4 mW) and routing pass | met |
-| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 56.4 ps at FF, 102.9 ps at SS (`flow_l`'s clock tree stage; not measured on the final database) | met at the clock tree stage |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.74% VDD, 1.94% VSS), grid, power (136.8 mW) and routing pass | met |
+| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 58.4 ps at FF, 109.5 ps at SS (`flow_m`'s clock tree stage; not measured on the final database) | met at the clock tree stage |
 | bank clock pins | each driven by a buffer of its own beside it | every pin, at most 2.7 um from its buffer | met |
 | hold buffers on bank inputs | at most 14 a bank | 0 | met |
-| hold cells | every hold buffer of a cell in the technology set-up's hold list (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L) | 11,489 hold buffers in the final netlist: 11,438 BUFx2_ASAP7_75t_R and 51 BUFx2_ASAP7_75t_L (`make hold-cells`) | met |
+| hold cells | every hold buffer of a cell in the technology set-up's hold list (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L) | 10,284 hold buffers in the final netlist: 10,264 BUFx2_ASAP7_75t_R and 20 BUFx2_ASAP7_75t_L (`make hold-cells`) | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
-| scan | 16 chains, 14 core balanced within one flop | 1,616 or 1,617 core flops a chain, 250 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 26.1% (55,617 of 213,121) | met |
+| scan | 16 chains, 14 core balanced within one flop | 1,638 or 1,639 core flops a chain, 249 pixel, 351 ring; shift simulation passes on the final netlist | met |
+| SLVT share | at most 35% of instances | 25.8% (55,121 of 213,895) | met |
 | RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
-| layer RC fit | 10% median, 25% 95th percentile | global route 11.41% and 43.04%, 2 of 1,000 nets with a load the estimate misses | missed |
+| layer RC fit | 10% median, 25% 95th percentile | global route 12.72% and 42.78%, 19 of 1,000 nets with a load the estimate misses | missed |
 | stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +192.8 ps against 98 at the coordinate unit's clock gate enable; clock tree +51.8 against 26, global route +22.7 against 15, detailed route +19.9 against 17, each at bank 5's `addr_in[0]` (`runs/flow_l.rst`) | missed |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 32 pairs from the credit loop, with the worst shortfall measured inside the envelope with every row's source phase drawn at random (42.2 ns, taken as 43.0); 32 is the largest that the six-bit pointer codes allow; `make fifo-test`, `make envelope-test` | met in simulation |
@@ -74,31 +78,34 @@ to GDS with its ECO stage, the hand-off views with their read-back checks
 (`make views`, `make views-check`, seen to fail on seven broken views) and
 the integration notes. `make signoff` has reached `SIGNOFF PASS` from the
 sign-off command on `flow_l`, and full verdicts before that on `flow_j`,
-`flow_h`, `flow_f` and twice on `flow_g`.
+`flow_h`, `flow_f` and twice on `flow_g`. On `flow_m` it read `SIGNOFF
+FAIL` on slew alone.
 
-Changed since `flow_l`, with no change to what any stage does:
+Changed since `flow_m`, with no change to what any stage does: the
+stage-margin check finds a clock buffer whose instance name holds a
+divider (`clkbuf_0_u_xbar/g_bank[0].gclk`), on which it stopped at the
+clock tree stage of `flow_m`, and it ran again on `flow_m`'s databases.
 
-- The bench test `geometry_zero` writes each `GEOMETRY` field as 0 and
-  checks that the `pix_sof` pairs come 2048 pairs or 4096 rows apart
-  (review finding U3). With it the bench also passes on `flow_l`'s
-  synthesised and final netlists (`signoff run --only gatesim`, 24 of 24).
-- The stages list the technology set-up's clock and hold cell lists among
-  their inputs, beside the scripts that read them, so that a changed list
-  reruns them. A build folder made before this change reruns once from
-  the floorplan.
+Open. The first item fails the sign-off command, the next two stand in
+`signoff/pending`, and the others fail no check.
 
-Open. The first two items stand in `signoff/pending`; the others fail no
-check.
+- Slew on `flow_m`: 15 crossbar pins over 0.32 ns at SS (worst 0.4258 ns
+  at `u_xbar/_29813_/A1`, a load of `u_xbar/net14302`, which a BUFx12f
+  drives through 44.5 fF of wire). The flow's own timing of the final
+  database shows the same pins. The ECO stage's second round repaired the
+  41 pins that it read before its route, and no round reads what that
+  route leaves. A third round, or rounds that repeat until one finds
+  nothing, then a new sign-off run, would close it; neither was run.
 
 - The layer RC fit misses at global route, the estimate that the
-  requirement binds (`flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
+  requirement binds (`flow_m`: 12.72% and 42.78%; `flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
   46.37%; with a table written by the current generator and checked on
   the same database, 10.73% and 35.66% on `flow_j` and 10.92% and 35.06%
   on `flow_l`). Four attempts at the cause
   leave long single-load M5 and M6 wires, whose coupling OpenRCX puts at
   the far node, against resistance-bound scan-enable and clock nets, which
   no one value per layer can serve together (`runs/rc_fit.rst`). The
-  table that every stage of `flow_l` loaded was fitted on `flow_e`. The
+  table that every stage of `flow_m` and `flow_l` loaded was fitted on `flow_e`. The
   table refitted on `flow_l` is not committed, since it is an input of
   the stages that made the released layout.
 - Stage margins: `flow_l` misses at placement on the coordinate unit's
@@ -118,8 +125,8 @@ check.
   needs the clock gates' latency and a bank advance nearer to the built
   one at placement, and the table written again; it has not been
   started.
-- Hold at FF leaves +1.5 ps on the coordinate unit and setup at SS
-  +10.95 ps.
+- Hold at FF leaves +0.71 ps on the coordinate unit and setup at SS
+  +9.21 ps (`flow_m`).
 - The warp envelope has been restated twice to what the RTL meets. Not
   met, as measured by the envelope test's workloads at LANES 4: scale 0.7
   to 0.85 with roll above 0.25 degree at the slowest source phase (79.1
@@ -167,14 +174,11 @@ check.
 - The ECO stage loads both corners in one session, so it counts the port
   budgets from one reference pin at both, where the sign-off command takes
   one at each corner.
-- Run time of `flow_l` at twelve threads from placement on (eight before):
-  synthesis 6 minutes, floorplan and grid 2, global placement 4,
-  placement 5, clock tree 20, global route 22 (16 in hold repair),
-  detailed route 50, the ECO stage's two rounds 55, final report and GDS
-  5, and the sign-off command with the own checks beside it 55, or about
-  3 hours 45 minutes. The stages ran in three makes on one build folder
-  (the first stopped at global route and was mended, the second was
-  stopped in the ECO stage), so no single release run has been timed.
+- Run time of `flow_m`, one make at twelve threads from an empty build
+  folder: synthesis to placement 21 minutes, clock tree 25, global route
+  25, detailed route 49, the ECO stage's two rounds 66, final report and
+  GDS 6, and the sign-off command with the own checks beside it 55, or
+  4 hours 7 minutes.
 - CI took 17 and 18 minutes at b462ff4 and 26d0acb but 22 to 23 minutes
   at earlier commits, against an aim of 20 (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
@@ -194,6 +198,13 @@ released as not signed off: the layer RC fit, which four attempts have
 missed, and the stage margins fail, and both stand in `signoff/pending`.
 Its DRC deck ran on 136 of the die's 676 windows, as in every run.
 
+Release 1.0 has the FIFO of 27 pairs, sized for the warp envelope that
+the specification stated before 5029bcd. Inside the envelope as now
+stated, rows whose source phase is drawn at random fall up to 42.2 ns
+behind the drain, more than its 31.0 ns, and no release carries the FIFO
+of 32 pairs yet. The layout that does, `flow_m`, fails sign-off on slew
+(Open).
+
 ## RTL changes after the freeze
 
 The RTL is frozen at commit c530f16. Later RTL changes need a reason from a
@@ -206,6 +217,7 @@ synthesis at 252.50 x 252.72 um (the specification's Floorplan section).
 | 61132ad, b2a52d6 | the fill loader works out its stream rules and the `fill_tready` decision for each plane and bank pair from registers, so that the beat's plane and group bits from the port only select the answer | every sign-off run of `flow_f` and `flow_g` missed setup on `fill_tuser` into `fill_tready` (-12.9 ps at best), and placement of 61132ad alone left +3.0 ps with ideal clocks | `scripts/rtl_equiv/run.sh` proves the module equal to bc462c1; lock, design, bench (832), coverage and mutants pass; run `flow_h` met setup at sign-off (+0.17 ps at SS), with no path into `fill_tready` among the worst, and its rtl and equiv checks pass |
 | ce0f6b3 | the pack drops exactly the groups of each letter issued before the FIFO write side left reset, and at LANES 5 returns the credit of a pixel it discards; the pop column and row end at or beyond a new, smaller geometry; a configuration target takes a value only once it listens, four cycles after its release, and the ring side sends only to a listening target; `BUSY` leaves out the partner's slots during and right after a credit wait; DEPTH 27 from the worst shortfall measured inside the restated envelope | a pixel reset during a credit wait overfilled the FIFO and lost `pix_sof` pairs; a smaller geometry ran the position on to its wrap (up to 20 ms of blank display); the fill port opened for 30 to 40 ns after a core reset with `CTRL` from before it; `BUSY` read 434 where 941 was due; the stated envelope underran; review findings U1 and U2 | bench tests `pix_reset_credits`, `geometry_shrink`, `ctrl_after_reset`, `busy_credits` fail on fef28de and pass; `reset_core` seeds 2, 11 and 500 now pass; `make pack-test` and `make envelope-test`; lock, design, bench (841), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass |
 | 159a75a, 01cfc7a | the counter snapshot handshake's source side takes only the ring reset, through a reset synchroniser of its own in each source domain; the holding register has no reset and loads only when it answers a request outside its domain's reset; the counters' clear and the load decision follow the domain reset through one `mpc_sync`; the ring node's copy resets to 0 with a request outstanding | the frozen RTL cleared the holding register in the domain's reset, outside the handshake, so a read could return 0 or, in silicon, a copy mixing the snapshot and 0; the third design review round found that an asynchronously asserted reset on the load enable could load part of the register (T8) | lock, design, bench, coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass with the bench of 53c4aaf, whose `reset_core` and `reset_pix` fail the old RTL on 25 of 30 and 20 of 24 resets; `flow_k` has taken it through placement and the clock tree stage |
+| 984f12a | `SHORTFALL_PS` 43000, so DEPTH is 32, the worst shortfall measured inside the envelope restated at the slowest source phase | a stream that held the slowest source phase on every row underran the stated envelope at scale 0.85 and roll 1 degree (79.1 cycles a strip against 78.05), and rows with random phases fell 42.2 ns behind the drain, against 31.0 | the envelope test of 5029bcd fails on cb80491 (shortfalls of 32.5 and 36.5 ns against 31.0) and passes; `make fifo-test`, `make pack-test`; lock, design, bench (846), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass; run `flow_m` |
 
 ## Building
 
