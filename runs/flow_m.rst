@@ -95,4 +95,15 @@ that the estimate misses). The stage margins check stopped at the clock
 tree stage: the path report named ``clkbuf_0_u_xbar/g_bank[0].gclk/A``, a
 clock buffer whose instance name holds a divider, which the script could
 not find by name. The script now escapes the divider, and the check ran
-again on the same databases (STAGE_MARGINS).
+again on the same databases (``make stage-margins``)::
+
+   FAIL  stage_place: worst excess +152.0 ps over the routed, extracted slack (margin 98 ps) at u_coord/launch_gate/gate/ENA, median +43.9 ps, 1 of 500 endpoints over
+   FAIL  stage_cts: worst excess +38.4 ps over the routed, extracted slack (margin 26 ps) at u_loader/write_slot[3]$_SDFFE_PN0P_/D, median +8.6 ps, 22 of 500 endpoints over
+   pass  stage_global_route: worst excess +8.5 ps over the routed, extracted slack (margin 15 ps) at u_coord/request_arrived[10]$_DFF_P_/D, median -7.5 ps, 0 of 500 endpoints over
+   pass  stage_route: worst excess +8.8 ps over the routed, extracted slack (margin 17 ps) at u_loader/strip_count[10]$_DFFE_PP_/D, median -6.9 ps, 0 of 500 endpoints over
+
+Placement misses for the cause named on ``flow_l``: the clock gate's
+clock part is +274.7 ps. The clock tree stage's miss is data wire
+(+43.5 ps at ``u_loader/write_slot[3]``). Global and detailed route are
+within their margins, where ``flow_l`` missed both at bank 5's
+``addr_in[0]``.

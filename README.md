@@ -63,7 +63,7 @@ come from run `flow_m` and its sign-off run (`runs/flow_m.rst`,
 | SLVT share | at most 35% of instances | 25.8% (55,121 of 213,895) | met |
 | RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
 | layer RC fit | 10% median, 25% 95th percentile | global route 12.72% and 42.78%, 19 of 1,000 nets with a load the estimate misses | missed |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +192.8 ps against 98 at the coordinate unit's clock gate enable; clock tree +51.8 against 26, global route +22.7 against 15, detailed route +19.9 against 17, each at bank 5's `addr_in[0]` (`runs/flow_l.rst`) | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +152.0 ps against 98 at the coordinate unit's clock gate enable (clock part +274.7 ps); clock tree +38.4 ps against 26 at `u_loader/write_slot[3]`; global route +8.5 against 15 and detailed route +8.8 against 17 (`runs/flow_m.rst`) | missed at placement and the clock tree stage |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 32 pairs from the credit loop, with the worst shortfall measured inside the envelope with every row's source phase drawn at random (42.2 ns, taken as 43.0); 32 is the largest that the six-bit pointer codes allow; `make fifo-test`, `make envelope-test` | met in simulation |
 
@@ -108,23 +108,21 @@ Open. The first item fails the sign-off command, the next two stand in
   table that every stage of `flow_m` and `flow_l` loaded was fitted on `flow_e`. The
   table refitted on `flow_l` is not committed, since it is an input of
   the stages that made the released layout.
-- Stage margins: `flow_l` misses at placement on the coordinate unit's
+- Stage margins: `flow_m` misses at placement on the coordinate unit's
   clock gate enable, whose clock pin the placement stage takes as ideal
-  while the built tree reaches it 276 ps before its launching register
-  (the stage sets an ideal latency on the bank clock pins only), and at
-  the clock tree stage, global route and detailed route on bank 5's
-  `addr_in[0]`, whose data wire delay grows from 141.7 ps at the clock
-  tree stage to 165.5 ps on the final extraction; that endpoint keeps
-  50.0 ps of slack. The margins are those written from `flow_j`. Written
-  again from `flow_l` (not committed), the table would allow 198 ps at
-  placement, because of the clock gate, then 54, 27 and 27 ps. With the
-  clock gates' final lead set on `flow_l`'s placed database, placement
-  still exceeds by 137.2 ps at bank 5's `addr_in[0]`, whose clock pin is
-  reached 215 ps before its launching register at SS against the 80 ps
-  that placement assumes (`runs/stage_margins.rst`). The next layout run
-  needs the clock gates' latency and a bank advance nearer to the built
-  one at placement, and the table written again; it has not been
-  started.
+  while the built tree reaches it before its launching register (clock
+  part +274.7 ps; the stage sets an ideal latency on the bank clock pins
+  only), and at the clock tree stage on `u_loader/write_slot[3]`
+  (+38.4 ps against 26, all of it data wire). Global route and detailed
+  route are within their margins on `flow_m`, where `flow_l` missed at
+  both on bank 5's `addr_in[0]`. The margins are those written from
+  `flow_j`. With the clock gates' final lead set on `flow_l`'s placed
+  database, placement still exceeded by 137.2 ps at bank 5's
+  `addr_in[0]`, whose clock pin is reached 215 ps before its launching
+  register at SS against the 80 ps that placement assumes
+  (`runs/stage_margins.rst`). The next layout run needs the clock gates'
+  latency and a bank advance nearer to the built one at placement, and
+  the table written again; it has not been started.
 - Hold at FF leaves +0.71 ps on the coordinate unit and setup at SS
   +9.21 ps (`flow_m`).
 - The warp envelope has been restated twice to what the RTL meets. Not
