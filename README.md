@@ -177,8 +177,9 @@ Open. The first item fails the sign-off command, the next two stand in
   25, detailed route 49, the ECO stage's two rounds 66, final report and
   GDS 6, and the sign-off command with the own checks beside it 55, or
   4 hours 7 minutes.
-- CI took 17 and 18 minutes at b462ff4 and 26d0acb but 22 to 23 minutes
-  at earlier commits, against an aim of 20 (see Building).
+- CI took 18 minutes at a5cb304, and 16 to 18 minutes at the landings
+  before it, but 22 to 23 minutes at earlier commits, against an aim of
+  20 (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
