@@ -120,28 +120,39 @@ route: $(OUT)/5_3_route.odb
 $(OUT)/5_3_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | $(STAMP_LOG) | tee $(OUT)/5_3_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# eco on the routed database, in two rounds
-# each round extracts its input, repairs, and routes what it changed; the second finds what the first left on the wires
-# that it routed, and copies its input when nothing is left to repair
+# eco on the routed database, in rounds until one finds nothing to repair
+# each round extracts its input and judges it; a round that finds nothing copies its input and ends the stage, and one that
+# finds a miss repairs it and routes what it changed, so the next round reads what that route left on the wires
 # a round exits with status 3 when a pin has lost its access point, and runs again with that cell's nets cleared
-# $(1) routed database, $(2) its extraction, $(3) the round's database, $(4) the round's file names
-define eco_round
-	MPC_EXTRACT_ODB=$(OUT)/$(1) MPC_EXTRACT_SPEF=$(OUT)/$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/$(4)_extract.log; test $${PIPESTATUS[0]} -eq 0
-	rm -f $(OUT)/$(4)_access.txt $(OUT)/$(4).log $(OUT)/$(3)
-	for attempt in 1 2 3 4; do \
-	  MPC_ECO_IN=$(1) MPC_ECO_SPEF=$(2) MPC_ECO_OUT=$(3) MPC_ECO_TAG=$(4) $(OPENROAD) flow/eco.tcl 2>&1 | $(STAMP_LOG) | tee -a $(OUT)/$(4).log; \
-	  status=$${PIPESTATUS[0]}; test $$status -eq 3 || exit $$status; \
-	done; \
-	echo "eco: detailed route stopped on DRT-1231 in every attempt of $(4)"; exit 1
-	test -s $(OUT)/$(3)
-endef
-
+# round 1 reads 5_3_route.odb and its extraction 5_4_eco_before.spef and writes 5_4_eco_1.odb under the file names 5_4_eco;
+# round k reads 5_4_eco_(k-1).odb and 5_4_eco_(k-1).spef and writes 5_4_eco_k.odb under 5_4_eco_k
+# the stage fails when round ECO_ROUNDS_MAX still repairs
+ECO_ROUNDS_MAX ?= 6
+HASH_VARS_eco = ECO_ROUNDS_MAX=$(ECO_ROUNDS_MAX)
 HASH_INPUTS_eco = $(OUT)/5_3_route.odb flow/eco.tcl $(HOLD_SETUP) flow/extract.tcl flow/rc_fit.tcl $(FLOW_SETUP)
 $(STAMPS)/eco.hash: $(HASH_INPUTS_eco)
 eco: $(OUT)/5_4_eco.odb
 $(OUT)/5_4_eco.odb: $(STAMPS)/eco.hash
-	$(call eco_round,5_3_route.odb,5_4_eco_before.spef,5_4_eco_1.odb,5_4_eco)
-	$(call eco_round,5_4_eco_1.odb,5_4_eco_1.spef,5_4_eco.odb,5_4_eco_2)
+	rm -f $@ $(OUT)/5_4_eco_*.odb $(OUT)/5_4_eco*_access.txt
+	in=5_3_route.odb; spef=5_4_eco_before.spef; \
+	for round in $$(seq 1 $(ECO_ROUNDS_MAX)); do \
+	  tag=5_4_eco; test $$round -eq 1 || tag=5_4_eco_$$round; result=5_4_eco_$$round.odb; \
+	  MPC_EXTRACT_ODB=$(OUT)/$$in MPC_EXTRACT_SPEF=$(OUT)/$$spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/$${tag}_extract.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  rm -f $(OUT)/$$tag.log; status=3; \
+	  for attempt in 1 2 3 4; do \
+	    MPC_ECO_IN=$$in MPC_ECO_SPEF=$$spef MPC_ECO_OUT=$$result MPC_ECO_TAG=$$tag $(OPENROAD) flow/eco.tcl 2>&1 | $(STAMP_LOG) | tee -a $(OUT)/$$tag.log; \
+	    status=$${PIPESTATUS[0]}; test $$status -eq 3 || break; \
+	  done; \
+	  test $$status -ne 3 || { echo "eco: detailed route stopped on DRT-1231 in every attempt of $$tag"; exit 1; }; \
+	  test $$status -eq 0 || exit $$status; \
+	  test -s $(OUT)/$$result || { echo "eco: round $$round wrote no $$result"; exit 1; }; \
+	  if grep -q 'eco: nothing to repair' $(OUT)/$$tag.log; then \
+	    echo "eco: round $$round found nothing to repair"; cp $(OUT)/$$result $@; exit 0; \
+	  fi; \
+	  in=$$result; spef=5_4_eco_$$round.spef; \
+	done; \
+	echo "eco: round $(ECO_ROUNDS_MAX) still found misses to repair, and no round after it judged its route"; exit 1
 
 # extraction and final views
 HASH_INPUTS_final = $(OUT)/5_4_eco.odb flow/finish.tcl $(FLOW_SETUP)
