@@ -24,6 +24,9 @@ package mpc_envelope_pkg;
     bit random_phase;
     real phase_u;
     real phase_v;
+    int first_row;
+    bit row_start_derivatives;
+    bit repeat_strip;
   } corner_t;
 
   class mpc_envelope_c extends mpc_bench_c;
@@ -103,6 +106,10 @@ package mpc_envelope_pkg;
       corner.fixed_phase |= corner.random_phase;
       corner.phase_v = 0.0;
       void'($value$plusargs("phase_v=%f", corner.phase_v));
+      corner.first_row = 0;
+      void'($value$plusargs("first_row=%d", corner.first_row));
+      corner.row_start_derivatives = $test$plusargs("row_start_derivatives");
+      corner.repeat_strip = $test$plusargs("repeat_strip");
       void'($value$plusargs("frames=%d", frames));
       void'($value$plusargs("pairs_per_row=%d", geometry_pairs));
       void'($value$plusargs("rows_per_frame=%d", frame_rows));
@@ -161,18 +168,59 @@ package mpc_envelope_pkg;
       return w;
     endfunction
 
+    // With +row_start_derivatives the set is built so that at the row's first pixel (0, y) the
+    // projected coordinates are the phase's source position, w' is w_low, and u and v change by
+    // scale * (cos, sin) of the roll per pixel along the row and by scale * (-sin, cos) per row:
+    // U = u * W gives h0 = w' * du/dx + u * h6, and likewise for h1, h3 and h4. The offsets h2,
+    // h5 and h8 are taken from the quantized slopes, so rows y and y + 1 differ in them alone.
+    // Without it the warp's linear part is scale * w' times the rotation, so that perspective
+    // bends the projected derivatives away from the scale and roll.
+    function void set_row_start_warps(warp_t w, int y);
+      real angle;
+      real du_dx;
+      real du_dy;
+      real dv_dx;
+      real dv_dy;
+      coefficients_t h;
+      angle = w.roll_degrees * 3.14159265358979 / 180.0;
+      du_dx = w.scale * $cos(angle);
+      du_dy = -w.scale * $sin(angle);
+      dv_dx = w.scale * $sin(angle);
+      dv_dy = w.scale * $cos(angle);
+      h[6] = quantize(w.slope_x, 36);
+      h[7] = quantize(w.slope_y, 36);
+      h[0] = quantize(w.w_center * du_dx + w.source_x * w.slope_x, 20);
+      h[1] = quantize(w.w_center * du_dy + w.source_x * w.slope_y, 20);
+      h[3] = quantize(w.w_center * dv_dx + w.source_y * w.slope_x, 20);
+      h[4] = quantize(w.w_center * dv_dy + w.source_y * w.slope_y, 20);
+      h[2] = quantize(w.source_x * w.w_center - real'(h[1]) * (2.0 ** -20) * y, 8);
+      h[5] = quantize(w.source_y * w.w_center - real'(h[4]) * (2.0 ** -20) * y, 8);
+      h[8] = quantize(w.w_center - real'(h[7]) * (2.0 ** -36) * y, 24);
+      for (int p = 0; p < PLANES; p++)
+        pending_homography[p] = h;
+      pending_new = 1'b1;
+      if (trace)
+        $display("TRACE row %0d homography %0d %0d %0d %0d %0d %0d %0d %0d %0d", y, h[0], h[1], h[2], h[3], h[4], h[5],
+                 h[6], h[7], h[8]);
+    endfunction
+
     // A new set of homographies goes out on every change_every-th strip. Frame starts draw
     // fresh source positions, and the strips in between move each plane by under a texel.
-    // With a fixed phase the set changes at each row's first strip instead.
+    // With a fixed phase the set changes at each row's first strip instead. Rows are numbered from
+    // first_row in the descriptors. With +repeat_strip every strip of a row is the row's first
+    // strip again (x0 = 0), so that a run holds one strip's footprints, beats and replays on every
+    // strip: the strip period at those counts.
     function void queue_corner_frame(ref warp_t warp[PLANES]);
       int width;
       int x;
       int count;
       int left;
+      int y;
       width = 2 * geometry_pairs;
       for (int row = 0; row < frame_rows; row++) begin
         x = 0;
         left = width;
+        y = corner.first_row + row;
         while (left > 0) begin
           count = corner.strip_length < left ? corner.strip_length : left;
           if (corner.fixed_phase) begin
@@ -180,7 +228,10 @@ package mpc_envelope_pkg;
               warp[0] = phase_warp();
               for (int p = 1; p < PLANES; p++)
                 warp[p] = warp[0];
-              set_warps(warp, 0.0, real'(row));
+              if (corner.row_start_derivatives)
+                set_row_start_warps(warp[0], y);
+              else
+                set_warps(warp, 0.0, real'(y));
             end
           end else if (strips_queued % corner.change_every == 0) begin
             for (int p = 0; p < PLANES; p++)
@@ -192,7 +243,8 @@ package mpc_envelope_pkg;
               end
             set_warps(warp, geometry_pairs, frame_rows / 2.0);
           end
-          queue_counted(x, row, count, row == 0 && x == 0 && !(supply_mode && strips_queued > 0), left == count);
+          queue_counted(corner.repeat_strip ? 0 : x, y, count, row == 0 && x == 0 && !(supply_mode && strips_queued > 0),
+                        left == count);
           x += count;
           left -= count;
         end
@@ -313,7 +365,9 @@ package mpc_envelope_pkg;
       if (corner.random_phase)
         $display("PHASE every row starts at a phase drawn at random");
       else if (corner.fixed_phase)
-        $display("PHASE every row starts at column %0.3f, row %0.3f", 296.0 + corner.phase_u, 300.0 + corner.phase_v);
+        $display("PHASE every row starts at column %0.3f, row %0.3f%s%s", 296.0 + corner.phase_u, 300.0 + corner.phase_v,
+                 corner.row_start_derivatives ? ", derivatives at the row start" : "",
+                 corner.repeat_strip ? ", every strip the row's first" : "");
       $display("BEATS per_strip=%0.2f most=%0d strips=%0d", beats, most_beats, strips_queued);
       $display("SUPPLY strip_period=%0.2f cycles pixels_per_cycle=%0.4f window_strips=%0d window_cycles=%0d credit_waits=%0d",
                period, supply, window_strips, window_cycles, window_credit_waits);
