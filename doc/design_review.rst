@@ -37,7 +37,9 @@ First round
      - high
      - Homographies are sent only when they change; the fetch engine sends
        only the column groups that footprints touch; the envelope is
-       measured at the slowest source phase and stated.
+       bounded by the largest beat and replay counts that a strip can have
+       inside it, with the period measured on strips that all hold them,
+       and stated.
      - ``workload``, ``random``; ``envelope-test``; envelope tables in
        :doc:`plan`
    * - R3
@@ -129,8 +131,8 @@ Second round
        than a strip.
      - high
      - ``S`` is the largest shortfall over any interval inside the
-       envelope, with every row's source phase drawn at random: 42.2 ns
-       measured, taken as 43.0, giving DEPTH 32.
+       envelope, with every row's source phase drawn at random: 30.0 ns
+       measured, taken as 34.0, giving DEPTH 28.
      - ``fifo-test``; ``envelope-test``; ``workload``
    * - S2
      - During an underrun of more than 2*DEPTH pops the read pointer wraps

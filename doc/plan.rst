@@ -209,9 +209,10 @@ reciprocal pipeline gives the second one: five reciprocals for every four
 cycles, one for every four output pixels of a plane.
 
 Using one reciprocal across a quad leaves a coordinate error of at most
-``|u| * 3*|h6| / w'^2`` texels against the exact projection. Inside the
-envelope below (``|h6| <= 2^-20`` per pixel, ``|u| < 4096``, ``w' >= 0.75``)
-that is at most 0.021 texel, at LANES 4 and LANES 5 alike, in exact
+``|u| * 3*|h6| / w'^2`` texels against the exact projection. With
+``|h6| <= 2^-20`` per pixel, ``|u| < 4096`` and ``w' >= 0.75``, the limits
+of the bench's random workloads, that is at most 0.021 texel (and 0 inside
+the warp envelope below, which has ``h6 = 0``), at LANES 4 and LANES 5 alike, in exact
 arithmetic. The fixed-point steps add at most 0.27 texel: truncating
 ``w16`` and flooring ``r`` give relative errors below ``2^-15 / w'`` and
 ``2^-16 * w'`` (0.26 texel at ``|u| = 4096`` for ``w'`` in [0.75, 1.5]), and
@@ -408,16 +409,17 @@ pop in every ``clk_pix`` cycle)::
      - ns
      - derivation
    * - ``S``
-     - 43.0
+     - 34.0
      - Largest shortfall of supply against drain over any interval inside
        the envelope, measured on the RTL with the core free of credit waits
-       (Warp envelope). The worst is 42.2 ns, at scale 0.8 and roll 0.25
-       degree with every 256-pixel row started at a source phase drawn at
-       random, over 42 runs of 9,600 strips. No strip period inside the
-       envelope exceeds ``N/0.82 = 78.05`` cycles at any measured phase, so
-       the shortfall comes from slow strips between fast ones, not from a
-       run that falls further behind. At the panel rate the FIFO sees less,
-       because the strip queue holds a filled strip after a credit wait.
+       (Warp envelope). The worst is 30.0 ns, at scale 0.85 with no roll
+       and every 256-pixel row started at a source phase drawn at random,
+       in runs of 9,600 strips and again in runs of 25,600. The mean strip
+       period inside the envelope is bounded by 76.53 cycles, below
+       ``N/0.82 = 78.05``, so the shortfall comes from slow strips between
+       fast ones, not from a run that falls further behind. At the panel rate
+       the FIFO sees less, because the strip queue holds a filled strip
+       after a credit wait.
    * - ``L_write``
      - 18.0
      - Plane-0 issue to the FIFO write of the group's last pair: six
@@ -432,15 +434,15 @@ pop in every ``clk_pix`` cycle)::
      - Pop register (one ``clk_pix`` cycle), two synchroniser flops with
        phase (three ``clk_core`` cycles) and the credit register.
 
-The sum is 75.7 ns, which needs 31.04 pairs, so ``DEPTH = 32``. The RTL
+The sum is 66.7 ns, which needs 27.35 pairs, so ``DEPTH = 28``. The RTL
 derives it from these terms as localparams in ``mpc_pkg``
-(``SHORTFALL_PS = 43000``). A shortfall larger than ``S`` lies outside the
+(``SHORTFALL_PS = 34000``). A shortfall larger than ``S`` lies outside the
 envelope, and the underrun counter then records it (rule 5 of "The design
 rules").
 
-The pointers count modulo ``2*DEPTH = 64`` and cross as a reflected Gray
+The pointers count modulo ``2*DEPTH = 56`` and cross as a reflected Gray
 code, which changes one bit at the wrap as well. The RTL biases the code by
-``(64 - 2*DEPTH)/2``, which is 0 at this depth. ``DEPTH = 32`` is the
+``(64 - 2*DEPTH)/2``, which is 4 at this depth. ``DEPTH = 32`` is the
 largest that the six-bit codes allow, so ``S`` may not grow past 45.3 ns
 without wider pointers.
 
@@ -479,10 +481,11 @@ The envelope is the set of warps for which the block keeps the panel rate
 of 0.82 pixel per core cycle with the display popping in every ``clk_pix``
 cycle. At LANES 4 it is:
 
-* scale (source texels per output pixel along the row) 0.5 to 0.7 with roll
-  up to 1 degree and perspective ``|h6|, |h7| <= 2^-20``
-* scale 0.7 to 0.85 with roll up to 0.25 degree and no perspective
-  (``h6 = h7 = 0``)
+* scale (source texels per output pixel along the row) 0.5 to 0.6 with roll
+  up to 1 degree
+* scale 0.5 to 0.85 with no roll (``h1 = h3 = 0``)
+* no perspective along the row (``h6 = 0``), and perspective across rows
+  ``|h7| <= 2^-20``
 * ``w'`` in [0.75, 1.5]
 * any source phase
 * homographies changing on at most one strip in four
@@ -493,130 +496,174 @@ Inside it no pop is blank once the first ``pix_sof`` pair has been
 delivered, and ``UNDERRUNS`` stays at 0. Outside it ``UNDERRUNS`` records
 the shortfall. LANES 5 has no envelope (see the end of this section).
 
-A strip costs its texel beats, one descriptor and four homography beats when
-the homographies change. The texel beats follow from the footprints: at
-scale ``s`` and roll ``theta`` a strip of ``N`` pixels needs, per plane,
-``rows = ceil(N*s*sin(theta)) + 2`` rows and, in each row, the column groups
-that its footprints touch. The gather needs ``4*N/LANES`` group-plane slots,
-its replays and 4 cycles for each strip. The strip period is longer than
-either count, because a texel word waits while the gather holds its bank and
-a strip's gather starts only once its last word has been written. The period
-is therefore measured on the RTL, with the core free of credit waits (a
-0.9 ns ``clk_pix``), and the supply is ``N`` divided by it.
+Strip period
+~~~~~~~~~~~~
 
-The period depends on the source phase, the position of the row's first
-footprint within its column group and texel row: a strip that crosses a
-source row needs 8 groups in the full middle row and up to 9 in the two
-partial ones. The stream may hold the slowest phase on every row, so the
-envelope is bounded by the slowest strip at any phase, not by an average.
-The phase runs of the envelope test (``+phase_u``, ``+phase_v``) use rows of
-256 pixels, four strips, and start every row of every plane at column
-``296 + phase_u`` and row ``300 + phase_v`` with a new homography set on the
-row's first strip, so the homographies change on one strip in four. Each
-run takes 320 strips. The phases were sampled every 1/4 column across the
-8-column group and every 1/20 row at the corners below, and every 1/2
-column and 1/10 row at scales in steps of 0.01 along both roll limits
-without perspective. The slowest phase of each corner then ran on 14
-seeds, which change the order of the texel beats. With perspective the
-runs hold ``w' = 0.75`` or 1.5 with ``h6 = h7 = +2^-20``, which at the
-sampled source positions moves ``v`` by about 0.07 texel along a row.
+A strip's period follows from two counts in each plane: its texel beats,
+one for each column group of a window row that the strip's footprints
+touch, and the replays of its group-planes. The gather takes ``4*N/LANES``
+group-plane slots and 4 cycles for each strip, and two more cycles for a
+replay, the group's next slot, since a pair advances only when both its
+groups have issued plane 3. The fill of the next strip runs during the
+gather, one descriptor, four homography beats when the homographies change
+and the texel beats, and writes a word only in a cycle in which the gather
+leaves the word's bank idle. A strip's gather starts once its last word has
+been written and the previous strip's gather has ended. The start of
+gather ``k`` therefore follows the start of gather ``k-1`` by the longer of
+gather ``k-1`` and the fill of strip ``k``, and over any run of strips the
+mean period is at most the longest of these. That is reached when every
+strip holds the largest counts that the envelope admits, so the envelope is
+bounded by the period of a stream with those counts on every strip. This
+takes the period not to fall where a count rises, and the fill's waits to
+be at their longest behind a gather with the largest counts.
+
+Largest counts
+~~~~~~~~~~~~~~
+
+With ``h6 = 0`` every quad of a strip has the same reciprocal, so ``u``
+and ``v`` are monotone along it. For a strip of 64 pixels at scale ``s``
+let::
+
+   D = floor(63*s + 0.02) + 1      columns from the first to the last pixel's left texel
+   M = floor((D + 8) / 8)          column groups that the whole strip touches in a row, less one
+
+where 0.02 texel covers the fixed-point steps along the strip: the
+rounding of ``h0`` and of ``r`` (a relative 2^-15 / ``w'``), ``r/2^16``
+units of ``u8``'s floor (2^-8 / ``w'`` texel) and 2^-8 from the floor of
+``u``. The window's column groups start at multiples of 8, and a row that
+the footprints of pixels ``a`` to ``b`` touch spans ``iu(a)`` to
+``iu(b) + 1``, which falls in at most ``floor((iu(b) + 1 - iu(a) + 7) / 8) + 1``
+groups.
+
+* With no roll ``v`` is constant along the row, the footprints touch two
+  rows, and each holds at most ``M + 1`` groups: at most ``2*(M + 1)``
+  beats per plane. The two rows lie in slots of opposite parity, and a
+  quad's texels in one row lie within five columns, in words that differ
+  in their bank, so no bank holds two words of a group-plane and no
+  group-plane replays.
+* With a roll, while ``63*s*sin(roll) + 0.02 < 1``, ``iv`` changes at most
+  once along the strip, after pixel ``m``. The first row holds the
+  footprints of pixels 0 to ``m``, the middle row all of them and the last
+  row pixels ``m+1`` to 63. The middle row holds at most ``M + 1`` groups,
+  and the two partial rows together at most ``M + 2``, since they meet at
+  ``m`` and share at most one group there: at most ``2*M + 4`` beats per
+  plane. Only the quad that holds the change touches three rows. The first
+  and the third lie in slots of one parity, so that group-plane holds at
+  most two words in a bank and replays once: at most one replay per plane.
+
+At scale 0.6 this gives ``D = 38``, ``M = 5``: 14 beats and one replay per
+plane, 56 texel beats and 4 replays a strip. At scale 0.85 with no roll,
+``D = 54``, ``M = 7``: 16 beats and no replay. With a roll the bound rises
+to 16 beats at scale 0.619 and to 18 at 0.746; with no roll to 18 at
+0.873. ``tests/envelope/bound.py`` computes the bound and counts the beats
+and replays of every row start of the block's quantized phase lattice
+(``h2`` over eight columns and ``h5`` over one texel row, in the RTL's
+arithmetic); at every corner checked the largest counts equal the bound.
+
+Period at the largest counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The envelope bench's ``+repeat_strip`` sends each row's first strip again
+in place of the row's other strips, so that every strip of a run has the
+counts of one row start, with a new homography set on each row's first
+strip (one strip in four). ``bound.py period`` runs it with the core free of
+credit waits (a 0.9 ns ``clk_pix``) at 12 row starts that reach the largest
+counts, on 3 seeds each, which change the order of the texel beats
+(``runs/envelope_bound.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - corner (LANES 4, ``N = 64``)
-     - slowest phase (column, row)
-     - beats per strip
-     - strip period (cycles)
-     - supply (pixel per cycle)
-   * - scale 0.5, roll 1 degree
-     - 2.0, 0.8
-     - 45.0
-     - 75.42
-     - 0.849
-   * - scale 0.65, roll 1 degree
-     - 6.75, 0.85
-     - 56.0
-     - 76.64
-     - 0.835
-   * - scale 0.65, roll 1 degree, perspective, ``w' = 0.75``
-     - 6.25, 0.95
-     - 58.0
-     - 76.99
-     - 0.834
-   * - scale 0.7, roll 1 degree
-     - 6.25, 0.7
-     - 62.0
+     - beats and replays per plane
+     - longest strip period (cycles)
+     - ``N`` / period (pixel per cycle)
+   * - scale 0.6, roll 1 degree, ``w' = 0.75``
+     - 14, 1
+     - 76.48
+     - 0.837
+   * - scale 0.6, roll -1 degree
+     - 14, 1
+     - 76.48
+     - 0.837
+   * - scale 0.6, roll 1 degree, ``w' = 1.5``
+     - 14, 1
      - 76.53
      - 0.836
-   * - scale 0.8, roll 0.25 degree
-     - 6.25, 0.9
-     - 65.0
-     - 75.74
-     - 0.845
-   * - scale 0.8, roll 0.25 degree, ``w' = 0.75``
-     - 4.75, 0.75
-     - 65.75
-     - 76.20
-     - 0.843
-   * - scale 0.85, roll 0.25 degree
-     - 2.0, 0.8
-     - 65.75
-     - 75.49
-     - 0.848
-   * - scale 0.85, no roll
-     - 6.5, 0.0
-     - 66.0
-     - 72.51
-     - 0.883
+   * - scale 0.6, roll 0.5 degree
+     - 14, 1
+     - 76.43
+     - 0.837
+   * - scale 0.58, roll 1 degree, ``w' = 1.0``
+     - 14, 1
+     - 76.47
+     - 0.837
+   * - scale 0.55, roll 1 degree
+     - 14, 1
+     - 76.53
+     - 0.836
+   * - scale 0.8, no roll
+     - 16, 0
+     - 73.47
+     - 0.871
+   * - scale 0.85, no roll, ``w' = 1.5``
+     - 16, 0
+     - 72.87
+     - 0.878
+   * - scale 0.75, no roll
+     - 16, 0
+     - 72.85
+     - 0.879
 
-Strip periods and supplies are the worst of the 14 seeds, beats the mean of
-seed 1. At the other corners sampled on the full grid with seed 1 alone
-(scale 0.55, 0.6 and 0.72 at roll 1 degree; 0.7 at 0.75 degree; 0.5 to 0.7
-at 0.5 degree; 0.5 to 0.75 at 0.25 degree; 0.5 and 0.7 with no roll) the
-slowest strip took at most 75.8 cycles, and on the coarse grid at steps of
-0.01 at most 76.2 (scale 0.7, roll 1 degree). Also on the full grid with
-seed 1: scale 0.67 and 0.69 at roll 1 degree, 76.1 and 76.2 cycles; 0.7 at
-roll 1 degree with perspective, 76.4; 0.65 at roll 1 degree with
-perspective and ``w' = 1.5``, 75.8; 0.8 and 0.85 at roll 0.1 degree, 74.7
-and 74.9; 0.84 at 0.25 degree, 75.2; 0.8 at 0.25 degree with ``w' = 1.5``,
-76.5; 0.65 at roll -1 degree and 0.8 at -0.25 degree, 76.5 and 75.6.
+At scale 0.5 and roll 1 degree the lattice reaches 14 beats with no replay
+or 13 with one (72.71 cycles at the first); scale 0.55 to 0.6 reach both
+counts of the bound. The slowest strip inside the envelope is therefore
+taken as 76.53 cycles, a supply of 0.836 pixel per core cycle, against
+``N/0.82 = 78.05``.
 
 ``S``, the largest shortfall of supply against the drain over any interval,
-is largest when the phase changes from row to row, since slow strips then
-follow fast ones. Runs with every row's phase drawn at random, with the core
-free of credit waits, gave:
+comes from the order of slow and fast strips. Runs with the core free of
+credit waits gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner, phase drawn for each 256-pixel row
+   * - workload
      - runs of strips
      - lowest supply of a run
      - ``S`` (ns)
-   * - scale 0.8, roll 0.25 degree
-     - 42 of 9,600
-     - 0.884
-     - 42.2
-   * - scale 0.7, roll 1 degree, perspective
-     - 42 of 9,600
-     - 0.866
-     - 34.2
-   * - scale 0.5 to 0.85, 11 corners of the envelope, both roll signs
-     - 14 of 3,200 at each
-     - 0.866
-     - 36.5
+   * - scale 0.85, no roll, phase drawn for each 256-pixel row
+     - 3 of 9,600, 4 of 25,600
+     - 0.893
+     - 30.0
+   * - scale 0.8, no roll, phase drawn for each row
+     - 1 of 25,600
+     - 0.903
+     - 28.0
+   * - scale 0.6, roll 1 degree, phase drawn for each row
+     - 3 of 9,600, 2 of 25,600
+     - 0.885
+     - 24.5
+   * - scale 0.55, roll -1 degree, phase drawn for each row
+     - 3 of 9,600
+     - 0.890
+     - 26.2
+   * - the largest counts on every strip, at 16 corners inside the
+       envelope (``bound.py period``)
+     - 576 of 320
+     - 0.839
+     - 28.0
 
-``S`` grew from 36.5 to 42.2 ns between the short and the long runs, and
-``DEPTH`` takes it as 43.0 ns (Flow control and FIFO depth). The part of
-the envelope from scale 0.7 to 0.85 sets it: up to scale 0.7 the largest
-``S`` was 36.2 ns, with a fixed phase at scale 0.65 and 0.7 and roll 1
-degree, which alone would give ``DEPTH = 29``. The testbench's
-envelope test (``make envelope-test``) runs the slowest phases and a
-random-phase workload with the core free of credit waits, and fails on a
-supply below 0.82 or an ``S`` above the one that ``DEPTH`` is sized for. It
-runs the same workloads and three 2560-pixel-row workloads at the panel rate
-and fails on any blank pop after the first ``pix_sof`` pair.
+``S`` reached 30.0 ns in runs of 9,600 strips and no more in runs of
+25,600, and ``DEPTH`` takes it as 34.0 ns (Flow control and FIFO depth).
+The envelope test (``make envelope-test``) checks the count bound at five
+corners and that a bound taken at a smaller scale than the lattice's is
+exceeded, runs the period at the largest counts on a few row starts,
+and runs those counts, random-phase rows and 2560-pixel rows with the
+core free of credit waits, failing on a supply below 0.82 or an ``S``
+above the one that ``DEPTH`` is sized for. It runs the same workloads at
+the panel rate and fails on any blank pop after the first ``pix_sof``
+pair.
 
 The block does not keep the panel rate at the following warps.
 
@@ -625,17 +672,30 @@ The block does not keep the panel rate at the following warps.
 
    * - warp
      - measured
-   * - scale 0.7 to 0.85 with roll above 0.25 degree
-     - At the slowest phase the strip period is 79.1 cycles at scale 0.85
-       and roll 1 degree (supply 0.812), 79.7 at scale 0.8 and 78.5 at 0.75
-       (both roll 1 degree), and 78.0 at scale 0.85 and roll 0.5 degree,
-       against 78.05. With that phase on every row the display underruns
-       at the panel rate (4,365 blank pops in 40 frames of 16 strips).
-   * - scale 0.7 to 0.85 with perspective ``|h6|, |h7| = 2^-20``
-     - The slowest phases take 77.0 cycles at scale 0.75 and roll 0.25
-       degree, 77.2 at 0.8 and 0.1 degree, 77.5 at 0.8 and 0.25 degree with
-       ``w' = 1.5`` and 78.1 with ``w' = 0.75``. Held on every row, those
-       phases give shortfalls of 39 to 66 ns, more than ``DEPTH`` covers.
+   * - scale 0.619 to 0.746 with a roll
+     - The bound is 16 beats and one replay per plane. At those counts the
+       strip period is 77.99 cycles at scale 0.65 and roll 1 degree, 78.28
+       at 0.7 and 1 degree (supply 0.818) and 78.01 at 0.7 and 0.25
+       degree, and ``S`` reaches 38.3 ns.
+   * - scale 0.746 to 0.85 with a roll
+     - The bound is 18 beats and one replay per plane. At those counts the
+       strip period is 81.10 cycles at scale 0.8 and roll 0.25 degree,
+       80.07 at 0.85 and 0.25 degree and 80.18 at 0.85 and 0.1 degree
+       (supply 0.79 to 0.80).
+   * - perspective along the row (``h6 != 0``)
+     - The quads' reciprocals differ, so ``v`` can fall back at the start
+       of a quad and one crossing of a texel row replays in two quads.
+       With ``h6 = h7 = +2^-20`` and ``w' = 0.75`` at the row start, at
+       scale 0.652 and roll 0.94 degree (row start 302.0, 300.975), 0.63
+       and 0.95 degree (303.375, 300.0) and 0.682 and 0.90 degree (301.875,
+       300.975), the strip period is 78.7, 78.8 and 78.3 cycles with the
+       core free of credit waits (supply 0.816 to 0.820), and 40 frames at
+       the panel rate show 5,888, 5,837 and 2,085 blank pops. Where the
+       roll and the perspective cancel along a row, ``v`` is nearly
+       constant but rises inside each quad and falls back at the next, so
+       a row whose ``v`` lies at a texel boundary replays in every
+       group-plane (at scale 0.85, roll 0.5 degree and ``|h6|`` of
+       ``2^-17``, blank pops in 3 of 8 runs and ``S`` to 56 ns).
    * - scale 0.85 to 1.03, 64-pixel strips
      - The footprints no longer fit the 64-column window. At scale 0.9 and
        no roll, 2,321 to 2,446 pixel-planes in 1,920 strips read texels that
@@ -645,32 +705,19 @@ The block does not keep the panel rate at the following warps.
        beats) and single frames fall to 0.79. Every seed of six shows blank
        pops within 200 frames of 448 pairs. With a roll of 1 degree the
        supply is 0.783 (71.7 cycles for 69.8 beats).
-   * - perspective ``|h6|, |h7|`` up to ``2^-17`` with a roll below 1
-       degree
-     - Where the roll and the perspective cancel along a row, ``v`` is
-       nearly constant along it but rises inside each quad, which shares one
-       reciprocal, and falls back at the next. A row whose ``v`` lies at a
-       texel boundary then spans three window rows in every group and
-       replays in every group-plane. At scale 0.85 and roll 0.5 degree, 3 of
-       8 runs show blank pops (25 to 690) and ``S`` reaches 56 ns.
    * - 56-pixel strips, scale 0.85, roll 1 degree
      - ``S`` reaches 34.8 ns. In 2560-pixel rows, which end in a 40-pixel
        strip, the first strip of each row waits for its whole fill after the
        short one, ``S`` reaches 39.4 ns and three seeds of four show blank
        pops.
 
-Rarer homography changes add margin, and smaller rolls did at every
-sampled corner. Smaller scales do not always: the slowest phase at roll 1 degree takes 76.6 cycles at
-scale 0.65 and 73.8 at 0.72.
-
 LANES 5 has no envelope. With 60-pixel strips (``N/0.82 = 73.17`` cycles)
-in rows of 240 pixels, phases sampled on the full grid at roll 1 degree
-gave a slowest strip of 77.5 cycles at scale 0.8 (supply 0.777), and 72.2
-at scale 0.85. Where the supply holds, five lanes issue a strip in 48 slots
-and then wait for the next strip's fill, and ``S`` reached 47.5 and 48.8 ns
-at scale 0.85 and roll 0.5 and 1 degree. With the same loop terms that needs
-``DEPTH = ceil(0.41 * (48.8 + 32.7)) = 34``, more than the 32 that the
-six-bit pointer codes allow.
+in rows of 240 pixels, phases sampled at roll 1 degree gave a slowest
+strip of 77.5 cycles at scale 0.8 (supply 0.777), and 72.2 at scale 0.85.
+Where the supply holds, five lanes issue a strip in 48 slots and then wait
+for the next strip's fill, and ``S`` reached 47.5 and 48.8 ns at scale 0.85
+and roll 0.5 and 1 degree, more than the 45.3 ns that the six-bit pointer
+codes allow ``DEPTH`` to cover.
 
 Resets
 ------

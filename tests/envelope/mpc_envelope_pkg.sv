@@ -27,6 +27,7 @@ package mpc_envelope_pkg;
     int first_row;
     bit row_start_derivatives;
     bit repeat_strip;
+    bit no_row_perspective;
   } corner_t;
 
   class mpc_envelope_c extends mpc_bench_c;
@@ -110,6 +111,9 @@ package mpc_envelope_pkg;
       void'($value$plusargs("first_row=%d", corner.first_row));
       corner.row_start_derivatives = $test$plusargs("row_start_derivatives");
       corner.repeat_strip = $test$plusargs("repeat_strip");
+      // +no_row_perspective keeps h7 at +-2^slope_log2 and sets h6 to 0, so w' changes from row to
+      // row but not along one
+      corner.no_row_perspective = $test$plusargs("no_row_perspective");
       void'($value$plusargs("frames=%d", frames));
       void'($value$plusargs("pairs_per_row=%d", geometry_pairs));
       void'($value$plusargs("rows_per_frame=%d", frame_rows));
@@ -126,7 +130,7 @@ package mpc_envelope_pkg;
       w.roll_degrees = rng.chance(50) ? corner.roll : -corner.roll;
       w.source_x = rng.uniform(40.0, 980.0);
       w.source_y = rng.uniform(20.0, 1000.0);
-      w.slope_x = rng.chance(50) ? corner.slope : -corner.slope;
+      w.slope_x = corner.no_row_perspective ? 0.0 : rng.chance(50) ? corner.slope : -corner.slope;
       w.slope_y = rng.chance(50) ? corner.slope : -corner.slope;
       w.w_center = rng.uniform(corner.w_low, corner.w_high);
       return w;
@@ -162,7 +166,7 @@ package mpc_envelope_pkg;
       w.roll_degrees = corner.roll;
       w.source_x = 296.0 + corner.phase_u;
       w.source_y = 300.0 + corner.phase_v;
-      w.slope_x = corner.slope;
+      w.slope_x = corner.no_row_perspective ? 0.0 : corner.slope;
       w.slope_y = corner.slope;
       w.w_center = corner.w_low;
       return w;
@@ -359,8 +363,9 @@ package mpc_envelope_pkg;
       supply = window_cycles > 0 ? real'(window_pixels) / real'(window_cycles) : 0.0;
       beats = strips_queued > 0 ? real'(strip_beats) / real'(strips_queued) : 0.0;
       shortfall_ns = worst_shortfall / DRAIN_PAIRS_PER_NS;
-      $display("CORNER lanes=%0d strip=%0d scale=%0.3f roll=%0.2f slope=%g w=%0.2f..%0.2f change_every=%0d frames=%0d pix_period=%0.3f",
-               lanes, corner.strip_length, corner.scale, corner.roll, corner.slope, corner.w_low, corner.w_high,
+      $display("CORNER lanes=%0d strip=%0d scale=%0.3f roll=%0.2f slope=%g%s w=%0.2f..%0.2f change_every=%0d frames=%0d pix_period=%0.3f",
+               lanes, corner.strip_length, corner.scale, corner.roll, corner.slope,
+               corner.no_row_perspective ? " (h7 only)" : "", corner.w_low, corner.w_high,
                corner.change_every, frames, pix_period);
       if (corner.random_phase)
         $display("PHASE every row starts at a phase drawn at random");

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Source-phase sweeps of the envelope test's bench, with the core free of credit waits.
 
-The tables of the specification's Warp envelope section come from these sweeps:
+Sampled sweeps of the source phase (runs/envelope_phases.rst). The specification's Warp envelope is
+bounded by the largest counts instead (bound.py); these sweeps remain for exploring a warp:
 
   grid   SCALE ROLL [plusargs]  every row of 256 pixels starts at one phase of a grid across the
                                 8-column group and the texel row; prints the slowest phases

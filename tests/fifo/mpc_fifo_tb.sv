@@ -66,8 +66,8 @@ module mpc_fifo_tb;
     return -1;
   endfunction
 
-  // The loop needs D * (S + L_write + L_wsync + L_credit) = 0.41 * (43.0 + 32.7) = 31.0 pairs, so
-  // DEPTH must ride out a stall of S = 43 bubble cycles with no blank pop. The budget carries
+  // The loop needs D * (S + L_write + L_wsync + L_credit) = 0.41 * (34.0 + 32.7) = 27.3 pairs, so
+  // DEPTH must ride out a stall of S = 34 bubble cycles with no blank pop. The budget carries
   // worst-case synchroniser phases that a run only meets by chance, so one pair less does not
   // fail at S itself; it must fail one pair of drain earlier than DEPTH, 1 / D = 2.44 cycles,
   // which is 2 or 3 whole stall cycles.
