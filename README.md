@@ -23,23 +23,25 @@ stage's last route left and that no round read again. Every other check of
 the command passes in both modes at every corner. Of the project's own
 checks, the layer RC fit fails as on every earlier run, and the stage
 margins stand in `signoff/pending`. The block is not signed off. The
-layout, views and figures below are those of `flow_m`, which carries the
-FIFO of 32 pairs that the restated warp envelope needs. Release 1.0 is
-still `flow_l`, whose FIFO of 27 pairs does not cover that envelope (see
-Release). No commit after 17fd60a changes what a stage does.
+layout, views and implementation figures below are those of `flow_m`,
+whose RTL (984f12a, a FIFO of 32 pairs) is not the RTL at main: c765067
+sizes the FIFO at 28 pairs for the warp envelope as now bounded, and no
+layout of it has been finished. Release 1.0 is still `flow_l` (see
+Release). 1d32b88 changes the ECO stage, which now repeats rounds until
+one finds nothing to repair; no layout has run it to its end.
 
 ## Targets and results
 
-Function figures come from the RTL of 984f12a and the bench and envelope
-test of 5029bcd (`signoff run --only lock,design,bench,coverage,mutants`,
-`make envelope-test`, `runs/envelope_phases.rst`). Implementation figures
+Function figures come from the RTL of c765067 and the bench and envelope
+test of fd1f006 (`signoff run --only lock,design,bench,coverage,mutants`,
+`make envelope-test`, `runs/envelope_bound.rst`). Implementation figures
 come from run `flow_m` and its sign-off run (`runs/flow_m.rst`,
 `runs/flow_m_signoff.txt`).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| throughput, workload run | at least 820 pixels per 1,000 core cycles | inside the warp envelope, with the core free of credit waits: 0.836 pixel per core cycle with the slowest measured source phase held on every row (scale 0.65, roll 1 degree, perspective; 0.834 the worst of 14 seeds) and 0.897 on 2560-pixel rows at scale 0.85 and roll 0.25 degree; at the panel rate no blank pop on 2560-pixel rows (16 frames of four rows at that corner) nor in 200 frames of rows whose source phase is drawn at random; there ISSUED/BUSY reads 915 and 911 per 1,000, above the supply, because the fill goes on while issue waits for credits (`make envelope-test`) | met (RTL) |
-| warp envelope | no underrun inside the block's stated limit | the specification's Warp envelope states the limit that the RTL meets at every measured source phase: at LANES 4, scale 0.5 to 0.7 with roll to 1 degree and perspective to 2^-20, and 0.7 to 0.85 with roll to 0.25 degree and no perspective, 64-pixel strips; slowest strip 77.0 cycles against 78.05; earlier limits (scale 0.85 at roll 1 degree, scale to 1.03, perspective to 2^-17) are not met, and LANES 5 has none (see Open) | met for the stated limit (RTL) |
+| throughput, workload run | at least 820 pixels per 1,000 core cycles | inside the warp envelope, with the core free of credit waits: at most 76.53 cycles a strip (0.836 pixel per core cycle) on streams that hold the envelope's largest beat and replay counts on every strip (scale 0.55 to 0.6, roll 1 degree), 0.885 and 0.893 on rows whose source phase is drawn at random (scale 0.6 and roll 1 degree; scale 0.85 and no roll), 0.914 on 2560-pixel rows at scale 0.85; at the panel rate no blank pop in any of the envelope test's seven inside workloads, where ISSUED/BUSY reads 817 to 933 per 1,000 (`make envelope-test`, `runs/envelope_bound.rst`) | met (RTL) |
+| warp envelope | no underrun inside the block's stated limit | the specification's Warp envelope is bounded by the largest beat and replay counts that a strip can have inside it, with the strip period measured on streams that hold them: at LANES 4, scale 0.5 to 0.6 with roll to 1 degree and 0.5 to 0.85 with no roll, no perspective along the row (h6 = 0), 64-pixel strips; slowest strip 76.53 cycles against 78.05; scale 0.619 to 0.85 with a roll, perspective along the row and the earlier limits are not met, and LANES 5 has none (see Open) | met for the stated limit (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
 | size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 189,161 cells synthesised; about 172,600 without buffers and ties, as the sign-off command counts them | met |
@@ -65,7 +67,7 @@ come from run `flow_m` and its sign-off run (`runs/flow_m.rst`,
 | layer RC fit | 10% median, 25% 95th percentile | global route 12.72% and 42.78%, 19 of 1,000 nets with a load the estimate misses | missed |
 | stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +152.0 ps against 98 at the coordinate unit's clock gate enable (clock part +274.7 ps); clock tree +38.4 ps against 26 at `u_loader/write_slot[3]`; global route +8.5 against 15 and detailed route +8.8 against 17 (`runs/flow_m.rst`) | missed at placement and the clock tree stage |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
-| FIFO depth | smallest with no underrun | 32 pairs from the credit loop, with the worst shortfall measured inside the envelope with every row's source phase drawn at random (42.2 ns, taken as 43.0); 32 is the largest that the six-bit pointer codes allow; `make fifo-test`, `make envelope-test` | met in simulation |
+| FIFO depth | smallest with no underrun | 28 pairs from the credit loop, with the worst shortfall measured inside the envelope (30.0 ns with every row's source phase drawn at random, in runs of 9,600 and 25,600 strips, taken as 34.0); `make fifo-test`, `make envelope-test` | met in simulation |
 
 ## Status
 
@@ -92,11 +94,10 @@ Open. The first item fails the sign-off command, the next two stand in
 - Slew on `flow_m`: 15 crossbar pins over 0.32 ns at SS (worst 0.4258 ns
   at `u_xbar/_29813_/A1`, a load of `u_xbar/net14302`, which a BUFx12f
   drives through 44.5 fF of wire). The flow's own timing of the final
-  database shows the same pins. The ECO stage's second round repaired the
-  41 pins that it read before its route, and no round reads what that
-  route leaves. A third round, or rounds that repeat until one finds
-  nothing, then a new sign-off run, would close it; neither was run.
-
+  database shows the same pins. `flow_m`'s ECO stage ran two rounds, and
+  the second repaired the 41 pins that it read before its route, which no
+  round read again. Since 1d32b88 the stage repeats rounds until one
+  finds nothing to repair; no layout has yet been run through it.
 - The layer RC fit misses at global route, the estimate that the
   requirement binds (`flow_m`: 12.72% and 42.78%; `flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
   46.37%; with a table written by the current generator and checked on
@@ -125,30 +126,35 @@ Open. The first item fails the sign-off command, the next two stand in
   the table written again; it has not been started.
 - Hold at FF leaves +0.71 ps on the coordinate unit and setup at SS
   +9.21 ps (`flow_m`).
-- The warp envelope has been restated twice to what the RTL meets. Not
-  met, as measured by the envelope test's workloads at LANES 4: scale 0.7
-  to 0.85 with roll above 0.25 degree at the slowest source phase (79.1
-  cycles a strip at scale 0.85 and roll 1 degree, supply 0.812, 4,365
-  blank pops in 40 frames at the panel rate with that phase on every
-  row); scale 0.7 to 0.85 with perspective (slowest phases 77.0 to 78.1
-  cycles, shortfalls of 39 to 66 ns); scale above 0.85 with 64-pixel strips (the footprints leave the
-  64-column window); 56-pixel strips at unit scale (supply 0.826 pixel per
-  core cycle with no roll and 0.783 at 1 degree, blank pops on every
-  seed); perspective to 2^-17 with a roll below 1 degree (blank pops in 3
-  of 8 runs at scale 0.85 and 0.5 degree); 56-pixel strips in 2560-pixel
-  rows (shortfall to 39.4 ns).
-- The slowest source phase is found by sampling: every 1/4 column and
-  1/20 row at scales in steps of 0.05, and every 1/2 column and 1/10 row
-  in steps of 0.01, where the coarse grid read up to a cycle below the
-  fine one. A phase between the samples may be slower than the 77.0
-  cycles found, against 78.05. The largest shortfall grew from 36.5 to
-  42.2 ns between runs of 3,200 and 9,600 strips, and longer runs may
-  find more than the 43.0 ns that DEPTH is sized for; DEPTH 32 covers
-  45.3 ns and is the largest that the six-bit pointer codes allow.
+- The warp envelope has been restated three times to what the RTL meets.
+  Not met, as measured at LANES 4 with the core free of credit waits:
+  scale 0.619 to 0.746 with a roll (16 beats and one replay per plane at
+  most; 77.99 to 78.28 cycles a strip at those counts, supply 0.818 at
+  scale 0.7 and roll 1 degree, shortfall to 38.3 ns); scale 0.746 to 0.85
+  with a roll (18 beats; 80.07 to 81.10 cycles, supply 0.79 to 0.80);
+  perspective along the row (h6 not 0), where one crossing of a texel row
+  can replay in two quads: at scale 0.652, 0.63 and 0.682 with rolls of
+  0.90 to 0.95 degree, h6 = h7 = 2^-20 and w' = 0.75, 78.3 to 78.8 cycles
+  and 2,085 to 5,888 blank pops in 40 frames at the panel rate, and where
+  the roll and the perspective cancel every quad can replay; scale above
+  0.85 with 64-pixel strips (the footprints leave the 64-column window);
+  56-pixel strips at unit scale (supply 0.826 with no roll, 0.783 at 1
+  degree, blank pops on every seed); 56-pixel strips in 2560-pixel rows
+  (shortfall to 39.4 ns). The bench's `workload` run (unit scale, 56-pixel
+  strips) lies outside the envelope and stays the bench's throughput and
+  power-activity run.
+- The envelope's bound rests on two things that are measured, not proven:
+  that a strip's period does not fall where a beat or replay count rises,
+  and that the fill's bank waits are longest behind a gather with the
+  largest counts. The period at the largest counts is measured at 12 of
+  the thousands of row starts that reach them at each corner, on 3 seeds.
+  The shortfall `S` that sizes DEPTH is measured on random source phases
+  (30.0 ns, taken as 34.0) and was the same in runs of 9,600 and 25,600
+  strips; it is not bounded.
 - LANES 5 has no envelope. With 60-pixel strips the slowest phase takes
   77.5 cycles at scale 0.8 and roll 1 degree (supply 0.777, against
   73.17 cycles), and at scale 0.85 the shortfall reaches 48.8 ns, which
-  would need DEPTH 34.
+  is more than the six-bit pointer codes let DEPTH cover.
 - The bench runs at LANES 4 only (it overrides no parameter). The LANES 5
   pack and credit loop are covered by `make pack-test`, and the LANES 5
   figures above come from the envelope test's bench built with
@@ -197,12 +203,10 @@ released as not signed off: the layer RC fit, which four attempts have
 missed, and the stage margins fail, and both stand in `signoff/pending`.
 Its DRC deck ran on 136 of the die's 676 windows, as in every run.
 
-Release 1.0 has the FIFO of 27 pairs, sized for the warp envelope that
-the specification stated before 5029bcd. Inside the envelope as now
-stated, rows whose source phase is drawn at random fall up to 42.2 ns
-behind the drain, more than its 31.0 ns, and no release carries the FIFO
-of 32 pairs yet. The layout that does, `flow_m`, fails sign-off on slew
-(Open).
+Release 1.0 has the FIFO of 27 pairs, which covers a shortfall of 33.1 ns
+with the loop terms of the specification. Inside the warp envelope as now
+bounded the largest shortfall measured is 30.0 ns, which the RTL at main
+takes as 34.0 ns for 28 pairs; no release carries that RTL.
 
 ## RTL changes after the freeze
 
@@ -217,6 +221,7 @@ synthesis at 252.50 x 252.72 um (the specification's Floorplan section).
 | ce0f6b3 | the pack drops exactly the groups of each letter issued before the FIFO write side left reset, and at LANES 5 returns the credit of a pixel it discards; the pop column and row end at or beyond a new, smaller geometry; a configuration target takes a value only once it listens, four cycles after its release, and the ring side sends only to a listening target; `BUSY` leaves out the partner's slots during and right after a credit wait; DEPTH 27 from the worst shortfall measured inside the restated envelope | a pixel reset during a credit wait overfilled the FIFO and lost `pix_sof` pairs; a smaller geometry ran the position on to its wrap (up to 20 ms of blank display); the fill port opened for 30 to 40 ns after a core reset with `CTRL` from before it; `BUSY` read 434 where 941 was due; the stated envelope underran; review findings U1 and U2 | bench tests `pix_reset_credits`, `geometry_shrink`, `ctrl_after_reset`, `busy_credits` fail on fef28de and pass; `reset_core` seeds 2, 11 and 500 now pass; `make pack-test` and `make envelope-test`; lock, design, bench (841), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass |
 | 159a75a, 01cfc7a | the counter snapshot handshake's source side takes only the ring reset, through a reset synchroniser of its own in each source domain; the holding register has no reset and loads only when it answers a request outside its domain's reset; the counters' clear and the load decision follow the domain reset through one `mpc_sync`; the ring node's copy resets to 0 with a request outstanding | the frozen RTL cleared the holding register in the domain's reset, outside the handshake, so a read could return 0 or, in silicon, a copy mixing the snapshot and 0; the third design review round found that an asynchronously asserted reset on the load enable could load part of the register (T8) | lock, design, bench, coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass with the bench of 53c4aaf, whose `reset_core` and `reset_pix` fail the old RTL on 25 of 30 and 20 of 24 resets; `flow_k` has taken it through placement and the clock tree stage |
 | 984f12a | `SHORTFALL_PS` 43000, so DEPTH is 32, the worst shortfall measured inside the envelope restated at the slowest source phase | a stream that held the slowest source phase on every row underran the stated envelope at scale 0.85 and roll 1 degree (79.1 cycles a strip against 78.05), and rows with random phases fell 42.2 ns behind the drain, against 31.0 | the envelope test of 5029bcd fails on cb80491 (shortfalls of 32.5 and 36.5 ns against 31.0) and passes; `make fifo-test`, `make pack-test`; lock, design, bench (846), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass; run `flow_m` |
+| c765067 | `SHORTFALL_PS` 34000, so DEPTH is 28, the worst shortfall measured inside the warp envelope bounded by the largest beat and replay counts | the envelope stated at the slowest sampled source phase did not hold between the samples: with perspective along the row, row starts at scale 0.63 to 0.682 and roll 0.9 to 0.95 degree took 78.3 to 78.8 cycles a strip and underran at the panel rate; the envelope that the count bound leaves falls at most 30.0 ns behind the drain | the envelope test of fd1f006 fails with those row starts as inside cases (2,085 to 5,888 blank pops in 40 frames) and passes with them outside; `make fifo-test` (no blank pop at a 34-cycle stall at DEPTH 28, the first at 40); lock, design, bench (859), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass |
 
 ## Building
 
@@ -240,8 +245,9 @@ for the rest.
 | `make sources` | compares the supply feed points in `signoff/mpc.sources.toml` with the built grid |
 | `make fifo-test` | FIFO depth at DEPTH and DEPTH-1 with the depth overridden |
 | `make pack-test` | the pack's drop of groups issued before a write-side reset and its discarded-pixel credit, alone and with the FIFO, at LANES 4 and 5 |
-| `make envelope-test` | workloads at the warp envelope's corners and at its slowest source phases, held on every row or drawn at random for each row; fails on a supply below 0.82 pixel per core cycle with the core free of credit waits, on a shortfall over the one that DEPTH is sized for and, at the panel rate, on any blank pop after alignment; checks that three cases outside the envelope do underrun (about a minute) |
-| `tests/envelope/sweep.py` | the source-phase sweeps behind the specification's Warp envelope tables, run by hand on the envelope test's bench (`runs/envelope_phases.rst`) |
+| `make envelope-test` | the warp envelope's count bound against every row start of the quantized phase lattice at five corners, and on a bound taken at too small a scale, which must fail; the strip period at the largest counts; workloads inside the envelope with the largest counts on every strip, with every row's phase drawn at random and on 2560-pixel rows; fails on a supply below 0.82 pixel per core cycle with the core free of credit waits, on a shortfall over the one that DEPTH is sized for and, at the panel rate, on any blank pop after alignment; checks that eight cases outside the envelope underrun or fall short (about a minute) |
+| `tests/envelope/bound.py` | the count bound, its check on the phase lattice and the period at the largest counts, behind the specification's Warp envelope tables (`runs/envelope_bound.rst`) |
+| `tests/envelope/sweep.py` | sampled source-phase sweeps on the envelope test's bench, run by hand (`runs/envelope_phases.rst`, the records of the envelope as stated before fd1f006) |
 | `make hold-cells` | every hold buffer of the final netlist is of a cell in `build/tech/hold_cells.txt`; names each one that is not; part of `make signoff` |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `scripts/rtl_equiv/run.sh REV FILE TOP [WIRE...]` | proves one module of the working tree equal to its form at a git revision with yosys, every register and output matched by name; used for RTL changes after the freeze (outside CI, about four minutes for the loader) |
