@@ -211,9 +211,9 @@ cycles, one for every four output pixels of a plane.
 Using one reciprocal across a quad leaves a coordinate error of at most
 ``|u| * 3*|h6| / w'^2`` texels against the exact projection. With
 ``|h6| <= 2^-20`` per pixel, ``|u| < 4096`` and ``w' >= 0.75``, the limits
-of the bench's random workloads, that is at most 0.021 texel (and 0 inside
-the warp envelope below, which has ``h6 = 0``), at LANES 4 and LANES 5 alike, in exact
-arithmetic. The fixed-point steps add at most 0.27 texel: truncating
+of the bench's random workloads, that is at most 0.021 texel, at LANES 4
+and LANES 5 alike, in exact arithmetic, and 0 inside the warp envelope
+below, which has ``h6 = 0``. The fixed-point steps add at most 0.27 texel: truncating
 ``w16`` and flooring ``r`` give relative errors below ``2^-15 / w'`` and
 ``2^-16 * w'`` (0.26 texel at ``|u| = 4096`` for ``w'`` in [0.75, 1.5]), and
 the floors of ``u8`` and ``u`` add 0.01. The coordinate therefore lies
