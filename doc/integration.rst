@@ -4,13 +4,12 @@ Integration
 ``mpc`` is handed to the chip as one hardened block of 252.504 by 252.72 um
 on ASAP7, and the chip carries two instances of it, one per eye. The views
 are written by ``make views`` from the block's final database and read back
-by ``make views-check``. The figures below come from run ``flow_m`` (RTL
-of 984f12a, flow of 17fd60a) and its final database, except where another
-stage or run is named. The block is not signed off: the sign-off command
-failed on that run on slew alone (15 crossbar pins over 0.32 ns at SS),
-and of the project's own checks the layer RC fit at global route failed.
-The released layout is still that of run ``flow_l``, whose FIFO holds 27
-pairs. The README lists the open items with their figures.
+by ``make views-check``. The figures below come from run ``flow_n`` (RTL
+of c765067, flow of 1d32b88) and its final database, except where another
+stage or run is named. The sign-off command passed on that run. Of the
+project's own checks, the layer RC fit at global route and the stage
+margins at placement and global route failed. The README names the
+released layout and lists the open items with their figures.
 
 Views
 -----
@@ -46,7 +45,7 @@ Views
        kit. Every hold repair of the flow uses only the cells of
        ``hold_cells.txt``, and each stage takes any hold buffer (an
        instance named ``hold`` and a number) that a later repair resized
-       back to the listed cell of its threshold. The 10,284 hold buffers
+       back to the listed cell of its threshold. The 12,196 hold buffers
        of the netlist are all of listed cells.
    * - ``rc_fit/``
      - the fitted layer RC table ``rc_fit.tcl`` beside its generator
@@ -115,13 +114,13 @@ track of its layer (0.012 um plus a multiple of 0.048 um).
      - ``fill_tvalid``, ``fill_tready``, ``fill_tdata[255:0]``,
        ``fill_tuser[11:0]``, ``fill_tlast``
      - 271
-     - y 53.6 to 164.0
+     - y 56.5 to 164.0
    * - east
      - M4
      - ``pix_ready``, ``pix_valid``, ``pix_data[59:0]``, ``pix_sof``,
        ``pix_eol``
      - 64
-     - y 16.1 to 69.4
+     - y 12.5 to 81.9
    * - south
      - M5
      - ``clk_core``, ``clk_pix``, ``clk_ring``, ``rst_core_n``,
@@ -130,7 +129,7 @@ track of its layer (0.012 um plus a multiple of 0.048 um).
        ``ring_node_id[3:0]``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - 110
-     - x 2.0 to 182.6
+     - x 2.0 to 181.7
    * - top
      - M9
      - ``VDD``, ``VSS``
@@ -159,18 +158,18 @@ no phase relation between them. In the ``shift`` mode every clock runs at
    * - ``clk_core``
      - 1.000 ns
      - 30 ps
-     - 287 to 579 ps
-     - 188 to 368 ps
+     - 270 to 548 ps
+     - 176 to 339 ps
    * - ``clk_pix``
      - 2.439 ns
      - 80 ps
-     - 96 to 169 ps
-     - 62 to 119 ps
+     - 112 to 150 ps
+     - 70 to 102 ps
    * - ``clk_ring``
      - 10.000 ns
      - 300 ps
-     - 80 to 98 ps
-     - 51 to 63 ps
+     - 78 to 95 ps
+     - 50 to 60 ps
 
 The insertion is the range of ``min_clock_tree_path`` and
 ``max_clock_tree_path`` in the models, over rise and fall. The port budgets
@@ -275,7 +274,7 @@ edge.
 
 The models carry no driver, so the chip's own driver delay comes on top of
 their input arcs. At the smallest load of the model (1.44 fF),
-``clk_core`` to ``fill_tready`` is 658 ps at SS and 399 ps at FF, insertion
+``clk_core`` to ``fill_tready`` is 606 ps at SS and 368 ps at FF, insertion
 included.
 
 The read-back check times the pair at ideal clocks with the budgets above
@@ -290,44 +289,44 @@ and no wire between the instances. Worst slack by interface:
      - setup, FF
      - hold, FF
    * - fill inputs
-     - 233.4 ps
-     - 220.4 ps
-     - 346.7 ps
-     - 125.8 ps
+     - 235.4 ps
+     - 179.3 ps
+     - 363.2 ps
+     - 104.3 ps
    * - ``fill_tready``
-     - 449.1 ps
-     - 363.5 ps
-     - 518.2 ps
-     - 206.3 ps
+     - 458.9 ps
+     - 328.2 ps
+     - 519.6 ps
+     - 187.6 ps
    * - ``pix_ready``
-     - 646.4 ps
-     - 116.2 ps
-     - 917.0 ps
-     - 61.9 ps
+     - 632.8 ps
+     - 99.4 ps
+     - 918.6 ps
+     - 49.3 ps
    * - pixel outputs
-     - 1,100.4 ps
-     - 167.1 ps
-     - 1,197.8 ps
-     - 88.2 ps
+     - 1,066.5 ps
+     - 147.6 ps
+     - 1,170.8 ps
+     - 79.3 ps
    * - ring inputs
-     - 4,341.4 ps
-     - 60.0 ps
-     - 4,511.1 ps
-     - 26.9 ps
+     - 4,369.4 ps
+     - 59.1 ps
+     - 4,531.4 ps
+     - 23.2 ps
    * - ring outputs
-     - 4,506.8 ps
-     - 138.8 ps
-     - 4,608.9 ps
-     - 68.3 ps
+     - 4,523.0 ps
+     - 141.4 ps
+     - 4,614.0 ps
+     - 71.1 ps
    * - ring, left eye to right eye
-     - 9,219.2 ps
-     - 198.3 ps
-     - 9,453.2 ps
-     - 97.7 ps
+     - 9,235.5 ps
+     - 189.3 ps
+     - 9,466.3 ps
+     - 93.2 ps
    * - resets
-     - 1,004.2 ps
+     - 1,009.7 ps
      - none
-     - 997.3 ps
+     - 1,007.7 ps
      - none
 
 ``fill_tuser[11]`` is reserved and never read, so it has no arc.
@@ -361,10 +360,10 @@ are outside them.
      - flops a chain
    * - 0 to 13
      - ``clk_core``
-     - 1,638 or 1,639
+     - 1,621 or 1,622
    * - 14
      - ``clk_pix``
-     - 249
+     - 250
    * - 15
      - ``clk_ring``
      - 351
@@ -390,12 +389,12 @@ and 39.651 um in steps of 50 um, 65 points a rail. The sign-off
 configuration lists them (``signoff/mpc.sources.toml``), and ``make
 sources`` compares that list with the built grid.
 
-The sign-off command reads 1.74% on ``VDD`` and 1.94% on ``VSS``. The
+The sign-off command reads 1.78% on ``VDD`` and 2.25% on ``VSS``. The
 chip's drop ahead of the bumps (package, bumps and any grid between them
 and the block's straps) is not part of these figures, so the chip's supply
 tolerance must cover it in addition to the block's 3%.
 
-The block draws 136.8 mW at TT on the workload, 273.6 mW for both eyes.
+The block draws 136.5 mW at TT on the workload, 273.1 mW for both eyes.
 
 Estimates
 ---------
@@ -405,7 +404,7 @@ command use at SS and FF with a 10% derate on its cell delays. The
 following figures rest on it and are estimates:
 
 * setup and hold of the paths into and out of the banks, at both corners
-* the bank clock advance (58.4 ps at FF and 109.5 ps at SS, as measured
+* the bank clock advance (56.3 ps at FF and 105.9 ps at SS, as measured
   at the end of the clock tree stage, not on the final database)
 * the banks' share of power and of the static drop, at 3 mW a bank
 
@@ -454,7 +453,7 @@ check that stops before its verdict fails.
 
 Every item passes (``views-check: all passed``). ``make test-views`` runs
 the checks on views broken one at a time and passes only if each fails
-where expected. On the views of ``flow_m`` the broken views failed these
+where expected. On the views of ``flow_n`` the broken views failed these
 items:
 
 .. list-table::
@@ -483,13 +482,13 @@ Limits
 ------
 
 * The constraints limit the clock-path transition to 150 ps. Every clock
-  tree pin meets it at SS, TT and FF in both modes. The worst is 105.8 ps
-  at SS on ``bank_clock_leaf_0/A``, so the bank clock pins also stay inside
-  the 227 ps to which the banks' view is characterised. Each bank clock
-  pin is driven by its own buffer at most 2.7 um away. On the views of
-  ``flow_j``, OpenSTA's ``report_check_types -max_slew`` did not list the
-  bank clock pins against that limit, so the chip's timing run must check
-  the transition at the block's clock pins separately.
+  tree pin meets it at SS, TT and FF in both modes. The worst is 96.7 ps
+  at SS on ``clkbuf_leaf_677_clk_core_regs/A``, so the bank clock pins also
+  stay inside the 227 ps to which the banks' view is characterised. Each
+  bank clock pin is driven by its own buffer at most 2.7 um away. On the
+  views of ``flow_j``, OpenSTA's ``report_check_types -max_slew`` did not
+  list the bank clock pins against that limit, so the chip's timing run
+  must check the transition at the block's clock pins separately.
 * The reference registers of the port budgets are chosen at SS. The
   sign-off command chooses one at each corner, and at FF the register named
   at SS can lie some picoseconds from that corner's mean (10.2 ps for

@@ -588,6 +588,46 @@ the banks.
      - 0
      - 0 (136 of 676 windows)
      - 27,671
+   * - ``flow_n``, c765067
+     - placement
+     - +46.1
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     -
+   * - ``flow_n``, c765067
+     - clock tree stage
+     - +21.3
+     - 0
+     - +3.3
+     -
+     - not routed
+     -
+   * - ``flow_n``, c765067
+     - global route: 1,313 hold buffers
+     - +17.8
+     - 0
+     - -3.9
+     - 0
+     - not routed
+     -
+   * - ``flow_n``, c765067
+     - ECO stage, two rounds (319 cells added by the first; the second found nothing), routed clean; final report on OpenRCX
+     - +16.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
+   * - ``flow_n``, c765067
+     - GDS and sign-off: ``SIGNOFF PASS``; RC fit and stage margins missed (``runs/flow_n.rst``)
+     - +16.2
+     - 0
+     - +3.7 (SS)
+     - 0
+     - 0 (136 of 676 windows)
+     - 27,603
 
 Records
 -------
@@ -603,4 +643,6 @@ Records
    flow_k
    flow_l
    flow_m
+   flow_n
    envelope_phases
+   envelope_bound

@@ -10,33 +10,27 @@ carries two instances, one per eye.
 
 ![final mpc, units coloured: coordinate unit green, loader yellow, crossbar cyan, lanes magenta, gather red, FIFO dark green, ring node blue; banks along the north edge](runs/layout.png)
 
-The picture is the final database of run `flow_m`, routed and filled
+The picture is the final database of run `flow_n`, routed and filled
 (`make image-final`; the unit colours cover most of the wiring); pack is
 brown. The loader's queue slots reach up the channels between bank pairs.
 
-Run `flow_m` (RTL of 984f12a, flow of 17fd60a, `make signoff
-NUM_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`) reads `SIGNOFF FAIL
-mpc (not signed off): 27 passed; failed: electrical` from the sign-off
-command (`runs/flow_m_signoff.txt`): 15 pins of the crossbar are over the
-0.32 ns slew limit at SS, the worst at 0.4258 ns, on wires that the ECO
-stage's last route left and that no round read again. Every other check of
-the command passes in both modes at every corner. Of the project's own
-checks, the layer RC fit fails as on every earlier run, and the stage
-margins stand in `signoff/pending`. The block is not signed off. The
-layout, views and implementation figures below are those of `flow_m`,
-whose RTL (984f12a, a FIFO of 32 pairs) is not the RTL at main: c765067
-sizes the FIFO at 28 pairs for the warp envelope as now bounded, and no
-layout of it has been finished. Release 1.0 is still `flow_l` (see
-Release). 1d32b88 changes the ECO stage, which now repeats rounds until
-one finds nothing to repair; no layout has run it to its end.
+Run `flow_n` lays out the RTL at main (c765067, FIFO of 28 pairs) with
+the flow of 1d32b88 (`make signoff NUM_CORES=12 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`, from an empty build folder). The sign-off command
+reads `SIGNOFF PASS mpc: 28 passed` (`runs/flow_n_signoff.txt`), so the
+block is signed off. Of the project's own checks on the same run, the
+layer RC fit and the stage margins fail and stand in `signoff/pending`,
+so the block is not done by the requirements' measure. The layout, views
+and implementation figures below are those of `flow_n`. No commit after
+1d32b88 changes the RTL or what a stage does.
 
 ## Targets and results
 
 Function figures come from the RTL of c765067 and the bench and envelope
 test of fd1f006 (`signoff run --only lock,design,bench,coverage,mutants`,
 `make envelope-test`, `runs/envelope_bound.rst`). Implementation figures
-come from run `flow_m` and its sign-off run (`runs/flow_m.rst`,
-`runs/flow_m_signoff.txt`).
+come from run `flow_n` and its sign-off run (`runs/flow_n.rst`,
+`runs/flow_n_signoff.txt`).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -44,28 +38,28 @@ come from run `flow_m` and its sign-off run (`runs/flow_m.rst`,
 | warp envelope | no underrun inside the block's stated limit | the specification's Warp envelope is bounded by the largest beat and replay counts that a strip can have inside it, with the strip period measured on streams that hold them: at LANES 4, scale 0.5 to 0.6 with roll to 1 degree and 0.5 to 0.85 with no roll, no perspective along the row (h6 = 0), 64-pixel strips; slowest strip 76.53 cycles against 78.05; scale 0.619 to 0.85 with a roll, perspective along the row and the earlier limits are not met, and LANES 5 has none (see Open) | met for the stated limit (RTL) |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is argued equivalent at LANES 4 | met |
-| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 189,161 cells synthesised; about 172,600 without buffers and ties, as the sign-off command counts them | met |
-| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 57.0% at the floorplan, 63.4% final | met |
-| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +9.21 ps (`u_coord/advance` to `u_coord/request_arrived[1]`); TT +141 ps, FF +211 ps | met |
-| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +559 ps (the flow's final report) | met |
-| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.30 ns (the flow's final report) | met |
-| hold, 10 ps, SS, TT and FF, both modes | no violation | FF +0.71 ps (`u_coord/scale_item[8]` to `u_coord/product_item[8]`), SS +10.1 ps, TT +11.9 ps | met |
-| slew | 0.32 ns | 15 pins over at SS, 11 at TT, 8 at FF, all in the crossbar; worst 0.4258 ns at SS (`u_xbar/_29813_/A1`) | missed |
-| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | every pin within; worst 105.8 ps at SS, 90.8 ps at FF (`bank_clock_leaf_0/A`) | met |
-| register clock-pin slew | 60 ps at TT | 0 of 23,674 register clock pins over; worst 36.8 ps | met |
+| size | about 190,000 cells planned (first estimate 50,000 instances), at most 380,000 in the synthesised netlist | 188,041 cells synthesised (188,033 as the sign-off command counts them) | met |
+| outline | near-square, aspect at most 1.3, 56% start; die area 63,800 to 63,825 um2 | 252.504 x 252.72 um, 63,813 um2, aspect 1.00; 56.8% at the floorplan, 63.3% final | met |
+| clk_core at SS, 30 ps uncertainty, 5% OCV | 1.000 ns | WNS +16.2 ps (`u_gather/read_en[6]` to `u_loader/fill_tready`); TT +165 ps, FF +229 ps | met |
+| clk_pix, 80 ps uncertainty | 2.439 ns | WNS +566 ps (the flow's final report) | met |
+| clk_ring, 300 ps uncertainty | 10.000 ns | WNS +4.33 ns (the flow's final report) | met |
+| hold, 10 ps, SS, TT and FF, both modes | no violation | SS +3.7 ps (bank 4's `rd_out[73]` to `u_xbar`), FF +5.6 ps (`u_coord/lane_pair_u[1]` to `u_coord/coordinate_u8[1]`), TT +13.0 ps | met |
+| slew | 0.32 ns | 0 pins over at every corner; worst 0.3154 ns at SS (`u_xbar/_18606_/A`) | met |
+| clock-path transition | 150 ps at every clock tree pin, every corner, both modes | every pin within; worst 96.7 ps at SS (`clkbuf_leaf_677_clk_core_regs/A`) | met |
+| register clock-pin slew | 60 ps at TT | 0 of 23,428 register clock pins over; worst 34.9 ps | met |
 | port buffers | every port | every port | met |
-| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.74% VDD, 1.94% VSS), grid, power (136.8 mW) and routing pass | met |
-| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 58.4 ps at FF, 109.5 ps at SS (`flow_m`'s clock tree stage; not measured on the final database) | met at the clock tree stage |
+| DRC, LVS, IR drop (3% a rail, 3 mW a bank), routing | clean | drc passes on the 136 of 676 windows that the command ran; lvs, ir (1.78% VDD, 2.25% VSS), grid, power (136.5 mW) and routing pass | met |
+| bank clock advance | at least 48 ps at FF over the registers that launch into each bank | 56.3 ps at FF, 105.9 ps at SS (`flow_n`'s clock tree stage; not measured on the final database) | met at the clock tree stage |
 | bank clock pins | each driven by a buffer of its own beside it | every pin, at most 2.7 um from its buffer | met |
 | hold buffers on bank inputs | at most 14 a bank | 0 | met |
-| hold cells | every hold buffer of a cell in the technology set-up's hold list (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L) | 10,284 hold buffers in the final netlist: 10,264 BUFx2_ASAP7_75t_R and 20 BUFx2_ASAP7_75t_L (`make hold-cells`) | met |
+| hold cells | every hold buffer of a cell in the technology set-up's hold list (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L) | 12,196 hold buffers in the final netlist: 12,183 BUFx2_ASAP7_75t_R and 13 BUFx2_ASAP7_75t_L (`make hold-cells`) | met |
 | pins | fill west, pixel east, the rest south | as specified, M4 and M5 | met |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no global-route overflow; 0 routing violations | met |
-| scan | 16 chains, 14 core balanced within one flop | 1,638 or 1,639 core flops a chain, 249 pixel, 351 ring; shift simulation passes on the final netlist | met |
-| SLVT share | at most 35% of instances | 25.8% (55,121 of 213,895) | met |
+| scan | 16 chains, 14 core balanced within one flop | 1,621 or 1,622 core flops a chain, 250 pixel, 351 ring; shift simulation passes on the final netlist | met |
+| SLVT share | at most 35% of instances | 25.8% (55,220 of 214,410) | met |
 | RTL against netlist | equal | equiv passes; the rtl registers compare equal | met |
-| layer RC fit | 10% median, 25% 95th percentile | global route 12.72% and 42.78%, 19 of 1,000 nets with a load the estimate misses | missed |
-| stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +152.0 ps against 98 at the coordinate unit's clock gate enable (clock part +274.7 ps); clock tree +38.4 ps against 26 at `u_loader/write_slot[3]`; global route +8.5 against 15 and detailed route +8.8 against 17 (`runs/flow_m.rst`) | missed at placement and the clock tree stage |
+| layer RC fit | 10% median, 25% 95th percentile | global route 12.24% and 46.22%, 1 of 1,000 nets with a load the estimate misses | missed |
+| stage margins | each stage within its margin (`flow/stage_margins.csv`) | placement +144.3 ps against 98 and global route +15.7 against 15, both at bank 5's `addr_in[1]`; clock tree +19.7 against 26 and detailed route +15.7 against 17 (`runs/flow_n.rst`) | missed at placement and global route |
 | gather latency | E0 to lane operand at most 4 cycles | 3 to E3, 4 to the lane input register | met |
 | FIFO depth | smallest with no underrun | 28 pairs from the credit loop, with the worst shortfall measured inside the envelope (30.0 ns with every row's source phase drawn at random, in runs of 9,600 and 25,600 strips, taken as 34.0); `make fifo-test`, `make envelope-test` | met in simulation |
 
@@ -79,53 +73,41 @@ caught), the FIFO-level, pack and envelope tests, the flow from synthesis
 to GDS with its ECO stage, the hand-off views with their read-back checks
 (`make views`, `make views-check`, seen to fail on seven broken views) and
 the integration notes. `make signoff` has reached `SIGNOFF PASS` from the
-sign-off command on `flow_l`, and full verdicts before that on `flow_j`,
-`flow_h`, `flow_f` and twice on `flow_g`. On `flow_m` it read `SIGNOFF
-FAIL` on slew alone.
+sign-off command on `flow_n`, the layout of the RTL at main, and on
+`flow_l`, and full verdicts before that on `flow_j`, `flow_h`, `flow_f` and
+twice on `flow_g`. On `flow_m` it read `SIGNOFF FAIL` on slew alone, which
+the ECO stage's repeated rounds closed on `flow_n`.
 
-Changed since `flow_m`, with no change to what any stage does: the
-stage-margin check finds a clock buffer whose instance name holds a
-divider (`clkbuf_0_u_xbar/g_bank[0].gclk`), on which it stopped at the
-clock tree stage of `flow_m`, and it ran again on `flow_m`'s databases.
+Open. The first two items stand in `signoff/pending`, and the others fail
+no check.
 
-Open. The first item fails the sign-off command, the next two stand in
-`signoff/pending`, and the others fail no check.
-
-- Slew on `flow_m`: 15 crossbar pins over 0.32 ns at SS (worst 0.4258 ns
-  at `u_xbar/_29813_/A1`, a load of `u_xbar/net14302`, which a BUFx12f
-  drives through 44.5 fF of wire). The flow's own timing of the final
-  database shows the same pins. `flow_m`'s ECO stage ran two rounds, and
-  the second repaired the 41 pins that it read before its route, which no
-  round read again. Since 1d32b88 the stage repeats rounds until one
-  finds nothing to repair; no layout has yet been run through it.
 - The layer RC fit misses at global route, the estimate that the
-  requirement binds (`flow_m`: 12.72% and 42.78%; `flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
+  requirement binds (`flow_n`: 12.24% and 46.22%; `flow_m`: 12.72% and
+  42.78%; `flow_l`: 11.41% and 43.04%; `flow_j`: 10.13% and
   46.37%; with a table written by the current generator and checked on
   the same database, 10.73% and 35.66% on `flow_j` and 10.92% and 35.06%
   on `flow_l`). Four attempts at the cause
   leave long single-load M5 and M6 wires, whose coupling OpenRCX puts at
   the far node, against resistance-bound scan-enable and clock nets, which
   no one value per layer can serve together (`runs/rc_fit.rst`). The
-  table that every stage of `flow_m` and `flow_l` loaded was fitted on `flow_e`. The
+  table that every stage of `flow_n`, `flow_m` and `flow_l` loaded was fitted on `flow_e`. The
   table refitted on `flow_l` is not committed, since it is an input of
   the stages that made the released layout.
-- Stage margins: `flow_m` misses at placement on the coordinate unit's
-  clock gate enable, whose clock pin the placement stage takes as ideal
-  while the built tree reaches it before its launching register (clock
-  part +274.7 ps; the stage sets an ideal latency on the bank clock pins
-  only), and at the clock tree stage on `u_loader/write_slot[3]`
-  (+38.4 ps against 26, all of it data wire). Global route and detailed
-  route are within their margins on `flow_m`, where `flow_l` missed at
-  both on bank 5's `addr_in[0]`. The margins are those written from
-  `flow_j`. With the clock gates' final lead set on `flow_l`'s placed
-  database, placement still exceeded by 137.2 ps at bank 5's
-  `addr_in[0]`, whose clock pin is reached 215 ps before its launching
-  register at SS against the 80 ps that placement assumes
-  (`runs/stage_margins.rst`). The next layout run needs the clock gates'
+- Stage margins: `flow_n` misses at placement (+144.3 ps against 98) and,
+  by 0.7 ps, at global route (+15.7 against 15), both at bank 5's
+  `addr_in[1]`; the clock tree stage and detailed route are within their
+  margins. `flow_l` missed at bank 5's `addr_in[0]` because its clock pin
+  is reached 215 ps before its launching register at SS against the 80 ps
+  that placement assumes (`runs/stage_margins.rst`); the path was not
+  traced on `flow_n`. `flow_m` missed at placement on the coordinate
+  unit's clock gate enable, whose clock pin placement takes as ideal
+  (clock part +274.7 ps), and at the clock tree stage. The margins are
+  those written from `flow_j`. The next layout run needs the clock gates'
   latency and a bank advance nearer to the built one at placement, and
   the table written again; it has not been started.
-- Hold at FF leaves +0.71 ps on the coordinate unit and setup at SS
-  +9.21 ps (`flow_m`).
+- Hold leaves +3.7 ps at SS on a bank's read data into the crossbar and
+  +5.6 ps at FF on the coordinate unit, and setup at SS +16.2 ps
+  (`flow_n`).
 - The warp envelope has been restated three times to what the RTL meets.
   Not met, as measured at LANES 4 with the core free of credit waits:
   scale 0.619 to 0.746 with a roll (16 beats and one replay per plane at
@@ -170,26 +152,28 @@ Open. The first item fails the sign-off command, the next two stand in
   written for LANES 4 and not that the RTL is wrong at LANES 5.
 - A hold buffer that setup repair upsized is taken back to a listed cell
   at the end of each stage, after the stage's last setup repair. On
-  `flow_l` no ECO round took one back, so the cost to setup is not
+  `flow_l` and `flow_n` no ECO round took one back, so the cost to setup is not
   measured.
 - The ECO stage judges register clock pins through a 50 ps limit at SS,
   since the flow loads no typical corner; the sign-off command read
-  39.86 ps at TT at worst on `flow_l`.
+  34.9 ps at TT at worst on `flow_n`.
 - The ECO stage loads both corners in one session, so it counts the port
   budgets from one reference pin at both, where the sign-off command takes
   one at each corner.
-- Run time of `flow_m`, one make at twelve threads from an empty build
-  folder: synthesis to placement 21 minutes, clock tree 25, global route
-  25, detailed route 49, the ECO stage's two rounds 66, final report and
-  GDS 6, and the sign-off command with the own checks beside it 55, or
-  4 hours 7 minutes.
-- CI took 18 minutes at a5cb304, and 16 to 18 minutes at the landings
+- Run time of `flow_n`, one make at twelve threads from an empty build
+  folder: synthesis to placement 20 minutes, clock tree 20, global route
+  22, detailed route 49, the ECO stage 62 (two rounds, the first routed
+  twice after a DRT-1231 stop, the second found nothing), final report
+  and GDS 7, and the sign-off command with the own checks beside it 63, or
+  4 hours 5 minutes.
+- CI took 19.5 minutes at 270dca2, beside `flow_n`'s clock tree stage, 18
+  at a5cb304, and 16 to 18 minutes at the landings
   before it, but 22 to 23 minutes at earlier commits, against an aim of
   20 (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
   untouched flop beside the changes; the stage then exits naming the
   cells, and make runs it again in a new session with their nets
-  cleared. No ECO route of `flow_l` did.
+  cleared. Round 1 of `flow_n` did so once, at one pin.
 
 ## Release
 
@@ -221,7 +205,7 @@ synthesis at 252.50 x 252.72 um (the specification's Floorplan section).
 | ce0f6b3 | the pack drops exactly the groups of each letter issued before the FIFO write side left reset, and at LANES 5 returns the credit of a pixel it discards; the pop column and row end at or beyond a new, smaller geometry; a configuration target takes a value only once it listens, four cycles after its release, and the ring side sends only to a listening target; `BUSY` leaves out the partner's slots during and right after a credit wait; DEPTH 27 from the worst shortfall measured inside the restated envelope | a pixel reset during a credit wait overfilled the FIFO and lost `pix_sof` pairs; a smaller geometry ran the position on to its wrap (up to 20 ms of blank display); the fill port opened for 30 to 40 ns after a core reset with `CTRL` from before it; `BUSY` read 434 where 941 was due; the stated envelope underran; review findings U1 and U2 | bench tests `pix_reset_credits`, `geometry_shrink`, `ctrl_after_reset`, `busy_credits` fail on fef28de and pass; `reset_core` seeds 2, 11 and 500 now pass; `make pack-test` and `make envelope-test`; lock, design, bench (841), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass |
 | 159a75a, 01cfc7a | the counter snapshot handshake's source side takes only the ring reset, through a reset synchroniser of its own in each source domain; the holding register has no reset and loads only when it answers a request outside its domain's reset; the counters' clear and the load decision follow the domain reset through one `mpc_sync`; the ring node's copy resets to 0 with a request outstanding | the frozen RTL cleared the holding register in the domain's reset, outside the handshake, so a read could return 0 or, in silicon, a copy mixing the snapshot and 0; the third design review round found that an asynchronously asserted reset on the load enable could load part of the register (T8) | lock, design, bench, coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass with the bench of 53c4aaf, whose `reset_core` and `reset_pix` fail the old RTL on 25 of 30 and 20 of 24 resets; `flow_k` has taken it through placement and the clock tree stage |
 | 984f12a | `SHORTFALL_PS` 43000, so DEPTH is 32, the worst shortfall measured inside the envelope restated at the slowest source phase | a stream that held the slowest source phase on every row underran the stated envelope at scale 0.85 and roll 1 degree (79.1 cycles a strip against 78.05), and rows with random phases fell 42.2 ns behind the drain, against 31.0 | the envelope test of 5029bcd fails on cb80491 (shortfalls of 32.5 and 36.5 ns against 31.0) and passes; `make fifo-test`, `make pack-test`; lock, design, bench (846), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass; run `flow_m` |
-| c765067 | `SHORTFALL_PS` 34000, so DEPTH is 28, the worst shortfall measured inside the warp envelope bounded by the largest beat and replay counts | the envelope stated at the slowest sampled source phase did not hold between the samples: with perspective along the row, row starts at scale 0.63 to 0.682 and roll 0.9 to 0.95 degree took 78.3 to 78.8 cycles a strip and underran at the panel rate; the envelope that the count bound leaves falls at most 30.0 ns behind the drain | the envelope test of fd1f006 fails with those row starts as inside cases (2,085 to 5,888 blank pops in 40 frames) and passes with them outside; `make fifo-test` (no blank pop at a 34-cycle stall at DEPTH 28, the first at 40); lock, design, bench (859), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass |
+| c765067 | `SHORTFALL_PS` 34000, so DEPTH is 28, the worst shortfall measured inside the warp envelope bounded by the largest beat and replay counts | the envelope stated at the slowest sampled source phase did not hold between the samples: with perspective along the row, row starts at scale 0.63 to 0.682 and roll 0.9 to 0.95 degree took 78.3 to 78.8 cycles a strip and underran at the panel rate; the envelope that the count bound leaves falls at most 30.0 ns behind the drain | the envelope test of fd1f006 fails with those row starts as inside cases (2,085 to 5,888 blank pops in 40 frames) and passes with them outside; `make fifo-test` (no blank pop at a 34-cycle stall at DEPTH 28, the first at 40); lock, design, bench (859), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass; run `flow_n` signs off (`SIGNOFF PASS mpc: 28 passed`) |
 
 ## Building
 
