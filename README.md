@@ -22,7 +22,7 @@ block is signed off. Of the project's own checks on the same run, the
 layer RC fit and the stage margins fail and stand in `signoff/pending`,
 so the block is not done by the requirements' measure. The layout, views
 and implementation figures below are those of `flow_n`. No commit after
-1d32b88 changes the RTL or what a stage does.
+c765067 changes the RTL or what a stage does.
 
 ## Targets and results
 
