@@ -20,7 +20,8 @@ SIGNOFF_FLAGS=--record`, from an empty build folder). The sign-off command
 reads `SIGNOFF PASS mpc: 28 passed` (`runs/flow_n_signoff.txt`), so the
 block is signed off. Of the project's own checks on the same run, the
 layer RC fit and the stage margins fail and stand in `signoff/pending`,
-so the block is not done by the requirements' measure. The layout, views
+so the block is not done by the requirements' measure. Release 2.0 is
+this layout (see Release). The layout, views
 and implementation figures below are those of `flow_n`. No commit after
 c765067 changes the RTL or what a stage does.
 
@@ -166,8 +167,8 @@ no check.
   twice after a DRT-1231 stop, the second found nothing), final report
   and GDS 7, and the sign-off command with the own checks beside it 63, or
   4 hours 5 minutes.
-- CI took 19.5 minutes at 270dca2, beside `flow_n`'s clock tree stage, 18
-  at a5cb304, and 16 to 18 minutes at the landings
+- CI took 22.5 minutes at 4433dfb, beside the release run of `flow_n`,
+  19.5 at 270dca2, beside `flow_n`'s clock tree stage, 18 at a5cb304, and 16 to 18 minutes at the landings
   before it, but 22 to 23 minutes at earlier commits, against an aim of
   20 (see Building).
 - The ECO stage's detailed route can stop on DRT-1231 on a pin of an
@@ -177,20 +178,24 @@ no check.
 
 ## Release
 
-Release 1.0 is run `flow_l`'s layout with the views that `make views`
-writes from it (`doc/integration.rst`), at d39c957, which added this
-section; later commits change only the records, the reasons in
-`signoff/pending` and this README. `signoff run signoff/mpc.toml
---release` on those databases, with the committed inputs of 798124b, read `SIGNOFF PASS mpc: 29 passed`, the
-recorded figures included (`runs/flow_l_release.txt`). The block is
-released as not signed off: the layer RC fit, which four attempts have
-missed, and the stage margins fail, and both stand in `signoff/pending`.
-Its DRC deck ran on 136 of the die's 676 windows, as in every run.
+Release 2.0 is run `flow_n`'s layout of the RTL at main (c765067, FIFO of
+28 pairs) with the views that `make views` writes from it
+(`doc/integration.rst`), at the commit that added this paragraph; later
+commits change only the records, the reasons in `signoff/pending` and this
+README. `signoff run signoff/mpc.toml --release` on those databases, with
+the committed inputs of 4433dfb, read `SIGNOFF PASS mpc: 29 passed`, the
+recorded figures of `runs/signoff.csv` included
+(`runs/flow_n_release.txt`). The block is released signed off but not
+done: the layer RC fit and the stage margins fail on the same run, and
+both stand in `signoff/pending`. Its DRC deck ran on 136 of the die's 676
+windows, as in every run.
 
-Release 1.0 has the FIFO of 27 pairs, which covers a shortfall of 33.1 ns
-with the loop terms of the specification. Inside the warp envelope as now
-bounded the largest shortfall measured is 30.0 ns, which the RTL at main
-takes as 34.0 ns for 28 pairs; no release carries that RTL.
+Release 1.0 was run `flow_l`'s layout (RTL of ce0f6b3, FIFO of 27 pairs),
+released at d39c957 with `SIGNOFF PASS mpc: 29
+passed` on the inputs of 798124b (`runs/flow_l_release.txt`). Its FIFO
+covers a shortfall of 33.1 ns with the loop terms of the specification,
+more than the 30.0 ns measured inside the warp envelope as now bounded
+but less than the 34.0 ns that the RTL at main is sized for.
 
 ## RTL changes after the freeze
 
