@@ -100,7 +100,7 @@ module mpc #(
   logic core_enable;
   logic [1:0] strip_valid;
   logic [1:0] strip_hom_valid;
-  logic strip_ready;
+  logic [1:0] strip_ready;
   logic [1:0][11:0] strip_x0;
   logic [1:0][11:0] strip_y;
   logic [1:0][6:0] strip_count;

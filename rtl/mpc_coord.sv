@@ -7,7 +7,7 @@ module mpc_coord #(
 
   input  logic [1:0] strip_valid,
   input  logic [1:0] strip_hom_valid,
-  input  logic strip_ready,
+  input  logic [1:0] strip_ready,
   input  logic [1:0][11:0] strip_x0,
   input  logic [1:0][11:0] strip_y,
   input  logic [1:0][6:0] strip_count,
@@ -1065,20 +1065,22 @@ module mpc_coord #(
 
   // The stages advance when the group-plane in the last one can enter its
   // group's gather register at the next edge. A strip's group-planes enter only
-  // once it heads the queue and is ready, so the arrival marks they read are
-  // final; strip_ready is masked in the release cycle, where it still describes
-  // the leaving strip.
+  // once the strip is ready, so the arrival marks they read are final. The
+  // strip behind the head enters as soon as it is ready, before the head's
+  // release. In the release cycle strip_ready still describes the queue before
+  // the shift, and every group-plane left in the stages is the strip behind
+  // the head, so strip_ready[1] applies.
   logic next_valid;
-  logic next_tag;
+  logic next_behind;
   logic next_group;
   logic ready_ok;
 
   assign next_valid = advance ? window_valid : request_valid;
   assign next_group = advance ? window_item.group : request_item.group;
-  assign next_tag = (advance ? window_tag : request_tag) & !strip_release;
-  assign ready_ok = strip_ready & !strip_release;
+  assign next_behind = (advance ? window_tag : request_tag) | strip_release;
+  assign ready_ok = next_behind ? strip_ready[1] : strip_ready[0];
 
-  assign advance_next = !next_valid || (!next_tag && ready_ok && room[next_group]);
+  assign advance_next = !next_valid || (ready_ok && room[next_group]);
 
   (* keep *)
   always_ff @(posedge clk) begin

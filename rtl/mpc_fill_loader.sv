@@ -9,7 +9,7 @@ module mpc_fill_loader (
   input  logic fill_tlast,
   output logic [1:0] strip_valid,
   output logic [1:0] strip_hom_valid,
-  output logic strip_ready,
+  output logic [1:0] strip_ready,
   output logic [1:0][11:0] strip_x0,
   output logic [1:0][11:0] strip_y,
   output logic [1:0][6:0] strip_count,
@@ -72,7 +72,8 @@ module mpc_fill_loader (
 
   // strip being filled
   logic filling;
-  logic fill_tag;
+  logic third_valid;
+  logic [1:0] fill_tag;
   logic [3:0][7:0] remaining;
   logic [3:0] hom_pending;
   logic [3:0][4:0] fill_rows;
@@ -118,7 +119,7 @@ module mpc_fill_loader (
 
   // a descriptor that cuts into an open strip breaks the beat order and is
   // dropped; only then can it meet a full queue.
-  assign descriptor_error = filling || strip_valid[1] || fill_tlast != descriptor_last;
+  assign descriptor_error = filling || third_valid || fill_tlast != descriptor_last;
 
   always_comb begin
     case (beat_kind)
@@ -144,7 +145,7 @@ module mpc_fill_loader (
   logic descriptor_load;
   logic homography_load;
 
-  assign descriptor_load = fill_tvalid && is_descriptor && !filling && !strip_valid[1];
+  assign descriptor_load = fill_tvalid && is_descriptor && !filling && !third_valid;
   assign homography_load = fill_tvalid && is_homography && filling && hom_pending[beat_plane];
 
   always_ff @(posedge clk) begin
@@ -156,22 +157,23 @@ module mpc_fill_loader (
   end
 
   // queue entry selection
+  // Entries 0 and 1 are the oldest strip and the strip behind it, which the
+  // coordinate unit reads. A third entry takes the next strip's fill while
+  // both are gathered. Entry indices below count after a release's shift.
   logic promote;
-  logic fill_entry;
-  logic descriptor_entry;
-  logic [1:0] valid_next;
+  logic [2:0] kept;
+  logic [2:0] queued_next;
+  logic [1:0] fill_entry;
+  logic [1:0] descriptor_entry;
+  logic [2:0] valid_next;
   logic filling_next;
 
   assign promote = strip_release && strip_valid[1];
-  assign fill_entry = strip_valid[1] && !strip_release;
-  assign descriptor_entry = strip_valid[0] && !strip_release;
-
-  always_comb begin
-    valid_next = strip_release ? {1'b0, strip_valid[1]} : strip_valid;
-    if (descriptor_write) begin
-      valid_next[descriptor_entry] = 1'b1;
-    end
-  end
+  assign kept = 3'(strip_valid[0]) + 3'(strip_valid[1]) + 3'(third_valid) - 3'(strip_release);
+  assign descriptor_entry = kept[1:0];
+  assign fill_entry = kept[1:0] - 2'd1;
+  assign queued_next = kept + 3'(descriptor_write);
+  assign valid_next = {queued_next >= 3'd3, queued_next >= 3'd2, queued_next >= 3'd1};
 
   always_comb begin
     if (descriptor_write) begin
@@ -186,9 +188,11 @@ module mpc_fill_loader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strip_valid <= 2'b00;
+      third_valid <= 1'b0;
       filling <= 1'b0;
     end else begin
-      strip_valid <= valid_next;
+      strip_valid <= valid_next[1:0];
+      third_valid <= valid_next[2];
       filling <= filling_next;
     end
   end
@@ -196,10 +200,10 @@ module mpc_fill_loader (
   // fill state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_tag <= 1'b0;
+      fill_tag <= 2'd0;
       write_slot <= '0;
     end else if (descriptor_write) begin
-      fill_tag <= !fill_tag;
+      fill_tag <= fill_tag + 2'd1;
       for (int p = 0; p < 4; p++) begin
         write_slot[p] <= write_slot[p] + descriptor_rows[p];
       end
@@ -225,70 +229,124 @@ module mpc_fill_loader (
 
   // entry fields
   logic [1:0] entry_done;
+  logic [1:0][1:0] entry_tag;
+  logic [11:0] third_x0;
+  logic [11:0] third_y;
+  logic [6:0] third_count;
+  logic third_frame_start;
+  logic third_row_end;
+  logic [3:0][10:0] third_u0_group;
+  logic [3:0][12:0] third_v0;
+  logic [3:0][4:0] third_rows;
+  logic [3:0][4:0] third_base;
+  logic [3:0][8:0][27:0] third_hom;
+  logic third_done;
+  logic [1:0] third_tag;
+  logic third_hom_valid;
 
   always_ff @(posedge clk) begin
     if (promote) begin
-      strip_x0[0] <= strip_x0[1];
-      strip_y[0] <= strip_y[1];
-      strip_count[0] <= strip_count[1];
-      strip_frame_start[0] <= strip_frame_start[1];
-      strip_row_end[0] <= strip_row_end[1];
-      strip_u0_group[0] <= strip_u0_group[1];
-      strip_v0[0] <= strip_v0[1];
-      strip_rows[0] <= strip_rows[1];
-      strip_base[0] <= strip_base[1];
-      strip_hom[0] <= strip_hom[1];
+      strip_x0 <= {third_x0, strip_x0[1]};
+      strip_y <= {third_y, strip_y[1]};
+      strip_count <= {third_count, strip_count[1]};
+      strip_frame_start <= {third_frame_start, strip_frame_start[1]};
+      strip_row_end <= {third_row_end, strip_row_end[1]};
+      strip_u0_group <= {third_u0_group, strip_u0_group[1]};
+      strip_v0 <= {third_v0, strip_v0[1]};
+      strip_rows <= {third_rows, strip_rows[1]};
+      strip_base <= {third_base, strip_base[1]};
+      strip_hom <= {third_hom, strip_hom[1]};
     end
 
     if (descriptor_load) begin
-      strip_x0[descriptor_entry] <= fill_tdata[11:0];
-      strip_y[descriptor_entry] <= fill_tdata[23:12];
-      strip_count[descriptor_entry] <= fill_tdata[30:24];
-      strip_frame_start[descriptor_entry] <= fill_tdata[31];
-      strip_row_end[descriptor_entry] <= fill_tdata[32];
-      strip_u0_group[descriptor_entry] <= descriptor_u0_group;
-      strip_v0[descriptor_entry] <= descriptor_v0;
-      strip_rows[descriptor_entry] <= descriptor_rows;
-      strip_base[descriptor_entry] <= write_slot;
+      if (descriptor_entry == 2'd2) begin
+        third_x0 <= fill_tdata[11:0];
+        third_y <= fill_tdata[23:12];
+        third_count <= fill_tdata[30:24];
+        third_frame_start <= fill_tdata[31];
+        third_row_end <= fill_tdata[32];
+        third_u0_group <= descriptor_u0_group;
+        third_v0 <= descriptor_v0;
+        third_rows <= descriptor_rows;
+        third_base <= write_slot;
+      end else begin
+        strip_x0[descriptor_entry[0]] <= fill_tdata[11:0];
+        strip_y[descriptor_entry[0]] <= fill_tdata[23:12];
+        strip_count[descriptor_entry[0]] <= fill_tdata[30:24];
+        strip_frame_start[descriptor_entry[0]] <= fill_tdata[31];
+        strip_row_end[descriptor_entry[0]] <= fill_tdata[32];
+        strip_u0_group[descriptor_entry[0]] <= descriptor_u0_group;
+        strip_v0[descriptor_entry[0]] <= descriptor_v0;
+        strip_rows[descriptor_entry[0]] <= descriptor_rows;
+        strip_base[descriptor_entry[0]] <= write_slot;
+      end
     end
 
     // a strip without homography beats inherits the set of the strip before
     // it; with an empty queue that set is still held in entry 0.
-    if (descriptor_load && descriptor_entry && !new_homography) begin
-      strip_hom[1] <= strip_hom[0];
+    if (descriptor_load && !new_homography) begin
+      if (descriptor_entry == 2'd2) begin
+        third_hom <= strip_hom[1];
+      end else if (descriptor_entry == 2'd1) begin
+        strip_hom[1] <= strip_release ? strip_hom[1] : strip_hom[0];
+      end
     end
 
     if (homography_load) begin
-      strip_hom[fill_entry][beat_plane] <= fill_tdata[251:0];
+      if (fill_entry == 2'd2) begin
+        third_hom[beat_plane] <= fill_tdata[251:0];
+      end else begin
+        strip_hom[fill_entry[0]][beat_plane] <= fill_tdata[251:0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (promote) begin
-      entry_done[0] <= entry_done[1];
+      entry_done <= {third_done, entry_done[1]};
+      entry_tag <= {third_tag, entry_tag[1]};
     end
 
     if (descriptor_write) begin
-      entry_done[descriptor_entry] <= descriptor_last;
+      if (descriptor_entry == 2'd2) begin
+        third_done <= descriptor_last;
+        third_tag <= fill_tag + 2'd1;
+      end else begin
+        entry_done[descriptor_entry[0]] <= descriptor_last;
+        entry_tag[descriptor_entry[0]] <= fill_tag + 2'd1;
+      end
     end
 
     if (strip_complete) begin
-      entry_done[fill_entry] <= 1'b1;
+      if (fill_entry == 2'd2) begin
+        third_done <= 1'b1;
+      end else begin
+        entry_done[fill_entry[0]] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strip_hom_valid <= 2'b00;
+      third_hom_valid <= 1'b0;
     end else begin
       if (promote) begin
-        strip_hom_valid[0] <= strip_hom_valid[1];
+        strip_hom_valid <= {third_hom_valid, strip_hom_valid[1]};
       end
       if (descriptor_write) begin
-        strip_hom_valid[descriptor_entry] <= !new_homography && strip_hom_valid[0];
+        case (descriptor_entry)
+          2'd0: strip_hom_valid[0] <= !new_homography && strip_hom_valid[0];
+          2'd1: strip_hom_valid[1] <= !new_homography && (strip_release ? strip_hom_valid[1] : strip_hom_valid[0]);
+          default: third_hom_valid <= !new_homography && strip_hom_valid[1];
+        endcase
       end
       if (homography_write && hom_pending == plane_select) begin
-        strip_hom_valid[fill_entry] <= 1'b1;
+        if (fill_entry == 2'd2) begin
+          third_hom_valid <= 1'b1;
+        end else begin
+          strip_hom_valid[fill_entry[0]] <= 1'b1;
+        end
       end
     end
   end
@@ -299,7 +357,7 @@ module mpc_fill_loader (
   logic [7:0] bank_hit;
   logic [7:0] bank_take;
   logic [7:0][3:0] queue_level;
-  logic [7:0][1:0] queue_holds;
+  logic [7:0][3:0] queue_holds;
 
   assign texel_slot = fill_base[beat_plane] + {1'b0, beat_row};
   assign texel_addr = {beat_plane, texel_slot[4:1], beat_group[2:1]};
@@ -318,7 +376,7 @@ module mpc_fill_loader (
   // port; stage_push alone says whether a word is there.
   logic [7:0] stage_push;
   logic [7:0] stage_addr;
-  logic stage_tag;
+  logic [1:0] stage_tag;
   logic [255:0] stage_data;
 
   always_ff @(posedge clk) begin
@@ -402,14 +460,14 @@ module mpc_fill_loader (
     end
   end
 
-  // words carry the tag of their strip; consecutive strips alternate tags, so
-  // entry 1 holds fill_tag and entry 0 the other one while both are queued.
-  logic [1:0] tag_pending;
-  logic head_tag;
-  logic ready_next;
+  // words carry the tag of their strip, which counts strips modulo 4, so the
+  // three queued strips never share one
+  logic [3:0] tag_pending;
+  logic [2:0] entry_ready;
+  logic [1:0] ready_next;
 
   always_comb begin
-    tag_pending = 2'b00;
+    tag_pending = 4'b0000;
     for (int b = 0; b < 8; b++) begin
       tag_pending = tag_pending | queue_holds[b];
     end
@@ -418,19 +476,16 @@ module mpc_fill_loader (
     end
   end
 
-  assign head_tag = strip_valid[1] ? !fill_tag : fill_tag;
-
-  always_comb begin
-    if (strip_release) begin
-      ready_next = strip_valid[1] && entry_done[1] && !tag_pending[fill_tag];
-    end else begin
-      ready_next = strip_valid[0] && entry_done[0] && !tag_pending[head_tag];
-    end
-  end
+  // strip_ready[0] refers to the oldest strip and strip_ready[1] to the strip
+  // behind it; a release shifts both
+  assign entry_ready[0] = strip_valid[0] && entry_done[0] && !tag_pending[entry_tag[0]];
+  assign entry_ready[1] = strip_valid[1] && entry_done[1] && !tag_pending[entry_tag[1]];
+  assign entry_ready[2] = third_valid && third_done && !tag_pending[third_tag];
+  assign ready_next = strip_release ? entry_ready[2:1] : entry_ready[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strip_ready <= 1'b0;
+      strip_ready <= 2'b00;
     end else begin
       strip_ready <= ready_next;
     end
@@ -471,6 +526,23 @@ module mpc_fill_loader (
   end
 
   assign idle_fits = full_idle == 8'h00;
+
+  // A third strip is taken only while the two queued strips hold at most half
+  // of every plane's ring. A strip holds at most 16 rows, so the three then
+  // never share a slot.
+  logic [3:0] front_half;
+  logic [3:0] back_half;
+  logic descriptor_fits;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      front_half[p] = 6'(strip_rows[0][p]) + 6'(strip_rows[1][p]) <= 6'd16;
+      back_half[p] = 6'(strip_rows[1][p]) + 6'(third_rows[p]) <= 6'd16;
+    end
+  end
+
+  assign descriptor_fits = !descriptor_write && !valid_next[2]
+                           && (!valid_next[1] || (strip_release ? &back_half : &front_half));
   assign held = fill_tvalid && !fill_tready;
 
   // the decision for each plane the beat may name
@@ -488,13 +560,13 @@ module mpc_fill_loader (
       if (held) begin
         case (beat_kind)
           mpc_pkg::KIND_TEXEL: plane_ready[p] = pair_fits_idle[plane_bank_pair[p]];
-          mpc_pkg::KIND_DESCRIPTOR: plane_ready[p] = !valid_next[1];
+          mpc_pkg::KIND_DESCRIPTOR: plane_ready[p] = descriptor_fits;
           default: plane_ready[p] = 1'b1;
         endcase
       end else if (plane_filling_next[p]) begin
         plane_ready[p] = beat_take && is_texel ? pair_fits_taken[plane_bank_pair[p]] : idle_fits;
       end else begin
-        plane_ready[p] = !valid_next[1];
+        plane_ready[p] = descriptor_fits;
       end
     end
   end

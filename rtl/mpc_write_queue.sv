@@ -5,19 +5,19 @@ module mpc_write_queue (
   input  logic pop,
   input  logic [7:0] load_addr,
   input  logic [127:0] load_data,
-  input  logic load_tag,
+  input  logic [1:0] load_tag,
   output logic [3:0] level,
-  output logic [1:0] holds,
+  output logic [3:0] holds,
   output logic head_valid,
   output logic [7:0] head_addr,
   output logic [127:0] head_data
 );
 
-  localparam int WIDTH = 137;
+  localparam int WIDTH = 138;
 
   logic [3:0] slot_valid;
   logic [3:0][WIDTH-1:0] slot;
-  logic [3:0] slot_tag;
+  logic [3:0][1:0] slot_tag;
   logic [WIDTH-1:0] word;
 
   assign word = {load_tag, load_addr, load_data};
@@ -79,12 +79,16 @@ module mpc_write_queue (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_tag[k] = slot[k][WIDTH-1];
+      slot_tag[k] = slot[k][WIDTH-1 -: 2];
     end
   end
 
-  assign holds[0] = |(slot_valid & ~slot_tag);
-  assign holds[1] = |(slot_valid & slot_tag);
+  always_comb begin
+    holds = 4'b0000;
+    for (int k = 0; k < 4; k++) begin
+      holds[slot_tag[k]] = holds[slot_tag[k]] | slot_valid[k];
+    end
+  end
 
   assign level = slot_valid;
   assign head_valid = slot_valid[0] || push;
