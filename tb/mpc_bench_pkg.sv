@@ -25,10 +25,11 @@ package mpc_bench_pkg;
   localparam int BUSY_RESTART_LAG = 5;
   localparam real EDGE_MARGIN = 0.01;
   localparam longint UNBOUNDED = 64'sd1 << 40;
-  // Each strip adds this many core cycles to its issue slots. The window of busy_credits is read at
-  // two stalls, which leaves each end within one pair's slots and one strip's overhead (0.6% of
-  // 20 us at a quarter of the pops), and the tolerance allows three times that.
-  localparam int STRIP_OVERHEAD = 4;
+  // Each strip adds this many core cycles to its issue slots: none, since the next strip's
+  // group-planes follow the last ones of the strip before it. The window of busy_credits is read at
+  // two stalls, which leaves each end within one pair's slots (0.6% of 20 us at a quarter of the
+  // pops), and the tolerance allows three times that.
+  localparam int STRIP_OVERHEAD = 0;
   localparam real BUSY_TOLERANCE = 0.02;
 
   typedef struct {
@@ -312,18 +313,18 @@ package mpc_bench_pkg;
       end
     endtask
 
-    // A descriptor enters the queue only when the strip two places ahead has been released, and
-    // that strip needed credits for all of its groups.
+    // A descriptor enters the queue of three strips only when the strip three places ahead has
+    // been released, and that strip needed credits for all of its groups.
     function void beat_accepted(beat_t beat);
       longint allowed;
       beats_accepted++;
       last_fill_accept = time_ns();
       if (beat.descriptor) begin
-        if (credit_check && descriptors_accepted >= 2) begin
+        if (credit_check && descriptors_accepted >= 3) begin
           allowed = 2 * DEPTH + 2 * delivered_since_start;
-          if (cumulative_pixels[descriptors_accepted - 2] > allowed)
+          if (cumulative_pixels[descriptors_accepted - 3] > allowed)
             fail($sformatf("descriptor %0d accepted before its queue entry could be free: %0d pixels issued, %0d credits",
-                           descriptors_accepted, cumulative_pixels[descriptors_accepted - 2], allowed));
+                           descriptors_accepted, cumulative_pixels[descriptors_accepted - 3], allowed));
         end
         descriptors_accepted++;
       end
@@ -2215,12 +2216,12 @@ package mpc_bench_pkg;
 
       // strays behind a full strip queue
       // without pops the strips that the 2*DEPTH credits cover complete, the next one stalls on
-      // credits and the one after it fills the queue, so every beat after that strip's last one
-      // meets fill_tready low
+      // credits and the two after it fill the queue of three, so every beat after the last one's
+      // last beat meets fill_tready low
       standard_warps(warp, 0);
       set_warps(warp, 56.0, 1.0);
-      taken = 2 * DEPTH / LANES * LANES / 56 + 2;
-      for (int k = 0; k < 4; k++) begin
+      taken = 2 * DEPTH / LANES * LANES / 56 + 3;
+      for (int k = 0; k < 5; k++) begin
         if (k == taken) begin
           fill_queue.push_back(stray_beat(KIND_RESERVED, 1'b0));
           fill_queue.push_back(stray_beat(KIND_HOMOGRAPHY, 1'b0));

@@ -1,7 +1,7 @@
 package mpc_pkg;
 
   // fifo credit loop, in ps at the drain rate of 0.41 pairs per ns
-  localparam int SHORTFALL_PS = 34000;
+  localparam int SHORTFALL_PS = 43000;
   localparam int WRITE_LATENCY_PS = 18000;
   localparam int WPTR_SYNC_PS = 8300;
   localparam int CREDIT_RETURN_PS = 6400;
