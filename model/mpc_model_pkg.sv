@@ -6,7 +6,7 @@ package mpc_model_pkg;
 
   // the lane count of the block under test: a bench built for LANES 5 defines MPC_LANES 5
   localparam int LANES = `MPC_LANES;
-  localparam int DEPTH = 28;
+  localparam int DEPTH = 32;
   localparam int PLANES = 4;
   localparam int WINDOW_COLUMNS = 64;
   localparam int WINDOW_ROWS = 16;
