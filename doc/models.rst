@@ -24,7 +24,7 @@ The fetch engine sends strips in the orders that :doc:`interface` allows: a
 descriptor, its homography beat if it announces one, then its texel beats in
 either order, the last with ``fill_tlast``. The fill port is a one-place
 channel that holds a beat until the loader takes it, which models
-``fill_tready``. The loader keeps the two-entry strip queue, the arrival
+``fill_tready``. The loader keeps the three-entry strip queue, the arrival
 bits, the per-bank write queues and the bank contents, and drains a write
 queue in any step, since in this model a read and a write never happen at
 once. The gather hands out groups in pairs: group A takes the next group,
@@ -43,8 +43,11 @@ message it receives is an error.
      - 1
      - 4
    * - slots per plane
-     - 4
+     - 4, counted from the oldest live strip's base
      - 32
+   * - strip queue entries
+     - 3
+     - 3
    * - rows per strip
      - 1 or 2
      - 1 to 16
@@ -61,7 +64,8 @@ message it receives is an error.
      - 1 or 2
      - 1 to 16
    * - strip identities, homography sets
-     - 3, 2 (modulo)
+     - 4, 3 (modulo, counted from the strip the gather takes next and from
+       the newest set)
      - unbounded
 
 Rows and slots keep the block's ratio: two strips of the largest row count
@@ -77,8 +81,9 @@ collides with the first.
    * - ownership
      - A queued word is never written into a slot owned by a strip that has
        been reported ready and not released; the gather never reads a strip
-       before its ``strip_ready``; the two live strips never share a slot;
-       an arrival bit is set only in a slot of a live strip.
+       before its ``strip_ready``; no descriptor is accepted onto a slot of a
+       live strip, and the three live strips never share a slot; an arrival
+       bit is set only in a slot of a live strip.
    * - data
      - Every word the gather reads in a row with an arrival bit is the word
        the fetch engine sent for that strip and row, and the arrival bits
@@ -90,7 +95,7 @@ collides with the first.
      - Beat kinds, homography counts and ``fill_tlast`` agree with the
        loader's state; releases come for the oldest strip only.
    * - progress
-     - No deadlock, and releases keep coming from both queue entries
+     - No deadlock, and releases keep coming from all three queue entries
        (liveness).
 
 The model leaves out more than one plane, and so the per-plane beat totals;
@@ -98,21 +103,32 @@ partial rows (a two-row strip sends texel beats for both rows or for
 neither); more than one column group per row; every dropped beat of
 ``FILL_ERRORS``, since the fetch engine here never breaks the rules; cycle
 timing, texel values and the coordinate arithmetic; and resets. A depth of
-one word per write queue was also checked and passes with 5,786,059 states.
+one word per write queue was also checked and passes with 2,340,171 states.
 
 Decisions the specification leaves open:
 
 * The loader gives slots out as a ring, per plane: a strip's base is the
-  previous strip's base plus its row count, modulo the ring. With at most
-  16 rows and two live strips, the strips never share a slot.
+  previous strip's base plus its row count, modulo the ring.
+* The loader takes a descriptor only while fewer than three strips are
+  queued, and a third one only while the two queued strips hold at most
+  half the ring: 16 of 32 slots in every plane, 2 of 4 in the model. A
+  strip holds at most 16 rows, so the three live strips never share a slot.
+  Without this rule the checker reports strip 2, of two rows, accepted onto
+  slots 3 and 0 while strip 0, of two rows, holds slots 0 and 1 and strip
+  1, of one row, holds slot 2.
 * The homographies of a strip without homography beats are copied from the
   entry of the strip before it when its descriptor is accepted. A released
   entry keeps its homographies for that copy.
 * The first strip after reset carries homography beats.
-* ``strip_ready`` is reported per entry, and the gather releases strips in
-  stream order: a strip whose groups have all finished waits for every
-  older strip to be released first. The gather may take a pair across two
-  strips, which covers the block's pairs that stay inside one strip.
+* Words in the write queues carry a two-bit tag of their strip, so the three
+  live strips have distinct tags. A strip is ready when every beat has
+  arrived and no word with its tag is left in a write queue.
+* ``strip_ready`` is reported for the oldest strip and for the strip behind
+  it, and the gather may start the strip behind the oldest as soon as it is
+  ready. The gather releases strips in stream order: a strip whose groups
+  have all finished waits for every older strip to be released first. The
+  gather may take a pair across two strips, which covers the block's pairs
+  that stay inside one strip.
 
 Gather pipeline
 ---------------
@@ -212,16 +228,16 @@ Results
      - time, 4 threads
      - result
    * - ``slot_ring``
-     - 229
-     - 7,226,059
-     - 25,626,972
-     - 156 to 173 s
+     - 277
+     - 3,209,691
+     - 12,607,240
+     - 76 to 109 s
      - no error
    * - ``gather``
      - 231
      - 234,652
      - 9,228,346
-     - 103 to 128 s
+     - 87 to 128 s
      - no error
 
 The times include the liveness pass, which runs on one thread. With the
@@ -251,8 +267,8 @@ checker's trace:
 The specification does not say whether a pair may span two strips, nor
 which strip a release frees. ``mpc_gather`` and ``mpc_coord`` keep a pair
 inside one strip (the last pair of a strip with an odd number of groups
-has no B group), and ``strip_ready`` refers to the oldest strip, so the RTL
-can't reach step 4. Bench case: strips of one group alternating with strips
+has no B group), and a pair starts only once both groups of the pair
+before it have issued plane 3, so the RTL can't reach step 4. Bench case: strips of one group alternating with strips
 of three, row counts of 16, and a replay in the last plane of each strip's
 last group; every pixel against the reference model and ``STRIPS`` equal to
 the strips sent.

@@ -4,9 +4,10 @@ const
   WORDS : 2;
   BANKS : 4;
   QUEUE_DEPTH : 2;
+  ENTRIES : 3;
   MAX_GROUPS : 2;
-  TAGS : 3;
-  VERSIONS : 2;
+  TAGS : 4;
+  VERSIONS : 3;
 
 type
   slot_t : 0..SLOTS-1;
@@ -15,7 +16,7 @@ type
   word_t : 0..WORDS-1;
   bank_t : 0..BANKS-1;
   depth_t : 0..QUEUE_DEPTH;
-  entry_t : 0..1;
+  entry_t : 0..ENTRIES-1;
   groups_t : 1..MAX_GROUPS;
   tag_t : 0..TAGS-1;
   version_t : 0..VERSIONS-1;
@@ -77,7 +78,6 @@ type
 var
   fetch_phase : fetch_phase_t;
   fetch_strip : tag_t;
-  fetch_version : version_t;
   fetch_first : boolean;
   fetch_todo : row_mask_t;
   fill_valid : boolean;
@@ -97,9 +97,18 @@ var
   handed : array[entry_t] of 0..MAX_GROUPS;
   finished : array[entry_t] of 0..MAX_GROUPS;
   cursor : entry_t;
-  expected_strip : tag_t;
   release_next : entry_t;
   pair : array[group_t] of group_rec_t;
+
+function next_entry(e : entry_t) : entry_t;
+begin
+  return (e + 1) % ENTRIES;
+end;
+
+function previous_entry(e : entry_t) : entry_t;
+begin
+  return (e + ENTRIES - 1) % ENTRIES;
+end;
 
 function bank_of(slot : slot_t; word : word_t) : bank_t;
 begin
@@ -153,9 +162,12 @@ begin
   seen[e] := true;
 end;
 
+-- strip_ready covers the head and the strip behind it; the third entry is
+-- reported once a release makes it the strip behind the head
 procedure raise_ready_when_written(e : entry_t);
 begin
-  if entries[e].state = FILLED & entries[e].queued = 0 then
+  if entries[e].state = FILLED & entries[e].queued = 0
+     & (e = head | e = next_entry(head)) then
     entries[e].state := READY;
     gather_receives_strip_ready(e);
   end;
@@ -175,6 +187,44 @@ begin
   raise_ready_when_written(e);
 end;
 
+-- Slots count from the oldest live strip's base, or from the next strip's
+-- base while the queue is empty, so the ring turns at each release. Banks
+-- of the two slot parities trade places when it turns by an odd count.
+procedure turn_ring(k : slot_t);
+var
+  arrived_was : array[slot_t] of boolean;
+  memory_was : array[slot_t] of array[word_t] of tag_t;
+  queue_was : array[bank_t] of write_queue_t;
+begin
+  if k != 0 then
+    arrived_was := arrived;
+    memory_was := memory;
+    queue_was := write_queue;
+    for s : slot_t do
+      arrived[s] := arrived_was[(s + k) % SLOTS];
+      memory[s] := memory_was[(s + k) % SLOTS];
+    end;
+    for w : word_t do
+      for p : 0..1 do
+        write_queue[w * 2 + p] := queue_was[w * 2 + (p + k) % 2];
+      end;
+    end;
+    for b : bank_t do
+      for i : 0..QUEUE_DEPTH-1 do
+        if i < write_queue[b].count then
+          write_queue[b].item[i].slot := (write_queue[b].item[i].slot + SLOTS - k) % SLOTS;
+        end;
+      end;
+    end;
+    for e : entry_t do
+      if entries[e].state != FREE then
+        entries[e].base := (entries[e].base + SLOTS - k) % SLOTS;
+      end;
+    end;
+    next_base := (next_base + SLOTS - k) % SLOTS;
+  end;
+end;
+
 procedure loader_receives_release(e : entry_t);
 var
   version : version_t;
@@ -190,13 +240,21 @@ begin
     end;
   end;
 
-  -- keep the homographies, which the next descriptor without homography
-  -- beats copies
+  -- the entry of the newest strip keeps its homographies, which the next
+  -- descriptor without homography beats copies
   version := entries[e].homography;
   undefine entries[e];
   entries[e].state := FREE;
-  entries[e].homography := version;
-  head := 1 - e;
+  if e = previous_entry(tail) then
+    entries[e].homography := version;
+  end;
+  head := next_entry(e);
+  if entries[head].state != FREE then
+    turn_ring(entries[head].base);
+  else
+    turn_ring(next_base);
+  end;
+  raise_ready_when_written(next_entry(head));
 end;
 
 -- a strip that finishes ahead of an older one waits for it
@@ -208,7 +266,68 @@ begin
       handed[release_next] := 0;
       finished[release_next] := 0;
       loader_receives_release(release_next);
-      release_next := 1 - release_next;
+      release_next := next_entry(release_next);
+    end;
+  end;
+end;
+
+-- a third strip is taken only while the two queued strips hold at most
+-- half the ring; a strip holds at most half, so three never share a slot
+function room_for_third_strip() : boolean;
+var
+  live : 0..ENTRIES;
+  rows : 0..ENTRIES*MAX_ROWS;
+begin
+  live := 0;
+  rows := 0;
+  for e : entry_t do
+    if entries[e].state != FREE then
+      live := live + 1;
+      rows := rows + entries[e].rows;
+    end;
+  end;
+  return live < 2 | rows <= SLOTS / 2;
+end;
+
+-- Strip identities count from the strip the gather takes next, and
+-- homography sets by age from the newest one the fetch engine announced,
+-- both modulo. Only equality of two identities or two sets is checked, so
+-- counting from there merges states that differ only in a common offset.
+procedure renumber_strips();
+begin
+  fetch_strip := (fetch_strip + TAGS - 1) % TAGS;
+  if fill_valid & fill.kind != HOMOGRAPHY then
+    fill.strip := (fill.strip + TAGS - 1) % TAGS;
+  end;
+  for e : entry_t do
+    if entries[e].state != FREE then
+      entries[e].strip := (entries[e].strip + TAGS - 1) % TAGS;
+    end;
+  end;
+  for s : slot_t do
+    for w : word_t do
+      if !isundefined(memory[s][w]) then
+        memory[s][w] := (memory[s][w] + TAGS - 1) % TAGS;
+      end;
+    end;
+  end;
+  for b : bank_t do
+    for i : 0..QUEUE_DEPTH-1 do
+      if i < write_queue[b].count then
+        write_queue[b].item[i].data := (write_queue[b].item[i].data + TAGS - 1) % TAGS;
+      end;
+    end;
+  end;
+end;
+
+procedure age_homographies();
+begin
+  for e : entry_t do
+    if !isundefined(entries[e].homography) then
+      entries[e].homography := (entries[e].homography + 1) % VERSIONS;
+    end;
+    if !isundefined(entries[e].in_force) then
+      entries[e].in_force := (entries[e].in_force + 1) % VERSIONS;
     end;
   end;
 end;
@@ -217,7 +336,6 @@ startstate "reset"
 begin
   fetch_phase := SEND_DESCRIPTOR;
   fetch_strip := 0;
-  fetch_version := 0;
   fetch_first := true;
   for r : row_t do
     fetch_todo[r] := false;
@@ -249,7 +367,6 @@ begin
     finished[e] := 0;
   end;
   cursor := 0;
-  expected_strip := 0;
   release_next := 0;
   for g : group_t do
     undefine pair[g];
@@ -272,7 +389,7 @@ ruleset rows : rows_t; group_count : groups_t; new_homography : boolean; send0 :
     sent[0] := send0;
     sent[1] := send1;
     if new_homography then
-      fetch_version := (fetch_version + 1) % VERSIONS;
+      age_homographies();
     end;
     fetch_first := false;
 
@@ -284,7 +401,7 @@ ruleset rows : rows_t; group_count : groups_t; new_homography : boolean; send0 :
     fill.beats := rows_sent(sent);
     fill.strip := fetch_strip;
     fill.sent := sent;
-    fill.in_force := fetch_version;
+    fill.in_force := 0;
     fill.last := !new_homography & fill.beats = 0;
     fill_valid := true;
 
@@ -305,7 +422,7 @@ rule "fetch sends the homography"
 begin
   undefine fill;
   fill.kind := HOMOGRAPHY;
-  fill.homography := fetch_version;
+  fill.homography := 0;
   fill.last := rows_sent(fetch_todo) = 0;
   fill_valid := true;
 
@@ -342,6 +459,7 @@ end;
 
 rule "loader takes a descriptor"
   fill_valid & fill.kind = DESCRIPTOR & entries[tail].state = FREE
+  & room_for_third_strip()
 ==>
 var
   e : entry_t;
@@ -352,7 +470,14 @@ begin
   end;
 
   e := tail;
-  previous := 1 - e;
+  previous := previous_entry(e);
+  for r : row_t do
+    if r < fill.rows then
+      for f : entry_t do
+        assert !owns(f, slot_of(next_base, r)) "descriptor accepted onto a live strip's slots";
+      end;
+    end;
+  end;
   entries[e].state := FILLING;
   entries[e].base := next_base;
   entries[e].rows := fill.rows;
@@ -364,14 +489,17 @@ begin
   entries[e].in_force := fill.in_force;
 
   -- copy at the descriptor: by the time this strip reaches the gather,
-  -- the other entry may already hold the next strip's homographies
+  -- the entry before it may already hold a later strip's homographies
   if !fill.new_homography then
     entries[e].homography := entries[previous].homography;
+  end;
+  if entries[previous].state = FREE then
+    undefine entries[previous].homography;
   end;
 
   next_base := (next_base + fill.rows) % SLOTS;
   filling := e;
-  tail := previous;
+  tail := next_entry(e);
 
   if fill.new_homography then
     expect := EXPECT_HOMOGRAPHY;
@@ -472,17 +600,17 @@ ruleset g : group_t do
   ==>
   begin
     if handed[cursor] = 0 then
-      if entries[cursor].strip != expected_strip then
+      if entries[cursor].strip != 0 then
         error "strips gathered out of arrival order";
       end;
-      expected_strip := (expected_strip + 1) % TAGS;
+      renumber_strips();
     end;
 
     pair[g].state := READING;
     pair[g].entry := cursor;
     handed[cursor] := handed[cursor] + 1;
     if handed[cursor] = entries[cursor].groups then
-      cursor := 1 - cursor;
+      cursor := next_entry(cursor);
     end;
   end;
 
@@ -535,14 +663,21 @@ ruleset g : group_t do
 end;
 
 invariant "live strips own disjoint slots"
-  forall s : slot_t do
-    !(owns(0, s) & owns(1, s))
+  forall e : entry_t do
+    forall f : entry_t do
+      e < f & entries[e].state != FREE & entries[f].state != FREE
+      -> forall s : slot_t do
+           !(owns(e, s) & owns(f, s))
+         end
+    end
   end;
 
 invariant "arrival bits only in live slots"
   forall s : slot_t do
-    arrived[s] -> (owns(0, s) | owns(1, s))
+    arrived[s] -> exists e : entry_t do owns(e, s) end
   end;
 
-liveness "strips keep being released from entry 0" release_next = 0;
-liveness "strips keep being released from entry 1" release_next = 1;
+-- release_next leaves 0 only when entry 0 releases and comes back to 0
+-- only after entries 1 and 2 release, so two properties cover all three
+liveness "strips keep being released from entry 0" release_next != 0;
+liveness "strips keep being released from entries 1 and 2" release_next = 0;
