@@ -77,8 +77,8 @@ First round
      - A third descriptor overwrote one-deep shadow registers at scale 0.5,
        so a strip was warped with a later homography.
      - high
-     - Two-entry strip queue with its own homography sets; fill_tready low
-       on a descriptor while the queue is full.
+     - Strip queue entries with their own homography sets (three
+       entries); fill_tready low on a descriptor while the queue is full.
      - ``homography`` (scale 0.5, new sets on three strips in a row);
        ``slot_ring`` model
    * - R8
@@ -131,8 +131,8 @@ Second round
        than a strip.
      - high
      - ``S`` is the largest shortfall over any interval inside the
-       envelope, with every row's source phase drawn at random: 30.0 ns
-       measured, taken as 34.0, giving DEPTH 28.
+       envelope, with every row's source phase drawn at random: 38.5 ns
+       measured, taken as 43.0, giving DEPTH 32.
      - ``fifo-test``; ``envelope-test``; ``workload``
    * - S2
      - During an underrun of more than 2*DEPTH pops the read pointer wraps
@@ -423,3 +423,77 @@ configuration transfer's bounds of 5 and 7 ``clk_ring`` cycles with
 metastable synchroniser flops, a value taken at least 9.7 ns after the pin
 release, a ring reset, a smaller and a larger ``GEOMETRY``, and ``BUSY`` where
 a credit wait overlaps replays.
+
+Fifth round
+-----------
+
+This round reviewed the three-entry strip queue, the start of the next
+strip's gather before the release of the one ahead, the FIFO depth of 32
+and the restated warp envelope, against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The envelope's argument that at most one strip in four crosses a
+       texel row at a roll of 0.25 degree fails at row starts and
+       homography changes: 64-pixel rows at scale 0.8 with a new set every
+       fourth row put four crossing strips together (319.1 cycles against
+       312.2).
+     - medium
+     - None yet. The Warp envelope section no longer claims the bound and
+       rests on the measured shortfall, whose runs change homographies
+       only at the starts of 256-pixel rows; a workload with crossings on
+       both sides of a row start or a homography change, and 64-pixel
+       rows, is not run.
+     - open
+   * - V2
+     - The four-strip sum used the periods of repeated-strip streams as
+       per-strip maxima, while one strip after a homography change took
+       100 cycles.
+     - medium
+     - The sum is stated as bounding nothing.
+     - ``envelope-test`` (random-phase rows with the core free of credit
+       waits)
+   * - V3
+     - The two partial window rows of a crossing strip can share two
+       column groups, not one, so they hold up to ``M + 3`` groups.
+     - medium
+     - The derivation says so; the total of ``2*M + 4`` beats stands.
+     - ``bound.py check`` at nine corners
+   * - V4
+     - The data flow section still added 4 cycles to every strip.
+     - medium
+     - Strips follow each other without a gap while the next is ready.
+     - ``busy_credits`` (no strip overhead)
+   * - V5
+     - A descriptor with more than 16 rows in a plane is not a fill error,
+       and lets a later strip write slots of a strip being gathered once
+       the room rule no longer applies.
+     - low
+     - None yet; the fetch engine must send 1 to 16 rows, as the
+       specification states. The loader does not check it.
+     - open
+   * - V6
+     - The footprints of 64-pixel strips fit the window up to scale 0.873,
+       not 0.85, and 56-pixel strips at unit scale can leave it.
+     - low
+     - The table of warps that are not met says so.
+     - scale 0.9 run of the envelope bench
+   * - V7
+     - With the exact loop terms ``S`` may reach only 45.29 ns at DEPTH 32.
+     - low
+     - The specification states 45.29 ns.
+     - ``fifo-test``
+
+Also checked and found sound: the room rule on rows of 8, 8 and 16 and of
+10, 10 and 1, 15, 2; a release in the cycle a descriptor is accepted; the
+write-queue tags modulo 4 with three live strips; the homography copy for a
+strip without homography beats from each entry; the FIFO loop terms, DEPTH
+32 and the Gray pointer bias of 0; and the envelope's count arithmetic.

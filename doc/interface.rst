@@ -157,8 +157,9 @@ A beat moves at a rising edge of ``clk_core`` with ``fill_tvalid`` and
 ``fill_tready`` both high. ``fill_tready`` may fall without a beat, and the
 fill engine must hold ``fill_tvalid`` and the beat until it moves.
 ``fill_tready`` is low when the core is not enabled, on a descriptor beat
-while the strip queue is full, and on a texel beat while either of its two
-banks' write queues is full.
+while the strip queue of three is full or the two queued strips hold more
+than 16 rows of a plane, and on a texel beat while either of its two banks'
+write queues is full.
 
 .. list-table:: ``fill_tuser``
    :header-rows: 1
@@ -423,8 +424,10 @@ Where requests meet
    * - two words of one group-plane on one bank
      - The lowest-numbered request's word issues; the other replays in the
        group's next slot and counts in ``REPLAYS``.
-   * - a descriptor beat while the strip queue is full
-     - ``fill_tready`` is low until the gathered strip is released.
+   * - a descriptor beat while the strip queue is full, or while the two
+       queued strips hold more than 16 rows of a plane
+     - ``fill_tready`` is low until the gathered strip is released and the
+       strips left hold at most 16 rows of every plane.
    * - a texel beat while a write queue it needs is full
      - ``fill_tready`` is low until both queues have room.
    * - a pop on an empty FIFO

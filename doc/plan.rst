@@ -76,8 +76,9 @@ synthesis of the full function gives. The first estimate was 50,000
 instances, which left out most of the arithmetic that the function needs:
 twelve multipliers in each lane's filter and over operator, and two
 projection multiplies for every pixel in the coordinate unit. The
-synthesised netlist of the current RTL holds 189,161 cells (run
-``flow_m``). That of run ``flow_k``'s RTL held 186,254, made up as
+synthesised netlist of the current RTL holds 196,980 cells (run
+``flow_o``), 8,939 more than that of ``flow_n``, with 27,294 in the fill
+loader, which now holds a third strip queue entry. That of run ``flow_k``'s RTL held 186,254, made up as
 follows (speed mapping, cells of each unit without those of the units
 inside it; the run record "Synthesis size at LANES 4 and 5" gives the
 first counts and the LANES 5 comparison).
@@ -128,9 +129,9 @@ A pixel group is
 is one plane of one group: it needs ``4*LANES`` texels. Two groups, A and B,
 form a group pair and interleave: A owns the even issue slots and B the odd
 ones, so each group advances one plane every two cycles. Peak throughput is
-``LANES/4`` pixels per core cycle within a strip, and each strip adds 4 core
-cycles (68 cycles for a 64-pixel strip at LANES 4, 52 for 60 pixels at
-LANES 5).
+``LANES/4`` pixels per core cycle, and strips follow each other without a
+gap while the next strip is ready (64 cycles for a 64-pixel strip at LANES
+4, 48 for 60 pixels at LANES 5, with no replay).
 
 Number formats
 --------------
@@ -211,9 +212,8 @@ cycles, one for every four output pixels of a plane.
 Using one reciprocal across a quad leaves a coordinate error of at most
 ``|u| * 3*|h6| / w'^2`` texels against the exact projection. With
 ``|h6| <= 2^-20`` per pixel, ``|u| < 4096`` and ``w' >= 0.75``, the limits
-of the bench's random workloads, that is at most 0.021 texel, at LANES 4
-and LANES 5 alike, in exact arithmetic, and 0 inside the warp envelope
-below, which has ``h6 = 0``. The fixed-point steps add at most 0.27 texel: truncating
+of the bench's random workloads and of the warp envelope below, that is at
+most 0.021 texel, at LANES 4 and LANES 5 alike, in exact arithmetic. The fixed-point steps add at most 0.27 texel: truncating
 ``w16`` and flooring ``r`` give relative errors below ``2^-15 / w'`` and
 ``2^-16 * w'`` (0.26 texel at ``|u| = 4096`` for ``w'`` in [0.75, 1.5]), and
 the floors of ``u8`` and ``u`` add 0.01. The coordinate therefore lies
@@ -288,17 +288,21 @@ descriptor says so, then its texel beats in any order. ``fill_tlast`` marks
 the strip's last beat. Field layouts are in :doc:`interface`.
 
 A strip is at most 64 output pixels of one output row, a multiple of
-``LANES``. The loader keeps a queue of two strips: the strip being gathered
-and the strip being filled. Each entry holds the descriptor, the four
-homographies in force for it and the slot bases. An entry's homographies are
+``LANES``. The loader keeps a queue of three strips: the strip being
+gathered, the strip behind it, which the gather takes up as soon as it is
+ready, and the strip being filled. Each entry holds the descriptor, the
+four homographies in force for it and the slot bases. An entry's homographies are
 copied from the previous strip's entry when its descriptor is accepted, and
 only the strip's own homography beats change them, so a new set takes effect
 at the first pixel of its strip and never inside one. The first strip after
 a core reset must carry homography beats; one without them is never
-started. ``strip_ready`` always refers to the oldest strip, and strips are
-released in stream order. The loader
-holds ``fill_tready`` low on a descriptor beat while the queue is full, so a
-descriptor never overwrites an entry that a waiting strip still needs.
+started. ``strip_ready`` has one bit for the oldest strip and one for the
+strip behind it, and strips are released in stream order. A third strip is
+taken only while the two queued strips hold at most 16 rows of every
+plane's ring. A strip holds at most 16 rows, so the three strips never
+share a slot. The loader holds ``fill_tready`` low on a descriptor beat
+while the queue is full or that room is missing, so a descriptor never
+overwrites an entry or a slot that a waiting strip still needs.
 
 Each texel beat is split into its two words. Every bank has a write queue
 of four words. A texel beat is accepted when both its banks' queues have
@@ -306,10 +310,11 @@ room; a word is written in any cycle in which the gather leaves its bank
 idle. A repeated texel beat (the same plane, row and column group as an
 earlier beat of the strip) counts against its plane's total, and its texels
 replace the earlier ones. A strip is ready (``strip_ready``) when every plane has received its
-beat total and no word of the strip is left in a write queue. The gather
-never reads a slot of a strip that is not ready, and the loader never writes
-a slot of the strip being gathered, so fill and gather never meet on one
-word. When they meet on one bank, the gather has the bank and the write
+beat total and no word of the strip is left in a write queue. Words carry
+their strip's number modulo 4, so the three queued strips never share a
+tag. The gather never reads a slot of a strip that is not ready, and the
+loader writes only the slots of the strip being filled, so fill and gather
+never meet on one word. When they meet on one bank, the gather has the bank and the write
 waits.
 
 Beats that break the stream's rules are dropped and counted once each in
@@ -366,7 +371,10 @@ word still takes its slot and enters the filter in plane order.
 
 A group advances to its next plane when its group-plane has issued all its
 words. The pair advances to the next two groups when both groups have
-issued plane 3, so a group that finishes first waits with bubbles. Replays
+issued plane 3, so a group that finishes first waits with bubbles. The
+first pair of a strip follows the last pair of the strip before it in the
+next slot once the strip is ready, without waiting for the release of the
+strip before it. Replays
 and waits for ``strip_ready`` hold only the coordinate and issue stages,
 and the datapath behind the bank address registers never stalls. Groups
 therefore finish plane 3 in either order within a pair, and ``mpc_pack``
@@ -409,17 +417,17 @@ pop in every ``clk_pix`` cycle)::
      - ns
      - derivation
    * - ``S``
-     - 34.0
+     - 43.0
      - Largest shortfall of supply against drain over any interval inside
        the envelope, measured on the RTL with the core free of credit waits
-       (Warp envelope). The worst is 30.0 ns, at scale 0.85 with no roll
-       and every 256-pixel row started at a source phase drawn at random,
-       in runs of 9,600 strips and again in runs of 25,600. The mean strip
-       period inside the envelope is bounded by 76.53 cycles, below
+       (Warp envelope). The worst is 38.5 ns, at scale 0.85 and roll 0.25
+       degree with every 256-pixel row started at a source phase drawn at
+       random, in 71 runs of 4,767 and 9,567 strips. The mean strip period
+       of every run inside the envelope was at most 73.75 cycles, below
        ``N/0.82 = 78.05``, so the shortfall comes from slow strips between
-       fast ones, not from a run that falls further behind. At the panel rate
-       the FIFO sees less, because the strip queue holds a filled strip
-       after a credit wait.
+       fast ones, not from a run that falls further behind. At the
+       panel rate the FIFO sees less, because the strip queue holds filled
+       strips after a credit wait.
    * - ``L_write``
      - 18.0
      - Plane-0 issue to the FIFO write of the group's last pair: six
@@ -434,16 +442,16 @@ pop in every ``clk_pix`` cycle)::
      - Pop register (one ``clk_pix`` cycle), two synchroniser flops with
        phase (three ``clk_core`` cycles) and the credit register.
 
-The sum is 66.7 ns, which needs 27.35 pairs, so ``DEPTH = 28``. The RTL
+The sum is 75.7 ns, which needs 31.04 pairs, so ``DEPTH = 32``. The RTL
 derives it from these terms as localparams in ``mpc_pkg``
-(``SHORTFALL_PS = 34000``). A shortfall larger than ``S`` lies outside the
+(``SHORTFALL_PS = 43000``). A shortfall larger than ``S`` lies outside the
 envelope, and the underrun counter then records it (rule 5 of "The design
 rules").
 
-The pointers count modulo ``2*DEPTH = 56`` and cross as a reflected Gray
+The pointers count modulo ``2*DEPTH = 64`` and cross as a reflected Gray
 code, which changes one bit at the wrap as well. The RTL biases the code by
-``(64 - 2*DEPTH)/2``, which is 4 at this depth. ``DEPTH = 32`` is the
-largest that the six-bit codes allow, so ``S`` may not grow past 45.3 ns
+``(64 - 2*DEPTH)/2``, which is 0 at this depth. ``DEPTH = 32`` is the
+largest that the six-bit codes allow, so ``S`` must stay below 45.29 ns
 without wider pointers.
 
 Display alignment
@@ -481,11 +489,10 @@ The envelope is the set of warps for which the block keeps the panel rate
 of 0.82 pixel per core cycle with the display popping in every ``clk_pix``
 cycle. At LANES 4 it is:
 
-* scale (source texels per output pixel along the row) 0.5 to 0.6 with roll
-  up to 1 degree
-* scale 0.5 to 0.85 with no roll (``h1 = h3 = 0``)
-* no perspective along the row (``h6 = 0``), and perspective across rows
-  ``|h7| <= 2^-20``
+* scale (source texels per output pixel along the row) 0.5 to 0.7 with
+  roll up to 1 degree and perspective ``|h6|, |h7| <= 2^-20``
+* scale 0.7 to 0.85 with roll up to 0.25 degree and no perspective
+  (``h6 = h7 = 0``)
 * ``w'`` in [0.75, 1.5]
 * any source phase
 * homographies changing on at most one strip in four
@@ -502,20 +509,16 @@ Strip period
 A strip's period follows from two counts in each plane: its texel beats,
 one for each column group of a window row that the strip's footprints
 touch, and the replays of its group-planes. The gather takes ``4*N/LANES``
-group-plane slots and 4 cycles for each strip, and two more cycles for a
-replay, the group's next slot, since a pair advances only when both its
-groups have issued plane 3. The fill of the next strip runs during the
-gather, one descriptor, four homography beats when the homographies change
-and the texel beats, and writes a word only in a cycle in which the gather
-leaves the word's bank idle. A strip's gather starts once its last word has
-been written and the previous strip's gather has ended. The start of
-gather ``k`` therefore follows the start of gather ``k-1`` by the longer of
-gather ``k-1`` and the fill of strip ``k``, and over any run of strips the
-mean period is at most the longest of these. That is reached when every
-strip holds the largest counts that the envelope admits, so the envelope is
-bounded by the period of a stream with those counts on every strip. This
-takes the period not to fall where a count rises, and the fill's waits to
-be at their longest behind a gather with the largest counts.
+group-plane slots for a strip and two more cycles for each replay, the
+group's next slot, since a pair advances only when both its groups have
+issued plane 3. The first pair of the next strip follows in the next slot
+once that strip is ready. The fill of a strip (one descriptor, four
+homography beats when the homographies change, and the texel beats) can
+start once the strip three places ahead has been released, so it runs
+during the gathers of the two strips before it. It writes a word only in a
+cycle in which the gather leaves the word's bank idle. A strip's gather
+therefore starts at the later of the end of the previous gather and the
+end of its own fill.
 
 Largest counts
 ~~~~~~~~~~~~~~
@@ -545,9 +548,9 @@ groups.
   once along the strip, after pixel ``m``. The first row holds the
   footprints of pixels 0 to ``m``, the middle row all of them and the last
   row pixels ``m+1`` to 63. The middle row holds at most ``M + 1`` groups,
-  and the two partial rows together at most ``M + 2``, since they meet at
-  ``m`` and share at most one group there: at most ``2*M + 4`` beats per
-  plane. Only the quad that holds the change touches three rows. The first
+  and the two partial rows together at most ``M + 3``, since they overlap
+  only in the columns of pixels ``m`` and ``m+1``, which can fall in two
+  groups: at most ``2*M + 4`` beats per plane. Only the quad that holds the change touches three rows. The first
   and the third lie in slots of one parity, so that group-plane holds at
   most two words in a bank and replays once: at most one replay per plane.
 
@@ -560,8 +563,14 @@ and replays of every row start of the block's quantized phase lattice
 (``h2`` over eight columns and ``h5`` over one texel row, in the RTL's
 arithmetic); at every corner checked the largest counts equal the bound.
 
-Period at the largest counts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+With perspective along the row the quads of a strip have different
+reciprocals, so ``v`` can fall back at the start of a quad. One crossing
+of a texel row can then replay in two quads, and a row whose ``v`` stays
+just below a texel row crosses it in one quad after another. The bound
+does not cover these strips, and their periods are measured.
+
+Measured periods
+~~~~~~~~~~~~~~~~
 
 The envelope bench's ``+repeat_strip`` sends each row's first strip again
 in place of the row's other strips, so that every strip of a run has the
@@ -574,56 +583,90 @@ counts, on 3 seeds each, which change the order of the texel beats
 .. list-table::
    :header-rows: 1
 
-   * - corner (LANES 4, ``N = 64``)
+   * - corners (LANES 4, ``N = 64``)
      - beats and replays per plane
      - longest strip period (cycles)
      - ``N`` / period (pixel per cycle)
-   * - scale 0.6, roll 1 degree, ``w' = 0.75``
+   * - scale 0.55 to 0.7, roll 0.25 to 1 degree of either sign, ``w'``
+       0.75 to 1.5 (11 corners)
+     - 14 to 16, 1
+     - 72.25 to 72.29
+     - 0.885
+   * - scale 0.6, roll 0.25 degree
      - 14, 1
-     - 76.48
-     - 0.837
-   * - scale 0.6, roll -1 degree
-     - 14, 1
-     - 76.48
-     - 0.837
-   * - scale 0.6, roll 1 degree, ``w' = 1.5``
-     - 14, 1
-     - 76.53
-     - 0.836
-   * - scale 0.6, roll 0.5 degree
-     - 14, 1
-     - 76.43
-     - 0.837
-   * - scale 0.58, roll 1 degree, ``w' = 1.0``
-     - 14, 1
-     - 76.47
-     - 0.837
-   * - scale 0.55, roll 1 degree
-     - 14, 1
-     - 76.53
-     - 0.836
-   * - scale 0.8, no roll
+     - 70.24
+     - 0.911
+   * - scale 0.5, roll 1 degree, ``w'`` 0.75 and 1.5
+     - 14, 0
+     - 67.59 to 67.75
+     - 0.945
+   * - scale 0.75 to 0.85, no roll, ``w'`` 0.75 to 1.5 (5 corners)
      - 16, 0
-     - 73.47
-     - 0.871
-   * - scale 0.85, no roll, ``w' = 1.5``
-     - 16, 0
-     - 72.87
-     - 0.878
-   * - scale 0.75, no roll
-     - 16, 0
-     - 72.85
-     - 0.879
+     - 71.17 to 72.36
+     - 0.884
+   * - scale 0.6 and 0.7, no roll
+     - 12 and 14, 0
+     - 64.22
+     - 0.997
+   * - scale 0.75 to 0.85, roll 0.1 to 0.25 degree (4 corners)
+     - 17 and 18, 1
+     - 75.91 to 79.77
+     - 0.802 at scale 0.8 and roll 0.25 degree
 
-At scale 0.5 and roll 1 degree the lattice reaches 14 beats with no replay
-or 13 with one (72.71 cycles at the first); scale 0.55 to 0.6 reach both
-counts of the bound. The slowest strip inside the envelope is therefore
-taken as 76.53 cycles, a supply of 0.836 pixel per core cycle, against
-``N/0.82 = 78.05``.
+Where strips with these counts can follow each other, the slowest takes
+72.36 cycles, 0.884 pixel per core cycle, against ``N/0.82 = 78.05``. At
+scale 0.746 to 0.85 with a roll, 18 beats need a strip that crosses a
+texel row. At a roll of at most 0.25 degree ``v`` changes by at most
+``64*0.85*sin(0.25 degree) = 0.24`` texel along a strip, so within one
+homography at most one strip in four crosses a row. A row start or a new
+homography sets a new phase, though, so two crossing strips can meet
+across a row start of 256-pixel rows (``2*79.77 + 2*72.36 = 304.3``
+cycles for four strips), three across a homography change in 2560-pixel
+rows (311.7) and four in 64-pixel rows (319.1, against 312.2). These
+sums take the periods of streams that repeat one strip, while a single
+strip after a homography change took up to 100 cycles, so they bound
+nothing. The envelope rests on the measured shortfall below, whose runs
+change the homography only at the starts of 256-pixel rows.
+
+With perspective along the row, ``h6 = h7 = +2^-20`` and the
+homography given at each 256-pixel row's start, the core free of credit
+waits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - mean strip period (cycles)
+     - longest strip (cycles)
+     - ``S`` (ns)
+   * - scale 0.652, roll 0.94 degree, row start (302.0, 300.975); scale
+       0.63, roll 0.95 degree, (303.375, 300.0); scale 0.682, roll 0.90
+       degree, (301.875, 300.975); ``w' = 0.75``
+     - 72.12
+     - 80
+     - 20.2
+   * - scale 0.7, no roll, ``v`` 0.0005 texel below a texel row,
+       ``w' = 0.75``
+     - 73.75
+     - 80
+     - 20.8
+   * - scale 0.7, roll 1 degree, phase drawn for each row, ``w' = 0.75``
+     - 68.78 to 68.92
+     - 80
+     - 20.2
+
+The longest strips have two replays in every plane. In 2560-pixel rows at
+scale 0.7 and roll 1 degree, with perspective along and across rows and
+``w'`` drawn from [0.75, 1.5], the mean strip period is 68.63 cycles, and
+at scale 0.85 and roll 0.25 degree with no perspective it is 67.71.
 
 ``S``, the largest shortfall of supply against the drain over any interval,
-comes from the order of slow and fast strips. Runs with the core free of
-credit waits gave:
+comes from the order of slow and fast strips. The slowest single strips
+come at scale 0.85 with a roll, where a strip that carries a new
+homography set and crosses a texel row has 69 beats, whose words wait for
+banks behind the gathers before it. Such a strip took up to 100 cycles.
+Runs with the core free of credit waits and each 256-pixel row started at
+a source phase drawn at random gave:
 
 .. list-table::
    :header-rows: 1
@@ -632,38 +675,50 @@ credit waits gave:
      - runs of strips
      - lowest supply of a run
      - ``S`` (ns)
-   * - scale 0.85, no roll, phase drawn for each 256-pixel row
-     - 3 of 9,600, 4 of 25,600
-     - 0.893
-     - 30.0
-   * - scale 0.8, no roll, phase drawn for each row
-     - 1 of 25,600
-     - 0.903
-     - 28.0
-   * - scale 0.6, roll 1 degree, phase drawn for each row
-     - 3 of 9,600, 2 of 25,600
-     - 0.885
-     - 24.5
-   * - scale 0.55, roll -1 degree, phase drawn for each row
-     - 3 of 9,600
-     - 0.890
-     - 26.2
-   * - the largest counts on every strip, at 16 corners inside the
+   * - scale 0.85, roll 0.25 degree, ``w' = 0.75``
+     - 31 of 4,767, 40 of 9,567
+     - 0.906
+     - 38.5
+   * - scale 0.85, roll 0.25 degree, ``w' = 1.5``
+     - 9 of 4,767
+     - 0.906
+     - 34.2
+   * - scale 0.85, roll 0.1 degree, ``w' = 1.0``
+     - 4 of 9,567
+     - 0.914
+     - 30.5
+   * - scale 0.8, roll 0.25 degree
+     - 8 of 4,767
+     - 0.937
+     - 32.2
+   * - scale 0.85, no roll
+     - 1 of 4,767
+     - 0.920
+     - 26.0
+   * - scale 0.75 and 0.7, roll 0.25 degree
+     - 4 of 9,567, 4 of 4,767
+     - 0.980
+     - 22.5
+   * - scale 0.5 to 0.7, roll 1 degree, ``h6 = h7 = +2^-20``
+     - 22 of 4,767
+     - 0.929
+     - 21.2
+   * - the largest counts on every strip, at 21 corners inside the
        envelope (``bound.py period``)
-     - 576 of 320
-     - 0.839
-     - 28.0
+     - 756 of 320
+     - 0.888
+     - 26.0
 
-``S`` reached 30.0 ns in runs of 9,600 strips and no more in runs of
-25,600, and ``DEPTH`` takes it as 34.0 ns (Flow control and FIFO depth).
-The envelope test (``make envelope-test``) checks the count bound at five
-corners and that a bound taken at a smaller scale than the lattice's is
-exceeded, runs the period at the largest counts on a few row starts,
-and runs those counts, random-phase rows and 2560-pixel rows with the
-core free of credit waits, failing on a supply below 0.82 or an ``S``
-above the one that ``DEPTH`` is sized for. It runs the same workloads at
-the panel rate and fails on any blank pop after the first ``pix_sof``
-pair.
+``S`` is measured, not bounded. It reached 38.5 ns, and ``DEPTH`` takes it
+as 43.0 ns (Flow control and FIFO depth). The envelope test (``make
+envelope-test``) checks the count bound at nine corners and that a bound
+taken at a smaller scale than the lattice's is exceeded, runs the period
+at the largest counts on a few row starts, and runs those counts, the
+three row starts and the level ``v`` above, random-phase rows and
+2560-pixel rows with the core free of credit waits, failing on a supply
+below 0.82 or an ``S`` above the one that ``DEPTH`` is sized for. It runs
+the same workloads at the panel rate and fails on any blank pop after the
+first ``pix_sof`` pair.
 
 The block does not keep the panel rate at the following warps.
 
@@ -672,52 +727,27 @@ The block does not keep the panel rate at the following warps.
 
    * - warp
      - measured
-   * - scale 0.619 to 0.746 with a roll
-     - The bound is 16 beats and one replay per plane. At those counts the
-       strip period is 77.99 cycles at scale 0.65 and roll 1 degree, 78.28
-       at 0.7 and 1 degree (supply 0.818) and 78.01 at 0.7 and 0.25
-       degree, and ``S`` reaches 38.3 ns.
-   * - scale 0.746 to 0.85 with a roll
-     - The bound is 18 beats and one replay per plane. At those counts the
-       strip period is 81.10 cycles at scale 0.8 and roll 0.25 degree,
-       80.07 at 0.85 and 0.25 degree and 80.18 at 0.85 and 0.1 degree
-       (supply 0.79 to 0.80).
-   * - perspective along the row (``h6 != 0``)
-     - The quads' reciprocals differ, so ``v`` can fall back at the start
-       of a quad and one crossing of a texel row replays in two quads.
-       With ``h6 = h7 = +2^-20`` and ``w' = 0.75`` at the row start, at
-       scale 0.652 and roll 0.94 degree (row start 302.0, 300.975), 0.63
-       and 0.95 degree (303.375, 300.0) and 0.682 and 0.90 degree (301.875,
-       300.975), the strip period is 78.7, 78.8 and 78.3 cycles with the
-       core free of credit waits (supply 0.816 to 0.820), and 40 frames at
-       the panel rate show 5,888, 5,837 and 2,085 blank pops. Where the
-       roll and the perspective cancel along a row, ``v`` is nearly
-       constant but rises inside each quad and falls back at the next, so
-       a row whose ``v`` lies at a texel boundary replays in every
-       group-plane (at scale 0.85, roll 0.5 degree and ``|h6|`` of
-       ``2^-17``, blank pops in 3 of 8 runs and ``S`` to 56 ns).
-   * - scale 0.85 to 1.03, 64-pixel strips
+   * - perspective along the row at scale above 0.7
+     - The level ``v`` above at scale 0.85 takes 100.07 cycles a strip at
+       the panel rate, and 20 frames show 6,209 blank pops.
+   * - scale above 0.873, 64-pixel strips
      - The footprints no longer fit the 64-column window. At scale 0.9 and
-       no roll, 2,321 to 2,446 pixel-planes in 1,920 strips read texels that
-       are not inside.
+       no roll, 1,600 pixel-planes in 1,280 strips read texels that are
+       not inside.
    * - scale up to 1.03, 56-pixel strips
-     - At unit scale and no roll the supply is 0.826 (68 cycles for 66
-       beats) and single frames fall to 0.79. Every seed of six shows blank
-       pops within 200 frames of 448 pairs. With a roll of 1 degree the
-       supply is 0.783 (71.7 cycles for 69.8 beats).
-   * - 56-pixel strips, scale 0.85, roll 1 degree
-     - ``S`` reaches 34.8 ns. In 2560-pixel rows, which end in a 40-pixel
-       strip, the first strip of each row waits for its whole fill after the
-       short one, ``S`` reaches 39.4 ns and three seeds of four show blank
-       pops.
+     - From unit scale on (``D = 56``) a strip's footprints can leave the
+       window. At unit scale and no roll the supply is 0.828 (67.29 cycles a strip) and ``S``
+       reaches 84.0 ns. With a roll of 1 degree the supply
+       is 0.785.
 
 LANES 5 has no envelope. With 60-pixel strips (``N/0.82 = 73.17`` cycles)
-in rows of 240 pixels, phases sampled at roll 1 degree gave a slowest
-strip of 77.5 cycles at scale 0.8 (supply 0.777), and 72.2 at scale 0.85.
-Where the supply holds, five lanes issue a strip in 48 slots and then wait
-for the next strip's fill, and ``S`` reached 47.5 and 48.8 ns at scale 0.85
-and roll 0.5 and 1 degree, more than the 45.3 ns that the six-bit pointer
-codes allow ``DEPTH`` to cover.
+in rows of 240 pixels, each row started at a source phase drawn at random
+and the core free of credit waits (6 seeds of 100 frames at each corner),
+the mean strip period is at most 67.84 cycles, at scale 0.85 and roll 1
+degree. ``S`` stays within 35.8 ns at scale 0.6 and 0.7 with roll 1 degree,
+with and without perspective along the row, but reaches 65.8 ns at scale
+0.8 and roll 1 degree and 47.8 ns at scale 0.85 and roll 0.25 degree, more
+than the 45.29 ns that the six-bit pointer codes allow ``DEPTH`` to cover.
 
 Resets
 ------

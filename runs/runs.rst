@@ -628,6 +628,38 @@ the banks.
      - 0
      - 0 (136 of 676 windows)
      - 27,603
+   * - ``flow_o``, a5c9561
+     - placement
+     - +2.3
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     -
+   * - ``flow_o``, a5c9561
+     - clock tree stage
+     - -55.7
+     - -50,940
+     - +5.7
+     -
+     - not routed
+     -
+   * - ``flow_o``, a5c9561
+     - global route
+     - -121.9
+     - -209,418
+     - +9.3
+     - 0
+     - not routed
+     -
+   * - ``flow_o``, a5c9561
+     - ECO stage, stopped on ``GRT-0703`` before setup repair (``runs/flow_o.rst``)
+     - -97.9
+     - -150,264
+     - -4.2
+     - 0
+     - 0
+     -
 
 Records
 -------
@@ -644,5 +676,6 @@ Records
    flow_l
    flow_m
    flow_n
+   flow_o
    envelope_phases
    envelope_bound
