@@ -194,7 +194,7 @@ the others fail no check.
   twice after a DRT-1231 stop, the second found nothing), final report
   and GDS 7, and the sign-off command with the own checks beside it 63, or
   4 hours 5 minutes.
-- CI took 22.5 minutes at 4433dfb, beside the release run of `flow_n`,
+- CI took 19 minutes at f30e93f, alone on the machine, 22.5 at 4433dfb, beside the release run of `flow_n`,
   19.5 at 270dca2, beside `flow_n`'s clock tree stage, 18 at a5cb304, and 16 to 18 minutes at the landings
   before it, but 22 to 23 minutes at earlier commits, against an aim of
   20 (see Building).
