@@ -2,7 +2,7 @@ Envelope bound
 ==============
 
 The measurements behind the specification's Warp envelope, on the
-envelope bench built from ece8629 (RTL of a5c9561, ``DEPTH = 32``), LANES
+envelope bench built from a8aa52a (RTL of a5c9561, ``DEPTH = 32``), LANES
 4, 64-pixel strips, each into a folder of its own, as ``make
 envelope-test`` builds it.
 
@@ -200,7 +200,7 @@ cycles a strip and showed 6,209 blank pops in 20 frames.
 Outside cases
 -------------
 
-``make envelope-test`` on ece8629 catches every outside case: the strip
+``make envelope-test`` on a8aa52a catches every outside case: the strip
 with the largest counts at scale 0.8 and roll 0.25 degree on every strip
 (86.44 cycles a strip and 3,328 blank pops at the panel rate, 79.10
 cycles with the core free of credit waits), the level row at scale 0.85

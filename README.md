@@ -34,7 +34,7 @@ The layout, views and implementation figures below are those of `flow_n`.
 
 ## Targets and results
 
-Function figures come from the RTL, bench and envelope test at ece8629
+Function figures come from the RTL, bench and envelope test at a8aa52a
 (`signoff run --only lock,design,bench,coverage,mutants`, `make
 envelope-test`, `runs/envelope_bound.rst`). Implementation figures come
 from run `flow_n`, the layout of the RTL of c765067, and its sign-off run
@@ -236,7 +236,7 @@ synthesis at 252.50 x 252.72 um (the specification's Floorplan section).
 | 159a75a, 01cfc7a | the counter snapshot handshake's source side takes only the ring reset, through a reset synchroniser of its own in each source domain; the holding register has no reset and loads only when it answers a request outside its domain's reset; the counters' clear and the load decision follow the domain reset through one `mpc_sync`; the ring node's copy resets to 0 with a request outstanding | the frozen RTL cleared the holding register in the domain's reset, outside the handshake, so a read could return 0 or, in silicon, a copy mixing the snapshot and 0; the third design review round found that an asynchronously asserted reset on the load enable could load part of the register (T8) | lock, design, bench, coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass with the bench of 53c4aaf, whose `reset_core` and `reset_pix` fail the old RTL on 25 of 30 and 20 of 24 resets; `flow_k` has taken it through placement and the clock tree stage |
 | 984f12a | `SHORTFALL_PS` 43000, so DEPTH is 32, the worst shortfall measured inside the envelope restated at the slowest source phase | a stream that held the slowest source phase on every row underran the stated envelope at scale 0.85 and roll 1 degree (79.1 cycles a strip against 78.05), and rows with random phases fell 42.2 ns behind the drain, against 31.0 | the envelope test of 5029bcd fails on cb80491 (shortfalls of 32.5 and 36.5 ns against 31.0) and passes; `make fifo-test`, `make pack-test`; lock, design, bench (846), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass; run `flow_m` |
 | c765067 | `SHORTFALL_PS` 34000, so DEPTH is 28, the worst shortfall measured inside the warp envelope bounded by the largest beat and replay counts | the envelope stated at the slowest sampled source phase did not hold between the samples: with perspective along the row, row starts at scale 0.63 to 0.682 and roll 0.9 to 0.95 degree took 78.3 to 78.8 cycles a strip and underran at the panel rate; the envelope that the count bound leaves falls at most 30.0 ns behind the drain | the envelope test of fd1f006 fails with those row starts as inside cases (2,085 to 5,888 blank pops in 40 frames) and passes with them outside; `make fifo-test` (no blank pop at a 34-cycle stall at DEPTH 28, the first at 40); lock, design, bench (859), coverage (100%, 100%) and mutants (29 of 30, 20 of 20) pass; run `flow_n` signs off (`SIGNOFF PASS mpc: 28 passed`) |
-| d61bf7b, a5c9561 | the strip behind the head enters the gather as soon as it is ready, before the head's release; a third strip queue entry takes the next strip's descriptor and fill while the two queued strips hold at most 16 rows of every plane, with write-queue tags modulo 4; `SHORTFALL_PS` 43000, so DEPTH is 32 | inside the warp envelope with perspective along the row, row starts at scale 0.63 to 0.682 and roll 0.9 to 0.95 degree took 78.3 to 78.8 cycles a strip and underran at the panel rate: 4 cycles a strip went between strips and a strip with homography beats began its gather about 11 cycles late; with the gap gone, rows with random phases at scale 0.85 and roll 0.25 degree fell up to 38.5 ns behind the drain, against 34.0 | the envelope test of ece8629 fails on c765067 at those row starts (5,888, 5,837 and 2,085 blank pops in 40 frames) and passes; `make fifo-test`, `make pack-test`, `make model`; lock, design, bench (986), coverage (100%, 100%) and mutants (28 of 30, 20 of 20) pass; run `flow_o` missed setup and stopped in the ECO stage |
+| d61bf7b, a5c9561 | the strip behind the head enters the gather as soon as it is ready, before the head's release; a third strip queue entry takes the next strip's descriptor and fill while the two queued strips hold at most 16 rows of every plane, with write-queue tags modulo 4; `SHORTFALL_PS` 43000, so DEPTH is 32 | inside the warp envelope with perspective along the row, row starts at scale 0.63 to 0.682 and roll 0.9 to 0.95 degree took 78.3 to 78.8 cycles a strip and underran at the panel rate: 4 cycles a strip went between strips and a strip with homography beats began its gather about 11 cycles late; with the gap gone, rows with random phases at scale 0.85 and roll 0.25 degree fell up to 38.5 ns behind the drain, against 34.0 | the envelope test of a8aa52a fails on c765067 at those row starts (5,888, 5,837 and 2,085 blank pops in 40 frames) and passes; `make fifo-test`, `make pack-test`, `make model`; lock, design, bench (986), coverage (100%, 100%) and mutants (28 of 30, 20 of 20) pass; run `flow_o` missed setup and stopped in the ECO stage |
 
 ## Building
 
